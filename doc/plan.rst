@@ -1,0 +1,340 @@
+Mythen-GDC plan
+===============
+
+Mythen-GDC is the mesh-warp alignment engine of a phone camera ISP. At a wide-to-tele
+zoom switchover the ISP warps the secondary camera's frame onto the primary's. The
+block fits one homography per mesh cell from the correspondences that the
+block-matching engine streams in, turns the fitted mesh into a source position for
+every output pixel, and resamples the secondary frame with a bicubic filter. It is one
+flat level, ``mythen_gdc``, in ASAP7, with ``core_clk`` at 1.1 GHz (909 ps),
+``fabric_clk`` at 800 MHz for AXI, about 50,000 placed cells and 13 SRAM macros.
+
+What is seen at the ports is specified in *Mythen-GDC interface*, and the fit's
+arithmetic in *Mythen-GDC fit arithmetic*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Macros
+   * - Ingress
+     - ``gdc_ingress``
+     - Packet parser, fit-side configuration, map of received cells, correspondence
+       double buffer, warp queue, status
+     - 2 x 64x64 two-port
+   * - Fit engine
+     - ``gdc_fit``
+     - Three-pass Huber-weighted least-squares homography per cell, corner evaluation
+     - 1 x 64x64 two-port
+   * - Vertex table
+     - ``gdc_vertex_table``
+     - Double-buffered vertex sums, back-table accumulation and clearing
+     - 2 x 256x64
+   * - Coordinate generator
+     - ``gdc_coord_gen``
+     - Warp control, strip walk, row footprints, per-lane source positions, row
+       allocation and fetch requests
+     - none
+   * - Tile cache
+     - ``gdc_tile_cache``
+     - Eight banks, conflict and miss stall, fill staging, bank and sample select,
+       window registers
+     - 8 x 256x64
+   * - Refill
+     - ``gdc_refill``
+     - AXI4 read master on ``fabric_clk``, request and data FIFOs across the clock
+       domains, reset handshake
+     - none
+   * - Lane
+     - ``gdc_bicubic_lane``
+     - Phase coefficient ROM, separable 4x4 bicubic filter, rounding and clamp
+     - none
+   * - Pixel output
+     - ``gdc_pixel_out``
+     - Output FIFO, credits, valid/ready
+     - none
+
+Wrappers stand around every macro (``gdc_sram_sp256x64``, ``gdc_sram_2p64x64``),
+every clock gate (``gdc_clock_gate``) and every synchronizer (``gdc_sync``).
+
+Internal interfaces
+-------------------
+
+All of these run on ``core_clk`` except the AXI side of the refill unit. A
+valid/ready pair follows the same rules as the ports.
+
+Every unit module takes the ungated ``core_clk`` as ``clk``, the core reset as
+``rst_n``, ``scan_en``, and a ``wake`` input from the top level, and drives ``busy``
+(work queued or in progress) and ``error`` (a one-cycle pulse for each event that sets
+``status_error``). The unit holds its own root clock gate, described under Clock
+gating. Vectors that carry one field per lane are packed with lane 0 in the low bits.
+The refill unit takes both clocks and both resets by their port names.
+
+Ingress to fit engine
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``cell_valid``
+     - ingress
+     - 1
+     - A received cell waits in a buffer; held until ``cell_done``
+   * - ``cell_index``
+     - ingress
+     - 8
+     - Linear cell index
+   * - ``cell_count``
+     - ingress
+     - 5
+     - Correspondences in the cell, 0 to 16
+   * - ``cell_buffer``
+     - ingress
+     - 1
+     - Buffer that holds the cell
+   * - ``fit_read_enable``
+     - fit
+     - 1
+     - Read correspondence ``fit_read_address`` of the current cell
+   * - ``fit_read_address``
+     - fit
+     - 4
+     - Correspondence number
+   * - ``fit_read_data``
+     - ingress
+     - 64
+     - The word, one cycle after ``fit_read_enable``
+   * - ``cell_done``
+     - fit
+     - 1
+     - One-cycle pulse: the cell's four corner additions have landed in the back
+       table, and the buffer is free
+   * - ``cfg_cols_m1``, ``cfg_rows_m1``, ``cfg_log2``, ``cfg_huber``
+     - ingress
+     - 4, 4, 4, 16
+     - Fit-side configuration
+
+Fit engine to vertex table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``add_valid``, ``add_ready``
+     - fit, table
+     - 1, 1
+     - Add one corner evaluation to the back table
+   * - ``add_index``
+     - fit
+     - 8
+     - Vertex index ``17*j + i``
+   * - ``add_x``, ``add_y``
+     - fit
+     - 32, 32
+     - Corner evaluation, 1/256 pixel, signed
+   * - ``add_idle``
+     - table
+     - 1
+     - No accepted addition is still in flight
+
+Coordinate generator to vertex table and ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``vertex_read_enable``, ``vertex_read_index``
+     - coord_gen
+     - 1, 8
+     - Read a vertex sum from the front table
+   * - ``vertex_read_x``, ``vertex_read_y``
+     - table
+     - 32, 32
+     - The sums, one cycle after the read enable
+   * - ``swap``
+     - coord_gen
+     - 1
+     - One-cycle pulse: front and back tables change places, and the new back
+       table is cleared before it takes additions
+   * - ``clear_back``
+     - ingress
+     - 1
+     - One-cycle pulse: clear the back table (abandoned mesh)
+   * - ``warp_valid``, ``warp_ready``
+     - ingress, coord_gen
+     - 1, 1
+     - Head of the warp queue
+   * - ``warp_*``
+     - ingress
+     -
+     - ``reuse``, ``x0``, ``y0``, ``width_m1``, ``height_m1``, ``src_base``,
+       ``src_stride``, ``src_width``, ``src_height`` as in the warp packet
+   * - ``mesh_complete``
+     - ingress
+     - 1
+     - The back mesh is complete and waits for its swap
+   * - ``swap_done``
+     - coord_gen
+     - 1
+     - One-cycle pulse with ``swap``: ingress clears ``mesh_complete`` and its map,
+       and the warp side has taken the ``cfg_*`` values
+
+The coordinate generator validates a warp command against the mesh when it starts it.
+
+Coordinate generator and tile cache to refill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``fetch_valid``, ``fetch_ready``
+     - cache, refill
+     - 1, 1
+     - One burst request
+   * - ``fetch_address``
+     - cache
+     - 40
+     - Byte address, a multiple of 16. The requester splits at 4 KB
+   * - ``fetch_length_m1``
+     - cache
+     - 4
+     - Beats minus one
+   * - ``fill_valid``, ``fill_ready``
+     - refill, cache
+     - 1, 1
+     - One returned beat, in request order
+   * - ``fill_data``
+     - refill
+     - 128
+     - Two source words
+   * - ``fill_error``
+     - refill
+     - 1
+     - The beat had a nonzero response
+   * - ``refill_down``
+     - refill
+     - 1
+     - A fabric reset is seen, or the FIFOs are not both out of reset. While it is 1
+       the warp aborts or waits, and no fill of an earlier request arrives after it
+
+Tile cache to lanes and pixel output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``window_valid``
+     - cache
+     - 1
+     - One beat: every lane's window is present
+   * - ``window``
+     - cache
+     - 160 per lane
+     - Sample ``S[r][t]`` in bits ``10*(4r+t)+9 : 10*(4r+t)``
+   * - ``phase_h``, ``phase_v``
+     - cache
+     - 6, 6 per lane
+     - Filter phases
+   * - ``beat_keep``, ``beat_last``
+     - cache
+     - LANES, 1
+     - As ``pix_keep`` and ``pix_last``
+   * - ``lane_valid``, ``lane_sample``
+     - lane
+     - 1, 10
+     - Filtered sample, a fixed number of cycles after ``window_valid``
+   * - ``credit``
+     - pixel output
+     - 1
+     - One-cycle pulse for each beat that leaves the output FIFO
+   * - ``abort``
+     - refill
+     - 1
+     - The synchronized fabric reset: the pixel FIFO and the warp pipeline drop
+       their beats at once
+
+The coordinate generator starts a beat only with a credit in hand. The output FIFO
+holds ``OUT_DEPTH`` = 16 beats, more than the pipeline from C0 to the FIFO can hold,
+so ``pix_ready`` never reaches the pipeline.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work (core_clk, 909 ps)
+   * - C0
+     - Position update for every lane, kept as row, word column, sample within the
+       word and phase, so that no divide by 6 is needed. The eight bank addresses and
+       use bits of each lane are registered at the end of C0
+   * - C1
+     - Lane conflict and row miss check (compare, AND, OR tree) and the stall
+   * - C2
+     - Bank address register drives the macros
+   * - C3
+     - Macro read, bank and sample select, window register (16 samples per lane)
+   * - C4 to C7
+     - Four horizontal 4-tap filters, one vertical 4-tap filter, round and clamp
+   * - Out
+     - Output FIFO and the ``pix_ready`` handshake
+
+The stall from C1 drives hold multiplexers, never a clock gate. It is replicated by
+register group.
+
+Tile cache organization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Source row ``r`` of a strip lives in ring slot ``q = r mod 64``. Its 32 words, word
+offset ``o`` from the row's base word ``base/6``, go to bank
+``(2*q + base/6 + o) mod 8`` at address ``4*q + (o >> 3)``. The eight words of a
+window (four consecutive slots, two consecutive absolute words) then lie in eight
+different banks, and so do any eight consecutive words of one row. A bank word holds
+six samples in bits 59:0, as in memory.
+
+Refill beats wait in a staging buffer of four beats. In every cycle each waiting word
+whose bank no lane reads is written. When the buffer is full, a forced cycle writes
+the oldest waiting word of every bank and stalls the lanes. A row becomes valid once
+all its 32 words are written.
+
+Clocks, resets and clock gating
+-------------------------------
+
+Each unit has a root clock gate near the clock root. Its enable comes from a flop on
+the ungated clock whose input is the reset, OR the valid of a request registered by
+the upstream unit, OR the unit's own next busy state. A request is held until it is
+taken, so the gate is open by the time the unit must act on it, and the reset reaches
+every flop. Below the root gates, register groups have leaf gates from their pipeline
+enables. With no traffic only the packet parser, the status register, the enable
+flops and the synchronizers see a clock.
+
+Each domain's reset is used as it arrives, synchronous and active low, and reaches
+the other domain through a ``gdc_sync``. Both sides of both refill FIFOs are reset
+together: each side combines its own reset with the other side's synchronized reset,
+and neither side leaves reset until the other acknowledges.

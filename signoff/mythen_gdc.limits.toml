@@ -1,0 +1,82 @@
+# Mythen-GDC, the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned size ceiling: twice the 50,000-cell estimate
+cells = 100000
+
+[limits]
+# 3% per rail at 1.25 times full-load power is 2.4% at full-load power
+ir_drop_pct = 2.4
+
+[power]
+# enabled power of each macro
+macro_mw.fakeram_256x64 = 3.5
+macro_mw.fakeregfile_64x64 = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+# Gray pointer bits must arrive within one core_clk period
+max_delay_ns = 0.909
+
+# functional clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.0273]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.0375]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk", "fabric_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# functional ports
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan shift ports
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# sustained samples per lane per cycle on the reference warp
+[[goal]]
+figure = "bench_lane_rate"
+min = 0.8
