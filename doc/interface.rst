@@ -328,17 +328,21 @@ at byte ``8w`` from the row start, and bits 63:60 are ignored.
 Mesh life cycle
 ---------------
 
-A configuration packet starts a mesh. Its cells may arrive in any order. The mesh is
-complete when the fit engine has written the corner values of its last cell to the
-back vertex table, which happens after every cell of the configured mesh has been
-received once. Until the warp that uses it has swapped it in, a complete mesh holds
-back the next configuration or cell packet (``pkt_ready`` stays low on its header).
-So send each mesh's warp packet before the next mesh's packets. Warp packets are never
-held back this way.
+A configuration packet starts a mesh. Its cells may arrive in any order. Once every
+cell of the configured mesh has been received, the mesh is closed: until the warp
+that uses it has swapped it in, it holds back the next configuration or cell packet
+(``pkt_ready`` stays low on its header). So send each mesh's warp packet before the
+next mesh's packets. Warp packets are never held back this way. The mesh is complete
+when the fit engine has also written the corner values of its last cell to the back
+vertex table, and only a complete mesh can be swapped in.
 
-A configuration packet that arrives while the previous mesh is incomplete abandons
-it: it waits until the fit engine has finished the cell in progress, clears the back
-vertex table and the map of received cells, and sets the error bit.
+A configuration packet that arrives while the previous mesh is open, with at least
+one cell received and not all, abandons it: it waits until the fit engine has
+finished the cell in progress, clears the back vertex table and the map of received
+cells, and sets the error bit. A configuration packet with no cell received since
+the last configuration or swap replaces that configuration without an error. The
+fit-side configuration stays in place after a swap, so cells of a further mesh of
+the same size need no new configuration packet.
 
 Output order
 ------------
@@ -368,7 +372,8 @@ is the sum of the evaluations of the cells that share it divided by their count
 
     V[i][j] = sum >> log2(n)
 
-for the x and y coordinates alike.
+for the x and y coordinates alike. The sums are 32-bit two's complement values and
+wrap.
 
 Source position
 ~~~~~~~~~~~~~~~
@@ -429,8 +434,9 @@ strip, with tap rows and columns clamped to the source as above:
 * Source rows from ``max(high + 1, line(y))`` to ``min(bottom(y), line(y) + 59)``,
   where ``high`` is the greatest row taken so far in the strip, are taken now. Each
   gets the base column ``base = min(max(floor((left(y) - 24) / 12) * 12, 0), top_base)``
-  with ``top_base = max(floor((src_width - 192) / 12) * 12, 0)``. It holds source
-  samples ``base`` to ``base + 191``.
+  with ``top_base = max(ceil((src_width - 192) / 12) * 12, 0)``, so that the last
+  source column is always within reach. It holds source samples ``base`` to
+  ``base + 191``.
 * A window row with any tap column outside its source row's ``base .. base + 191`` is
   read as four zero samples and sets the error bit.
 

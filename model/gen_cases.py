@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import math
+import os
+import random
+import sys
+import time
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gdc_model.casefiles import write_case
+from gdc_model.engine import Engine
+from gdc_model.packets import Stream, cell_header, config_word, correspondence_word, warp_words
+from gdc_model.scenes import CellRows, Perspective, Rotation, correspondences, grid_points, random_points
+from gdc_model.source import Memory, make_image, row_stride
+from gdc_model.warp import MeshConfig, vertex_means
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+HUBER = 8
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+class Source:
+    def __init__(self, memory, base, width, height, seed):
+        self.base = base
+        self.stride = row_stride(width)
+        self.width = width
+        self.height = height
+        memory.store_image(base, self.stride, make_image(width, height, seed))
+
+    def fields(self):
+        return dict(src_base=self.base, src_stride=self.stride, src_width=self.width, src_height=self.height)
+
+
+def mesh_cells(config, mapping, rng, counts=16, noise=0, outlier_cells=()):
+    """Cell index -> correspondences for every cell of the mesh."""
+    cells = {}
+    for index in range(config.cells):
+        i = index % config.cols
+        j = index // config.cols
+        count = counts(index) if callable(counts) else counts
+        if count == 16:
+            points = grid_points(config.cell_size, 16)
+        else:
+            points = random_points(rng, config.cell_size, count)
+        outliers = (1 + index % 2) if index in outlier_cells else 0
+        cells[index] = correspondences(mapping, config.cell_size, i, j, points, rng, noise, outliers)
+    return cells
+
+
+def send_mesh(stream, config, cells, order=None):
+    stream.config(config.cols, config.rows, config.cell_log2, config.huber)
+    for index in order if order is not None else sorted(cells):
+        stream.cell(index, cells[index])
+
+
+def vertex_error(config, vertices, mapping):
+    """Worst distance in pixels between the vertices and the true mapping."""
+    worst = 0.0
+    size = config.cell_size
+    for (i, j), (x, y) in vertices.items():
+        sx, sy = mapping(Fraction(i * size), Fraction(j * size))
+        worst = max(worst, math.hypot(float(Fraction(x, 256) - sx), float(Fraction(y, 256) - sy)))
+    return worst
+
+
+def reference_warp(sense, offset):
+    return Rotation(2 * sense, (128, 64), width=256, rise=24, offset=offset)
+
+
+# cases
+
+@case
+def workload(rng, memory, stream):
+    source = Source(memory, 0x10000, 288, 184, seed=11)
+    mapping_a = reference_warp(1, (16, 12))
+    config_a = MeshConfig(8, 4, 5, HUBER)
+    cells_a = mesh_cells(config_a, mapping_a, rng, noise=2, outlier_cells=(3, 12, 21, 30))
+    send_mesh(stream, config_a, cells_a)
+    stream.warp(0, 0, 256, 128, **source.fields())
+
+    # next mesh, fitted during warp A
+    mapping_b = Rotation(-1, (128, 64), width=256, rise=12, offset=(20, 24))
+    config_b = MeshConfig(8, 4, 5, HUBER)
+    cells_b = mesh_cells(config_b, mapping_b, rng, counts=8, noise=2)
+    send_mesh(stream, config_b, cells_b, order=rng.sample(sorted(cells_b), len(cells_b)))
+    stream.warp(64, 40, 136, 24, **source.fields())
+    return [mapping_a, mapping_b]
+
+
+@case
+def mirror(rng, memory, stream):
+    source = Source(memory, 0x10000, 288, 184, seed=12)
+    mapping = reference_warp(-1, (16, 12))
+    config = MeshConfig(8, 4, 5, HUBER)
+    cells = mesh_cells(config, mapping, rng, noise=2, outlier_cells=(5, 10, 19, 28))
+    send_mesh(stream, config, cells)
+    stream.warp(0, 0, 256, 128, **source.fields())
+    return [mapping]
+
+
+@case
+def fit_only(rng, memory, stream):
+    mapping = reference_warp(1, (16, 12))
+    config = MeshConfig(8, 4, 5, HUBER)
+    cells = mesh_cells(config, mapping, rng, noise=2, outlier_cells=(2, 9, 23, 31))
+    send_mesh(stream, config, cells, order=rng.sample(sorted(cells), len(cells)))
+    return [mapping]
+
+
+@case
+def largest(rng, memory, stream):
+    source = Source(memory, 0x40000, 300, 232, seed=13)
+    mapping = Perspective(Fraction(101, 100), Fraction(-3, 100), 14,
+                          Fraction(2, 100), Fraction(98, 100), 10,
+                          Fraction(4, 100000), Fraction(-3, 100000))
+    config = MeshConfig(16, 12, 4, HUBER)
+    cells = mesh_cells(config, mapping, rng, counts=lambda index: 4 + index % 3, noise=1)
+    send_mesh(stream, config, cells)
+    stream.warp(0, 0, 256, 192, **source.fields())
+    return [mapping]
+
+
+@case
+def malformed(rng, memory, stream):
+    source = Source(memory, 0x20000, 160, 112, seed=14)
+    mapping = Rotation(1, (48, 32), offset=(Fraction(33, 10), Fraction(27, 10) + 8))
+    config = MeshConfig(6, 4, 4, HUBER)
+    cells = mesh_cells(config, mapping, rng, counts=5, noise=1)
+
+    # parser errors, then a clear
+    stream.cell(5, cells[5])
+    stream.clear()
+    stream.packet([7 << 60, 0x1234])
+    stream.packet([config_word(6, 4, 4, HUBER), 0])
+    stream.packet([cell_header(3, 4)] + [correspondence_word(*c) for c in cells[3][:3]])
+    stream.config(6, 13, 4, HUBER)
+    stream.config(6, 4, 9, HUBER)
+
+    # three cells of a mesh that the next configuration abandons
+    stream.config(6, 4, 4, HUBER)
+    for index in (0, 7, 14):
+        stream.cell(index, cells[index])
+
+    # 0 to 3 correspondences at corners, on edges and inside, and one singular cell
+    degenerate = {0: 0, 5: 1, 18: 2, 23: 3, 2: 0, 6: 1, 17: 2, 22: 3, 7: 0, 10: 1, 14: 2, 15: 3}
+    for index, count in degenerate.items():
+        cells[index] = cells[index][:count]
+    x, y, dx, dy = cells[9][0]
+    cells[9] = [(x, y, dx, dy)] * 8
+
+    # positions at or above 16 * C, which wrap
+    cells[1] = [(x + 256 * (1 + k % 3), y + 512, dx, dy) for k, (x, y, dx, dy) in enumerate(cells[1])]
+
+    # ignored header bits set, a duplicate, cells outside the mesh and a cell of 17
+    stream.packet([config_word(6, 4, 4, HUBER) | 0x5A5A5A5A])
+    order = [index for index in rng.sample(range(24), 24) if index != 20]
+    for number, index in enumerate(order):
+        words = [correspondence_word(*c) for c in cells[index]]
+        stream.packet([cell_header(index, len(words)) | (0x2AAAAAAAAAAA if number % 2 else 0)] + words)
+        if number == 4:
+            stream.cell(order[2], cells[order[0]])
+        if number == 9:
+            stream.cell(24, cells[1])
+            stream.cell(200, cells[1])
+        if number == 14:
+            stream.cell(11, cells[11] * 3 + cells[11][:2], count=17)
+
+    # the warp waits for the missing cell
+    stream.warp(0, 0, 96, 64, **source.fields())
+    stream.cell(20, cells[20])
+
+    # a mesh with another cell size while warp A runs
+    mapping_b = Rotation(-1, (64, 32), offset=(10, 12))
+    config_b = MeshConfig(2, 1, 6, HUBER)
+    cells_b = mesh_cells(config_b, mapping_b, rng, counts=6, noise=1)
+    send_mesh(stream, config_b, cells_b)
+    first, second, third = warp_words(4, 8, 120, 40, **source.fields())
+    stream.packet([first | 0x7FF << 48, second | 0xABCDEF << 40, third | 0x7FFFF << 29 | 0x7 << 13])
+    stream.warp(0, 0, 200, 64, reuse=True, **source.fields())
+    return [None, mapping_b]
+
+
+@case
+def outside(rng, memory, stream):
+    source = Source(memory, 0x8000, 240, 240, seed=15)
+    mapping = CellRows(16, [(40, 40), (40, 40), (0, 0), (-24, 40), (-24, 40), (-24, 40)])
+    config = MeshConfig(4, 6, 4, HUBER)
+    cells = mesh_cells(config, mapping, rng, counts=6)
+
+    # an empty cell row inside the mesh, and one cell far below its neighbours
+    for index in range(8, 12):
+        cells[index] = []
+    cells[19] = correspondences(CellRows(16, [(-24, 200)]), 16, 3, 4, random_points(rng, 16, 6))
+    send_mesh(stream, config, cells)
+    stream.warp(0, 0, 64, 96, **source.fields())
+    return [None]
+
+
+@case
+def tall(rng, memory, stream):
+    source = Source(memory, 0x20000, 300, 800, seed=16)
+    mapping = Rotation(2, (64, 384), height=768, drift=48, offset=(70, 16))
+    config = MeshConfig(2, 12, 6, HUBER)
+    cells = mesh_cells(config, mapping, rng, counts=8, noise=1)
+    send_mesh(stream, config, cells)
+    stream.warp(0, 0, 128, 768, **source.fields())
+    return [mapping]
+
+
+@case
+def small(rng, memory, stream):
+    source = Source(memory, 0x1000, 120, 96, seed=17)
+    mapping_a = Rotation(Fraction(3, 2), (32, 32), width=64, rise=6, offset=(20, 12))
+    config_a = MeshConfig(2, 2, 5, HUBER)
+    cells_a = mesh_cells(config_a, mapping_a, rng, noise=1, outlier_cells=(1,))
+    send_mesh(stream, config_a, cells_a)
+    stream.warp(0, 0, 64, 64, **source.fields())
+
+    mapping_b = Rotation(-2, (32, 32), offset=(30, 18))
+    config_b = MeshConfig(2, 2, 5, HUBER)
+    cells_b = mesh_cells(config_b, mapping_b, rng, counts=8, noise=1)
+    send_mesh(stream, config_b, cells_b)
+    stream.warp(0, 16, 64, 32, **source.fields())
+    stream.warp(8, 8, 48, 48, reuse=True, **source.fields())
+    return [mapping_a, mapping_b, mapping_b]
+
+
+def generate(name, output):
+    rng = random.Random(name)
+    memory = Memory()
+    stream = Stream()
+    mappings = CASES[name](rng, memory, stream)
+    engine = Engine(memory).run(stream.words)
+    if engine.partial:
+        raise RuntimeError(f"{name}: stream ends inside a packet")
+    summary = write_case(os.path.join(output, name), stream, memory, engine)
+    tables = [(warp.config, warp.vertices) for warp in engine.warps]
+    if engine.complete:
+        tables.append((engine.config, vertex_means(engine.config, engine.sums)))
+    errors = [vertex_error(config, vertices, mapping) for (config, vertices), mapping in zip(tables, mappings)
+              if mapping]
+    return engine, summary, errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--log", action="store_true", help="print the model's event log")
+    arguments = parser.parse_args()
+
+    for name in arguments.cases or CASES:
+        start = time.time()
+        engine, summary, errors = generate(name, arguments.output)
+        words, beats, error, first, warps, axi = summary[2]
+        worst = f", worst vertex error {max(errors):.3f} px" if errors else ""
+        print(f"{name}: {words} packet words, {warps} warps, {beats} beats at 2 lanes "
+              f"(first warp {first}), {axi} read beats, status_error {error}{worst} "
+              f"({time.time() - start:.1f} s)", flush=True)
+        for warp in engine.warps:
+            strips = ", ".join(f"{s.rows_taken} rows, bases {min(s.bases)}-{max(s.bases)}, "
+                               f"columns {s.min_column}-{s.max_column}" for s in warp.strips)
+            print(f"  warp {warp.command.width} x {warp.command.height}: {strips}; clamps "
+                  f"{warp.release_clamps} release, {warp.limit_clamps} limit, {warp.span_misses} span")
+        if arguments.log:
+            for line in engine.log:
+                print("  " + line)
+
+
+if __name__ == "__main__":
+    main()
