@@ -331,7 +331,7 @@ Mesh life cycle
 A configuration packet starts a mesh. Its cells may arrive in any order. Once every
 cell of the configured mesh has been received, the mesh is closed: until the warp
 that uses it has swapped it in, it holds back the next configuration or cell packet
-(``pkt_ready`` stays low on its header). So send each mesh's warp packet before the
+(its header word is taken, and ``pkt_ready`` then stays low until the swap). So send each mesh's warp packet before the
 next mesh's packets. Warp packets are never held back this way. The mesh is complete
 when the fit engine has also written the corner values of its last cell to the back
 vertex table, and only a complete mesh can be swapped in.
@@ -515,7 +515,9 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, synchronous to its clock and at least
-4 cycles long. Either reset reaches the other domain through a synchronizer.
+4 cycles long. Either reset reaches the other domain through a synchronizer. At power-up
+both resets must be low together for at least 4 cycles of the slower clock, so that
+both sides of the refill FIFOs start from a known state.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +529,8 @@ Each clock domain has its own active-low reset, synchronous to its clock and at 
      - ``pkt_ready``, ``pix_valid``, ``status_error`` are 0 and ``status_busy`` is 0.
        The fabric side holds ``axi_rready`` high to drain every outstanding burst,
        finishes the address handshake of a request already offered, and issues no new
-       request
+       request later than 3 ``fabric_clk`` cycles and 1 ``core_clk`` cycle after
+       ``core_rst_n`` falls, the time that the reset takes to cross
      - Packets are accepted from the first cycle after the end, while the fabric side
        finishes draining; a warp waits for the drain. The mesh state, both vertex
        tables and the queue are empty

@@ -1,0 +1,832 @@
+// Mythen-GDC top-level testbench
+`timescale 1ns/1ps
+
+module mythen_gdc_tb;
+
+  localparam int LANES = 2;
+
+  localparam int PACKET_LIMIT = 65536;
+  localparam int BEAT_LIMIT = 1 << 20;
+  localparam int META_WORDS = 16;
+  localparam int STALL_LIMIT = 100000;
+  localparam int FAILURE_LIMIT = 10;
+  localparam int IDLE_CYCLES = 4000;
+  localparam real LANE_RATE_MIN = 0.8;
+  localparam real FABRIC_PERIOD_NS = 1.25;
+
+  // clocks, resets and test
+  logic core_clk;
+  logic core_rst_n;
+  logic fabric_clk;
+  logic fabric_rst_n;
+  logic scan_en;
+
+  // packets
+  logic        pkt_valid;
+  logic        pkt_ready;
+  logic [63:0] pkt_data;
+  logic        pkt_last;
+
+  // pixels
+  logic                pix_valid;
+  logic                pix_ready;
+  logic [10*LANES-1:0] pix_data;
+  logic [LANES-1:0]    pix_keep;
+  logic                pix_last;
+
+  // status
+  logic status_busy;
+  logic status_error;
+
+  // AXI read
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  mythen_gdc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fabric_clk  (fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .scan_en     (scan_en),
+    .pkt_valid   (pkt_valid),
+    .pkt_ready   (pkt_ready),
+    .pkt_data    (pkt_data),
+    .pkt_last    (pkt_last),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .pix_data    (pix_data),
+    .pix_keep    (pix_keep),
+    .pix_last    (pix_last),
+    .status_busy (status_busy),
+    .status_error(status_error),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  // memory settings
+  int          latency_min;
+  int          latency_max;
+  int          arready_stall_percent;
+  int          rvalid_gap_percent;
+  logic        hold_arready;
+  int          error_beat;
+  int unsigned seed;
+
+  gdc_tb_axi_memory u_memory (
+    .clk                  (fabric_clk),
+    .rst_n                (fabric_rst_n),
+    .latency_min          (latency_min),
+    .latency_max          (latency_max),
+    .arready_stall_percent(arready_stall_percent),
+    .rvalid_gap_percent   (rvalid_gap_percent),
+    .hold_arready         (hold_arready),
+    .error_beat           (error_beat),
+    .seed                 (seed),
+    .arid                 (axi_arid),
+    .araddr               (axi_araddr),
+    .arlen                (axi_arlen),
+    .arsize               (axi_arsize),
+    .arburst              (axi_arburst),
+    .arvalid              (axi_arvalid),
+    .arready              (axi_arready),
+    .rid                  (axi_rid),
+    .rdata                (axi_rdata),
+    .rresp                (axi_rresp),
+    .rlast                (axi_rlast),
+    .rvalid               (axi_rvalid),
+    .rready               (axi_rready)
+  );
+
+  longint axi_requested_beats;
+  longint axi_returned_beats;
+  longint axi_requests;
+  int     axi_outstanding;
+  int     axi_failures;
+
+  gdc_tb_axi_monitor u_axi_monitor (
+    .clk            (fabric_clk),
+    .fabric_rst_n   (fabric_rst_n),
+    .core_rst_n     (core_rst_n),
+    .arid           (axi_arid),
+    .araddr         (axi_araddr),
+    .arlen          (axi_arlen),
+    .arsize         (axi_arsize),
+    .arburst        (axi_arburst),
+    .arvalid        (axi_arvalid),
+    .arready        (axi_arready),
+    .rresp          (axi_rresp),
+    .rvalid         (axi_rvalid),
+    .rready         (axi_rready),
+    .requested_beats(axi_requested_beats),
+    .returned_beats (axi_returned_beats),
+    .requests       (axi_requests),
+    .outstanding    (axi_outstanding),
+    .failures       (axi_failures)
+  );
+
+  logic abort_window;
+  int   port_failures;
+
+  gdc_tb_port_monitor #(
+    .LANES(LANES)
+  ) u_port_monitor (
+    .clk         (core_clk),
+    .core_rst_n  (core_rst_n),
+    .abort_window(abort_window),
+    .pkt_ready   (pkt_ready),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .pix_data    (pix_data),
+    .pix_keep    (pix_keep),
+    .pix_last    (pix_last),
+    .status_busy (status_busy),
+    .status_error(status_error),
+    .failures    (port_failures)
+  );
+
+  // case contents
+  string       test_name;
+  string       case_name;
+  logic [64:0] packet_words [0:PACKET_LIMIT-1];
+  logic [33:0] expected_beats [0:BEAT_LIMIT-1];
+  logic [31:0] meta [0:META_WORDS-1];
+  int          packet_total;
+  int          beat_total;
+  int          meta_error;
+  int          warp_a_beats;
+  int          warp_total;
+  int          axi_beats_expected;
+  int          cell_packets;
+
+  // run settings
+  real         period_ns;
+  int          expected_error;
+  bit          check_axi_beats;
+  bit          measure_rate;
+  string       rate_figure;
+  int          pix_ready_percent;
+  int          pkt_gap_percent;
+  longint      watchdog_cycles;
+  int unsigned random_state;
+
+  // driver and sink state
+  longint      cycle;
+  int          packet_index;
+  int          packet_limit;
+  longint      last_word_cycle;
+  longint      first_word_cycle;
+  longint      first_word_due;
+  longint      stream_done_cycle;
+  real         first_word_time;
+  real         stream_done_time;
+  bit          core_seen_reset;
+  bit          core_reset_before;
+  int          beat_index;
+  longint      last_progress_cycle;
+  longint      progress_marker;
+  int          bench_failures;
+  longint      warp_first_cycle;
+  longint      warp_last_cycle;
+  longint      warp_samples;
+  bit          finished;
+  bit          stopped;
+
+  // fabric reset abort
+  bit          abort_pending;
+  bit          abort_quiet;
+  real         abort_time;
+  int          late_beats;
+
+  function automatic int unsigned xorshift(int unsigned value);
+    int unsigned next;
+    next = value;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic int random_below(int limit);
+    random_state = xorshift(random_state);
+    return int'(random_state % unsigned'(limit));
+  endfunction
+
+  function automatic int keep_count(logic [LANES-1:0] keep);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = count + int'(keep[lane]);
+    end
+    return count;
+  endfunction
+
+  task automatic fail(string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    bench_failures = bench_failures + 1;
+  endtask
+
+  function automatic int total_failures();
+    return bench_failures + axi_failures + port_failures;
+  endfunction
+
+  // Print the verdict as the last line and stop
+  task automatic stop_run(string reason);
+    if (stopped) begin
+      return;
+    end
+    if (reason != "") begin
+      fail(reason);
+    end
+    stopped = 1;
+    if (total_failures() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures in run %s", total_failures(), test_name);
+    end
+    $finish;
+  endtask
+
+  // core clock from +period_ns, split into whole picoseconds
+  int core_high_ps;
+  int core_low_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    core_low_ps = int'(period_ns * 1000.0) / 2;
+    core_high_ps = int'(period_ns * 1000.0) - core_low_ps;
+    core_clk = 1'b0;
+    forever begin
+      #(real'(core_low_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(real'(core_high_ps) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // fabric clock, started off the core clock's phase
+  initial begin
+    fabric_clk = 1'b0;
+    #0.2;
+    forever begin
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Read one case folder written by the model's generator
+  task automatic load_case();
+    string folder;
+    string path;
+    int    handle;
+    bit    header;
+
+    folder = $sformatf("tests/cases/%s", case_name);
+    path = $sformatf("%s/meta_l%0d.memh", folder, LANES);
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      stop_run($sformatf("case file %s is missing", path));
+      return;
+    end
+    $fclose(handle);
+    for (int index = 0; index < META_WORDS; index++) begin
+      meta[index] = '0;
+    end
+    $readmemh(path, meta);
+
+    packet_total = int'(meta[0]);
+    beat_total = int'(meta[1]);
+    meta_error = int'(meta[2]);
+    warp_a_beats = int'(meta[3]);
+    warp_total = int'(meta[4]);
+    axi_beats_expected = int'(meta[5]);
+    $display("bench: case %s, %0d packet words, %0d beats (%0d in the first warp), %0d warps, %0d AXI beats, error %0d",
+             case_name, packet_total, beat_total, warp_a_beats, warp_total, axi_beats_expected, meta_error);
+    if (packet_total < 1 || packet_total > PACKET_LIMIT || beat_total > BEAT_LIMIT
+        || warp_a_beats > beat_total || meta_error > 1) begin
+      stop_run($sformatf("case %s has meta values out of range", case_name));
+      return;
+    end
+
+    path = $sformatf("%s/packets.memh", folder);
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      stop_run($sformatf("case file %s is missing", path));
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, packet_words, 0, packet_total - 1);
+
+    if (beat_total > 0) begin
+      path = $sformatf("%s/expected_l%0d.memh", folder, LANES);
+      handle = $fopen(path, "r");
+      if (handle == 0) begin
+        stop_run($sformatf("case file %s is missing", path));
+      end
+      $fclose(handle);
+      $readmemh(path, expected_beats, 0, beat_total - 1);
+      for (int index = 0; index < beat_total; index++) begin
+        if ((expected_beats[index][32:30] >> LANES) != '0 || (expected_beats[index][29:0] >> (10 * LANES)) != '0) begin
+          stop_run($sformatf("expected beat %0d has bits set beyond %0d lanes", index, LANES));
+          return;
+        end
+      end
+    end
+
+    path = $sformatf("%s/source.memh", folder);
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      stop_run($sformatf("case file %s is missing", path));
+      return;
+    end
+    $fclose(handle);
+    u_memory.load(path);
+
+    // count the cell packets for the watchdog
+    cell_packets = 0;
+    header = 1;
+    for (int index = 0; index < packet_total; index++) begin
+      if (header && packet_words[index][63:60] == 4'd2) begin
+        cell_packets = cell_packets + 1;
+      end
+      header = packet_words[index][64];
+    end
+  endtask
+
+  // core-side driver, sink and watchdogs
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+
+    // fabric reset abort window
+    if (abort_pending && $realtime > abort_time + 4.0 * period_ns) begin
+      $display("bench: %0d beats left after fabric_rst_n fell", late_beats);
+      if (late_beats > 3) begin
+        fail($sformatf("%0d pixel beats after fabric_rst_n fell, at most 3 allowed", late_beats));
+      end
+      if (beat_index < warp_a_beats) begin
+        beat_index = warp_a_beats;
+      end
+      abort_pending = 0;
+      abort_quiet = 1;
+    end
+    if (abort_quiet && pix_valid === 1'b1) begin
+      fail("pix_valid high more than 3 core_clk cycles after fabric_rst_n fell, before it rose");
+    end
+
+    // pixel sink
+    if (core_seen_reset && pix_valid === 1'b1 && pix_ready === 1'b1) begin
+      last_progress_cycle = cycle;
+      if (abort_pending && $realtime > abort_time) begin
+        late_beats = late_beats + 1;
+      end
+      if (beat_index >= beat_total) begin
+        fail($sformatf("beat %0d beyond the %0d expected: data %h keep %b last %b",
+                       beat_index, beat_total, pix_data, pix_keep, pix_last));
+      end else begin
+        if ({pix_last, pix_keep, pix_data} !== {expected_beats[beat_index][33],
+                                                 expected_beats[beat_index][30 +: LANES],
+                                                 expected_beats[beat_index][0 +: 10*LANES]}) begin
+          fail($sformatf("beat %0d: expected data %h keep %b last %b, seen data %h keep %b last %b",
+                         beat_index, expected_beats[beat_index][0 +: 10*LANES],
+                         expected_beats[beat_index][30 +: LANES], expected_beats[beat_index][33],
+                         pix_data, pix_keep, pix_last));
+        end
+        if (beat_index < warp_a_beats) begin
+          warp_samples = warp_samples + longint'(keep_count(pix_keep));
+        end
+        if (beat_index == 0 && measure_rate) begin
+          warp_first_cycle = cycle;
+          $display("FIGURE warp_start_ns %0.3f", $realtime);
+        end
+        if (beat_index == warp_a_beats - 1 && measure_rate) begin
+          warp_last_cycle = cycle;
+          $display("FIGURE warp_end_ns %0.3f", $realtime);
+          report_rate();
+        end
+      end
+      beat_index = beat_index + 1;
+      if (beat_index % 8192 == 0) begin
+        $display("bench: %0d of %0d beats at %0.3f ns", beat_index, beat_total, $realtime);
+      end
+    end
+
+    // sink readiness
+    if (pix_ready_percent >= 100) begin
+      pix_ready <= 1'b1;
+    end else begin
+      pix_ready <= (random_below(100) < pix_ready_percent);
+    end
+
+    // first word offered as the core reset ends
+    if (core_reset_before && core_rst_n === 1'b1 && packet_limit > 0) begin
+      first_word_due = cycle + 1;
+    end
+    if (first_word_due != 0 && cycle > first_word_due) begin
+      fail("first packet word offered as core_rst_n rose was not taken in the first cycle after the reset");
+      first_word_due = 0;
+    end
+
+    // packet driver: a core reset restarts the stream at its first word
+    if (core_rst_n !== 1'b1) begin
+      packet_index = 0;
+    end else if (core_seen_reset && pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
+      last_progress_cycle = cycle;
+      last_word_cycle = cycle;
+      if (packet_index == 0) begin
+        first_word_cycle = cycle;
+        first_word_time = $realtime;
+      end
+      packet_index = packet_index + 1;
+      first_word_due = 0;
+    end
+    if (core_rst_n !== 1'b1 || !(pkt_valid === 1'b1 && pkt_ready !== 1'b1)) begin
+      if (packet_index < packet_limit && (core_rst_n !== 1'b1 || packet_index == 0 || random_below(100) >= pkt_gap_percent)) begin
+        pkt_valid <= 1'b1;
+        pkt_data <= packet_words[packet_index][63:0];
+        pkt_last <= packet_words[packet_index][64];
+      end else begin
+        pkt_valid <= 1'b0;
+        pkt_data <= '0;
+        pkt_last <= 1'b0;
+      end
+    end
+
+    // busy while pixel beats are still due
+    if (core_rst_n === 1'b1 && packet_index == packet_total && packet_total > 0 && cycle > last_word_cycle + 4
+        && beat_index < beat_total && !abort_pending && !abort_quiet && status_busy !== 1'b1) begin
+      fail($sformatf("status_busy low with beat %0d of %0d still due", beat_index, beat_total));
+    end
+
+    // watchdogs
+    if (axi_requested_beats + axi_returned_beats != progress_marker) begin
+      progress_marker = axi_requested_beats + axi_returned_beats;
+      last_progress_cycle = cycle;
+    end
+    if (!finished && cycle - last_progress_cycle > longint'(STALL_LIMIT)) begin
+      stop_run($sformatf("watchdog: no transfer on any port for %0d cycles, %0d of %0d packet words and %0d of %0d beats done, status_busy %b",
+                         STALL_LIMIT, packet_index, packet_total, beat_index, beat_total, status_busy));
+    end
+    if (!finished && cycle > watchdog_cycles) begin
+      stop_run($sformatf("watchdog: run longer than %0d cycles, %0d of %0d packet words and %0d of %0d beats done",
+                         watchdog_cycles, packet_index, packet_total, beat_index, beat_total));
+    end
+    if (total_failures() >= FAILURE_LIMIT) begin
+      stop_run("stopped at the failure limit");
+    end
+
+    core_reset_before = (core_rst_n !== 1'b1);
+    if (core_rst_n === 1'b0) begin
+      core_seen_reset = 1;
+    end
+  end
+
+  task automatic report_rate();
+    real rate;
+    longint cycles;
+    cycles = warp_last_cycle - warp_first_cycle + 1;
+    rate = real'(warp_samples) / (real'(LANES) * real'(cycles));
+    $display("bench: first warp %0d samples in %0d cycles", warp_samples, cycles);
+    $display("FIGURE %s %0.4f", rate_figure, rate);
+    if (test_name == "workload" && rate < LANE_RATE_MIN) begin
+      fail($sformatf("lane rate %0.4f below %0.2f", rate, LANE_RATE_MIN));
+    end
+  endtask
+
+  // Wait for every beat and for status_busy to fall, then check the totals
+  task automatic finish_stream(longint axi_base);
+    while (!(packet_index == packet_limit && beat_index >= beat_total && status_busy === 1'b0
+             && cycle > last_word_cycle + 8)) begin
+      @(posedge core_clk);
+    end
+    stream_done_cycle = cycle;
+    stream_done_time = $realtime;
+    $display("bench: stream done at %0.3f ns, cycle %0d", $realtime, cycle);
+    finished = 1;
+
+    // watch for stray beats and requests
+    repeat (64) begin
+      @(posedge core_clk);
+    end
+    if (status_busy !== 1'b0) begin
+      fail("status_busy rose again with no work");
+    end
+    if (status_error !== expected_error[0]) begin
+      fail($sformatf("status_error %b at the end, expected %0d", status_error, expected_error));
+    end
+    if (axi_outstanding != 0) begin
+      fail($sformatf("%0d AXI beats still outstanding at the end", axi_outstanding));
+    end
+    $display("bench: %0d AXI requests, %0d read beats since the last reset, %0d expected",
+             axi_requests, axi_requested_beats - axi_base, axi_beats_expected);
+    if (check_axi_beats && axi_requested_beats - axi_base != longint'(axi_beats_expected)) begin
+      fail($sformatf("%0d AXI read beats, expected %0d", axi_requested_beats - axi_base, axi_beats_expected));
+    end
+  endtask
+
+  // Release both resets after the minimum of four cycles
+  task automatic power_on_reset();
+    fork
+      begin
+        repeat (4) begin
+          @(posedge core_clk);
+        end
+        core_rst_n <= 1'b1;
+      end
+      begin
+        repeat (4) begin
+          @(posedge fabric_clk);
+        end
+        fabric_rst_n <= 1'b1;
+      end
+    join
+    $display("bench: resets released at %0.3f ns", $realtime);
+  endtask
+
+  task automatic run_idle();
+    logic [11*LANES+4:0] core_outputs;
+    logic [58:0]         fabric_outputs;
+
+    repeat (20) begin
+      @(posedge core_clk);
+    end
+    core_outputs = {pkt_ready, pix_valid, pix_data, pix_keep, pix_last, status_busy, status_error};
+    fabric_outputs = {axi_arvalid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid, axi_rready};
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    repeat (IDLE_CYCLES) begin
+      @(posedge core_clk);
+      if ({pkt_ready, pix_valid, pix_data, pix_keep, pix_last, status_busy, status_error} !== core_outputs) begin
+        fail("core-side output changed with no traffic");
+        core_outputs = {pkt_ready, pix_valid, pix_data, pix_keep, pix_last, status_busy, status_error};
+      end
+      if ({axi_arvalid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid, axi_rready} !== fabric_outputs) begin
+        fail("AXI output changed with no traffic");
+        fabric_outputs = {axi_arvalid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid, axi_rready};
+      end
+    end
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    if (pix_valid !== 1'b0 || status_busy !== 1'b0 || status_error !== 1'b0) begin
+      fail($sformatf("pix_valid %b, status_busy %b, status_error %b with no traffic", pix_valid, status_busy, status_error));
+    end
+    if (axi_requests != 0) begin
+      fail($sformatf("%0d AXI requests with no traffic", axi_requests));
+    end
+    finished = 1;
+  endtask
+
+  // Reset the core alone while a request waits for axi_arready
+  task automatic run_core_reset();
+    int     trigger;
+    int     length;
+    int     drain_cycles;
+    longint axi_base;
+
+    // trigger early in warp A, while its rows are still being fetched
+    trigger = 1 + warp_a_beats / 16 + random_below(warp_a_beats / 4 + 1);
+    wait (beat_index >= trigger);
+    hold_arready = 1'b1;
+    repeat (4000) begin
+      @(posedge fabric_clk);
+      if (axi_arvalid === 1'b1) begin
+        break;
+      end
+    end
+    if (axi_arvalid !== 1'b1) begin
+      fail("no AXI request waited for axi_arready, so the reset could not meet one");
+    end else begin
+      $display("bench: request at %h waits for axi_arready", axi_araddr);
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    $display("bench: core_rst_n low at beat %0d, %0.3f ns, %0d AXI beats outstanding",
+             beat_index, $realtime, axi_outstanding);
+
+    // let the waiting request through during the reset
+    repeat (10) begin
+      @(posedge fabric_clk);
+    end
+    hold_arready = 1'b0;
+    length = 24 + random_below(17);
+    repeat (length - 10) begin
+      @(posedge core_clk);
+    end
+    core_rst_n <= 1'b1;
+    @(posedge core_clk);
+    axi_base = axi_requested_beats;
+    beat_index = 0;
+    warp_samples = 0;
+    $display("bench: core_rst_n high at %0.3f ns with %0d AXI beats outstanding, stream sent again",
+             $realtime, axi_outstanding);
+
+    // busy while the fabric side drains
+    drain_cycles = 0;
+    while (axi_outstanding > 0) begin
+      @(posedge core_clk);
+      drain_cycles = drain_cycles + 1;
+      if (drain_cycles > 2 && axi_outstanding > 0 && status_busy !== 1'b1) begin
+        fail("status_busy low while the fabric side drains after the core reset");
+      end
+    end
+    $display("bench: drain ended %0d cycles after the core reset", drain_cycles);
+    finish_stream(axi_base);
+  endtask
+
+  // Reset the AXI port alone in the first warp, then finish the stream
+  task automatic run_fabric_reset();
+    int trigger;
+
+    if (warp_total < 2 || beat_total <= warp_a_beats) begin
+      stop_run($sformatf("case %s has no second warp to follow the fabric reset", case_name));
+      return;
+    end
+    trigger = 1 + warp_a_beats / 4 + random_below(warp_a_beats / 2 + 1);
+    wait (beat_index >= trigger);
+
+    // hold the packet stream after the word on offer until the reset ends
+    packet_limit = packet_index;
+    $display("bench: packet stream held at word %0d of %0d", packet_index, packet_total);
+    repeat (random_below(8)) begin
+      @(posedge fabric_clk);
+    end
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    abort_time = $realtime;
+    late_beats = 0;
+    abort_window = 1'b1;
+    abort_pending = 1;
+    $display("bench: fabric_rst_n low at beat %0d, %0.3f ns", beat_index, $realtime);
+    repeat (4 + random_below(9)) begin
+      @(posedge fabric_clk);
+    end
+    fabric_rst_n <= 1'b1;
+    @(posedge fabric_clk);
+
+    // next packet word in the first core cycle after the reset ends
+    @(posedge core_clk);
+    abort_quiet = 0;
+    packet_limit = packet_total;
+    $display("bench: fabric_rst_n high at %0.3f ns, packets resume at word %0d", $realtime, packet_index);
+    repeat (4) begin
+      @(posedge core_clk);
+    end
+    abort_window = 1'b0;
+    finish_stream(0);
+  endtask
+
+  initial begin
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    scan_en = 1'b0;
+    pkt_valid = 1'b0;
+    pkt_data = '0;
+    pkt_last = 1'b0;
+    pix_ready = 1'b1;
+    hold_arready = 1'b0;
+    abort_window = 1'b0;
+    bench_failures = 0;
+    cycle = 0;
+    packet_index = 0;
+    packet_limit = 0;
+    packet_total = 0;
+    beat_total = 0;
+    beat_index = 0;
+    meta_error = 0;
+    warp_a_beats = 0;
+    warp_total = 0;
+    axi_beats_expected = 0;
+    cell_packets = 0;
+    last_word_cycle = 0;
+    first_word_cycle = 0;
+    first_word_due = 0;
+    stream_done_cycle = 0;
+    first_word_time = 0.0;
+    stream_done_time = 0.0;
+    core_seen_reset = 0;
+    core_reset_before = 0;
+    last_progress_cycle = 0;
+    progress_marker = 0;
+    warp_first_cycle = 0;
+    warp_last_cycle = 0;
+    warp_samples = 0;
+    finished = 0;
+    stopped = 0;
+    abort_pending = 0;
+    abort_quiet = 0;
+    abort_time = 0.0;
+    late_beats = 0;
+    latency_min = 80;
+    latency_max = 80;
+    arready_stall_percent = 0;
+    rvalid_gap_percent = 0;
+    error_beat = -1;
+    pix_ready_percent = 100;
+    pkt_gap_percent = 0;
+    check_axi_beats = 1;
+    measure_rate = 0;
+    rate_figure = "lane_rate";
+
+    // choose the run
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = seed * 32'd747796405 + 32'd2891336453;
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    case (test_name)
+      "workload", "mirror", "fit_only", "largest", "malformed", "outside", "tall": case_name = test_name;
+      "idle": case_name = "";
+      default: case_name = "small";
+    endcase
+    if (test_name != "idle") begin
+      void'($value$plusargs("case=%s", case_name));
+    end
+    $display("bench: test %s, case %s, seed %0d, core_clk %0d ps", test_name, case_name, seed, core_low_ps + core_high_ps);
+
+    // set up the run
+    case (test_name)
+      "workload": begin
+        measure_rate = 1;
+      end
+      "mirror": begin
+        measure_rate = 1;
+        rate_figure = "mirror_lane_rate";
+      end
+      "backpressure": begin
+        latency_min = 20;
+        latency_max = 200;
+        arready_stall_percent = 30;
+        rvalid_gap_percent = 20;
+        pix_ready_percent = 70;
+        pkt_gap_percent = 20;
+      end
+      "fabric_reset": begin
+        check_axi_beats = 0;
+      end
+      "axi_error": begin
+        error_beat = 3 + random_below(13);
+      end
+      "fit_only", "largest", "malformed", "outside", "tall", "core_reset", "idle": begin
+      end
+      default: begin
+        stop_run($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    if (case_name != "" && !stopped) begin
+      load_case();
+    end
+    expected_error = meta_error;
+    if (test_name == "fabric_reset" || test_name == "axi_error") begin
+      expected_error = 1;
+    end
+    packet_limit = packet_total;
+    watchdog_cycles = 50000 + 5000 * longint'(cell_packets) + 40 * longint'(beat_total)
+                      + 40 * longint'(axi_beats_expected) + 8 * longint'(packet_total);
+
+    if (!stopped) begin
+      power_on_reset();
+
+      case (test_name)
+        "idle": run_idle();
+        "core_reset": run_core_reset();
+        "fabric_reset": run_fabric_reset();
+        default: finish_stream(0);
+      endcase
+
+      if (test_name == "fit_only") begin
+        $display("FIGURE fit_start_ns %0.3f", first_word_time);
+        $display("FIGURE fit_end_ns %0.3f", stream_done_time);
+        $display("FIGURE fit_cycles %0d", stream_done_cycle - first_word_cycle);
+      end
+      stop_run("");
+    end
+  end
+
+endmodule
