@@ -300,8 +300,10 @@ Pipeline
      - Bank address register drives the macros
    * - C3
      - Macro read, bank and sample select, window register (16 samples per lane)
-   * - C4 to C7
-     - Four horizontal 4-tap filters, one vertical 4-tap filter, round and clamp
+   * - C4 to C8
+     - Phase coefficient ROM and tap differences, four horizontal 4-tap filters, one
+       vertical 4-tap filter, round and clamp (five stages, because the ROM read and
+       the first multiply do not fit one cycle together)
    * - Out
      - Output FIFO and the ``pix_ready`` handshake
 
@@ -338,3 +340,80 @@ Each domain's reset is used as it arrives, synchronous and active low, and reach
 the other domain through a ``gdc_sync``. Both sides of both refill FIFOs are reset
 together: each side combines its own reset with the other side's synchronized reset,
 and neither side leaves reset until the other acknowledges.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+At the SS corner (0.63 V, 100 C) the setup uncertainty is 3% of each period, 27 ps of
+``core_clk`` and 38 ps of ``fabric_clk``, and every cell and net carries a 5% late
+derate. The macros have only a typical view, so they carry 10% in its place. That
+leaves about 880 ps of ``core_clk`` for logic, wire and the capturing register.
+
+The one-cycle read from the cache banks sets the tightest budget in the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the C3 path
+     - Budget (ps)
+   * - Bank clock to output, 218 x 1.10 x 1.05
+     - 252
+   * - Route from a bank at the far end of the channel to the lanes, about 220 um
+     - 120
+   * - Bank select (8 to 1 per window word) and sample select (6 to 1)
+     - 260
+   * - Window register setup and clock skew
+     - 90
+   * - Uncertainty
+     - 27
+   * - Left for placement
+     - 160
+
+The C1 stall (compare, AND, OR tree across the lanes' use bits, then the fan-out of
+the replicated enables to the hold multiplexers) is planned at about 11 gate stages
+and 100 ps of fan-out buffering, about 500 ps in all.
+
+Ports
+~~~~~
+
+The port budgets count from the mean clock arrival at the registers. Inputs arrive
+360 ps after the clock at the packet port, so a packet word must reach its first
+register within about 520 ps, which the pins on the arm's east edge next to the
+ingress buffers allow. Pixel outputs must leave their registers 450 ps before the
+next edge and drive 10 fF, so every pixel output comes straight from a register in
+the output FIFO, placed near the south edge. The AXI ports have 560 ps each way
+against a 1250 ps period, so their registers sit at the west end of the south band
+with the refill unit.
+
+Power
+~~~~~
+
+With no traffic only the packet parser, the status register, the enable flops of
+the root gates and the synchronizers see a clock, a few hundred flops against about
+15,000, so the clock tree below the root gates and every gated flop are quiet. The
+idle figure is then set by leakage and the ungated part of the clock tree, which
+keeps it well under the specification's 15% of full load. The fit-only load
+clocks the ingress, the fit engine and the vertex table, about a fifth of the
+flops, against the 35% bar.
+
+Static IR drop is linear in the load currents, so the specification's 3% at 1.25
+times full-load power is 2.4% at full load, which is the bar that sign-off applies.
+Each 256x64 macro counts 3.5 mW and each two-port macro 2.0 mW, all of them enabled,
+which is conservative. These figures rest on stated macro power and a typical-only
+macro model, so the drop is an estimate.
+
+Verification
+------------
+
+A bit-accurate Python model of the fit and the warp (*Mythen-GDC reference model*)
+produces the packet streams, the source images and the expected output beats of
+every case. The self-checking top-level testbench (*Mythen-GDC verification*)
+compares every output beat with the model's, and its workload run measures the
+lane rate on the reference warp: a 256 x 128 output region with an 8 x 4 mesh of
+32 x 32 pixel cells, whose source is the output rotated by 2 degrees about the
+region's centre plus a vertical shift rising by 24 rows from the left edge to the
+right edge, with the next mesh fitted during the warp, the sink always ready and
+the memory answering 80 ``fabric_clk`` cycles after each request.
