@@ -95,7 +95,7 @@ module gdc_tb_axi_memory #(
       seeded = 1;
     end
 
-    // interconnect reset drops every request in flight
+    // drop every request in flight on the interconnect reset
     if (!rst_n) begin
       request_address.delete();
       request_beats.delete();

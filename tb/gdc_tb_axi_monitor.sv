@@ -20,6 +20,7 @@ module gdc_tb_axi_monitor (
   output longint       returned_beats,
   output longint       requests,
   output int           outstanding,
+  output int           error_beats,
   output int           failures
 );
 
@@ -38,7 +39,6 @@ module gdc_tb_axi_monitor (
   bit          offered_before;
   int          core_low_edges;
   bit          drain_check;
-  int          error_beats;
 
   task automatic fail(string message);
     $display("BENCH FAIL axi at %0.3f ns: %s", $realtime, message);
@@ -74,7 +74,7 @@ module gdc_tb_axi_monitor (
 
     if (seen_reset) begin
 
-      // quiet while the port is in reset
+      // check the port is quiet in reset
       if (reset_before) begin
         if (arvalid !== 1'b0) begin
           fail("axi_arvalid not low while fabric_rst_n is low");
@@ -87,7 +87,7 @@ module gdc_tb_axi_monitor (
           fail("axi_arvalid or axi_rready unknown after reset");
         end
 
-        // hold the offered request until it is taken
+        // check the offered request is held
         if (pending) begin
           if (arvalid !== 1'b1) begin
             fail("axi_arvalid fell before axi_arready");
@@ -98,7 +98,7 @@ module gdc_tb_axi_monitor (
           end
         end
 
-        // no new request late in a core reset, none before the drain ends
+        // reject new requests in a core reset or before the drain ends
         if (arvalid === 1'b1 && !offered_before) begin
           if (core_low_edges > CORE_RESET_GRACE) begin
             fail($sformatf("new request at %h while core_rst_n is low", araddr));
@@ -112,14 +112,14 @@ module gdc_tb_axi_monitor (
           end
         end
 
-        // drain while the core side is in reset
+        // check the drain during a core reset
         if (core_low_edges > CORE_RESET_GRACE && outstanding > 0 && rready !== 1'b1) begin
           fail("axi_rready low while draining during a core reset");
         end
       end
     end
 
-    // request and beat accounting
+    // count requests and beats
     if (fabric_rst_n !== 1'b1) begin
       outstanding = 0;
       pending = 0;
@@ -168,7 +168,7 @@ module gdc_tb_axi_monitor (
       pending_burst = arburst;
     end
 
-    // a core reset starts a drain
+    // start a drain on a core reset
     if (core_rst_n === 1'b0 && fabric_rst_n === 1'b1) begin
       drain_check = 1;
     end

@@ -44,7 +44,7 @@ module gdc_tb_port_monitor #(
   always @(posedge clk) begin
     if (seen_reset) begin
 
-      // outputs as specified while the core is in reset
+      // check the outputs during a core reset
       if (reset_before) begin
         if (pkt_ready !== 1'b0) begin
           fail("pkt_ready not low while core_rst_n is low");
@@ -66,7 +66,7 @@ module gdc_tb_port_monitor #(
           fail("pixel beat unknown while pix_valid is high");
         end
 
-        // hold a beat until it is taken
+        // check an offered beat is held
         if (held && !abort_window) begin
           if (pix_valid !== 1'b1) begin
             fail("pix_valid fell before pix_ready");

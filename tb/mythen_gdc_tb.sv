@@ -123,6 +123,7 @@ module mythen_gdc_tb;
   longint axi_returned_beats;
   longint axi_requests;
   int     axi_outstanding;
+  int     axi_error_beats;
   int     axi_failures;
 
   gdc_tb_axi_monitor u_axi_monitor (
@@ -143,6 +144,7 @@ module mythen_gdc_tb;
     .returned_beats (axi_returned_beats),
     .requests       (axi_requests),
     .outstanding    (axi_outstanding),
+    .error_beats    (axi_error_beats),
     .failures       (axi_failures)
   );
 
@@ -268,7 +270,7 @@ module mythen_gdc_tb;
     $finish;
   endtask
 
-  // core clock from +period_ns, split into whole picoseconds
+  // Generate core_clk from +period_ns in whole picoseconds
   int core_high_ps;
   int core_low_ps;
 
@@ -287,7 +289,7 @@ module mythen_gdc_tb;
     end
   end
 
-  // fabric clock, started off the core clock's phase
+  // Generate fabric_clk off the phase of core_clk
   initial begin
     fabric_clk = 1'b0;
     #0.2;
@@ -378,11 +380,11 @@ module mythen_gdc_tb;
     end
   endtask
 
-  // core-side driver, sink and watchdogs
+  // Drive and check the core-side ports
   always @(posedge core_clk) begin
     cycle = cycle + 1;
 
-    // fabric reset abort window
+    // close the fabric reset abort window
     if (abort_pending && $realtime > abort_time + 4.0 * period_ns) begin
       $display("bench: %0d beats left after fabric_rst_n fell", late_beats);
       if (late_beats > 3) begin
@@ -398,7 +400,7 @@ module mythen_gdc_tb;
       fail("pix_valid high more than 3 core_clk cycles after fabric_rst_n fell, before it rose");
     end
 
-    // pixel sink
+    // check each transferred beat
     if (core_seen_reset && pix_valid === 1'b1 && pix_ready === 1'b1) begin
       last_progress_cycle = cycle;
       if (abort_pending && $realtime > abort_time) begin
@@ -421,11 +423,15 @@ module mythen_gdc_tb;
         end
         if (beat_index == 0 && measure_rate) begin
           warp_first_cycle = cycle;
-          $display("FIGURE warp_start_ns %0.3f", $realtime);
+          if (test_name == "workload") begin
+            $display("FIGURE warp_start_ns %0.3f", $realtime);
+          end
         end
         if (beat_index == warp_a_beats - 1 && measure_rate) begin
           warp_last_cycle = cycle;
-          $display("FIGURE warp_end_ns %0.3f", $realtime);
+          if (test_name == "workload") begin
+            $display("FIGURE warp_end_ns %0.3f", $realtime);
+          end
           report_rate();
         end
       end
@@ -435,14 +441,14 @@ module mythen_gdc_tb;
       end
     end
 
-    // sink readiness
+    // drive the sink's ready
     if (pix_ready_percent >= 100) begin
       pix_ready <= 1'b1;
     end else begin
       pix_ready <= (random_below(100) < pix_ready_percent);
     end
 
-    // first word offered as the core reset ends
+    // expect the first word in the first cycle after a core reset
     if (core_reset_before && core_rst_n === 1'b1 && packet_limit > 0) begin
       first_word_due = cycle + 1;
     end
@@ -451,7 +457,7 @@ module mythen_gdc_tb;
       first_word_due = 0;
     end
 
-    // packet driver: a core reset restarts the stream at its first word
+    // drive packet words, restarting the stream on a core reset
     if (core_rst_n !== 1'b1) begin
       packet_index = 0;
     end else if (core_seen_reset && pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
@@ -476,13 +482,13 @@ module mythen_gdc_tb;
       end
     end
 
-    // busy while pixel beats are still due
+    // check busy while beats are still due
     if (core_rst_n === 1'b1 && packet_index == packet_total && packet_total > 0 && cycle > last_word_cycle + 4
         && beat_index < beat_total && !abort_pending && !abort_quiet && status_busy !== 1'b1) begin
       fail($sformatf("status_busy low with beat %0d of %0d still due", beat_index, beat_total));
     end
 
-    // watchdogs
+    // run the watchdogs
     if (axi_requested_beats + axi_returned_beats != progress_marker) begin
       progress_marker = axi_requested_beats + axi_returned_beats;
       last_progress_cycle = cycle;
@@ -541,8 +547,11 @@ module mythen_gdc_tb;
     if (axi_outstanding != 0) begin
       fail($sformatf("%0d AXI beats still outstanding at the end", axi_outstanding));
     end
-    $display("bench: %0d AXI requests, %0d read beats since the last reset, %0d expected",
-             axi_requests, axi_requested_beats - axi_base, axi_beats_expected);
+    $display("bench: %0d AXI requests, %0d read beats since the last reset, %0d expected, %0d with an error response",
+             axi_requests, axi_requested_beats - axi_base, axi_beats_expected, axi_error_beats);
+    if (error_beat >= 0 && axi_error_beats != 1) begin
+      fail($sformatf("%0d read beats carried the error response, expected 1", axi_error_beats));
+    end
     if (check_axi_beats && axi_requested_beats - axi_base != longint'(axi_beats_expected)) begin
       fail($sformatf("%0d AXI read beats, expected %0d", axi_requested_beats - axi_base, axi_beats_expected));
     end
@@ -642,7 +651,7 @@ module mythen_gdc_tb;
     $display("bench: core_rst_n high at %0.3f ns with %0d AXI beats outstanding, stream sent again",
              $realtime, axi_outstanding);
 
-    // busy while the fabric side drains
+    // check busy while the fabric side drains
     drain_cycles = 0;
     while (axi_outstanding > 0) begin
       @(posedge core_clk);
@@ -685,7 +694,7 @@ module mythen_gdc_tb;
     fabric_rst_n <= 1'b1;
     @(posedge fabric_clk);
 
-    // next packet word in the first core cycle after the reset ends
+    // resume packets in the first core cycle after the reset
     @(posedge core_clk);
     abort_quiet = 0;
     packet_limit = packet_total;

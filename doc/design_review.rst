@@ -1,0 +1,170 @@
+Mythen-GDC design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it.
+Each finding below was shown with a concrete failing case, and each has its fix in
+*Mythen-GDC plan* or *Mythen-GDC interface* and a test or run that covers it. The runs
+are those of *Mythen-GDC verification*. Findings R14 to R19 came from a later reading
+of the plan and were settled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A root clock gate whose enable depends only on its unit's frozen state never
+       opens for new work, so a cell packet waits forever and ``pkt_ready`` stays
+       low. A gate closed at power-up passes no edge during the synchronous reset,
+       so ``pix_valid`` stays unknown
+     - Serious
+     - Each root enable comes from a flop on the ungated clock, set by the reset,
+       by a request registered upstream or by the unit's next busy state. Resets
+       last at least 4 cycles
+     - Every run starts with the minimum reset and offers the first packet word in
+       the first cycle after it; idle run; gate-level runs from random starts; the
+       four-state reset simulation
+   * - R2
+     - A core reset alone clears the request FIFO's write pointer while the fabric
+       side keeps its read pointer, so 7 stale bursts are issued and 112 beats of
+       old rows land in the cache. A fabric reset alone is the mirror case
+     - Serious
+     - Both sides of both FIFOs are reset together by a handshake, and no request
+       is issued while either reset is seen
+     - core_reset and fabric_reset runs with the AXI monitor, each followed by warps
+       compared with the model
+   * - R3
+     - Releasing a row once every lane has passed it frees rows that the next output
+       row needs again at 0.129 rows per column of slope. With refetch the lane rate
+       falls to about 0.17; without it the walk stalls at beat 64
+     - Serious
+     - A row is released only above the lowest window top of the next output row,
+       and each source row is fetched once per strip
+     - AXI read beats counted against the model in every run; workload lane rate
+   * - R4
+     - One 192-sample window per strip cannot hold a tall strip at 2 degrees (217
+       samples at a height of 2160), so those pixels would be clamped
+     - Serious
+     - Each ring row keeps its own 12-aligned base column
+     - tall run
+   * - R5
+     - A duplicate cell completes a counted mesh early and leaves a vertex with three
+       terms shifted by 2. A configuration sent during a warp changes the cell size
+       that the running warp indexes with
+     - Serious
+     - A map of received cells drops duplicates and out-of-range cells with the
+       error bit; the configuration moves to the warp side with the vertex tables;
+       warp commands wait in a queue
+     - malformed run
+   * - R6
+     - With three lanes a 128-column strip row ends in a beat of 2 samples that
+       cannot be marked, and one beat can span two cells while C0 holds one row
+       start
+     - Serious
+     - ``pix_keep`` marks the lanes that carry a pixel; each lane carries its own
+       cell parameters; three lanes only if the workload run still reaches 0.8
+     - ``pix_keep`` and data checked on every beat of every run. No case yet has
+       an odd strip width or left column at 2 lanes
+   * - R7
+     - The first C1 stall path (subtract, divide by 6, select, compare, OR tree and
+       fan-out) is about 29 gate stages, about -157 ps at SS
+     - Serious
+     - C0 keeps the column as word, sample and phase and registers the bank
+       addresses, so C1 holds about 11 stages
+     - Placed timing at SS through the stall net, in the first placement's run
+       record
+   * - R8
+     - Macro enables come from scan flops and toggle in shift, reading and writing
+       one two-port address in one cycle
+     - Minor
+     - The wrappers hold every enable low while ``scan_en`` is 1
+     - Scan shift simulation with the macro assertions on
+   * - R9
+     - The core side learns of a fabric reset 2 to 3 cycles late, so queued beats
+       still leave
+     - Minor
+     - The cut is at the synchronized reset, bounded at 3 ``core_clk`` cycles
+     - fabric_reset run counts the beats after the falling edge
+   * - R10
+     - Macro clock to output planned at 218 ps x 1.10 leaves out the 5% OCV
+     - Minor
+     - Planned at 252 ps, with the 10% derate on the typical view in the
+       constraints
+     - First placement's timing report from a bank clock pin
+   * - R11
+     - The cell plan has no pixel output and no buffers, so the placed count lands
+       near 53,000 to 55,000
+     - Minor
+     - 500 cells for the pixel output and 3,000 for buffers; ``LANES`` chosen
+       against the placed count
+     - First placement's cell count by master class, in the run records
+   * - R12
+     - With the first bank map and in-order fill of whole rows, a row takes about 96
+       cycles to fill against 72 per output row, giving a lane rate of 0.79
+     - Serious
+     - Bank ``(2 x row + word) mod 8``, a staging buffer of four beats that writes
+       every free bank, only the strip's span fetched, and the next strip's first
+       rows fetched during the current strip's tail
+     - workload and mirror lane rates
+   * - R13
+     - A legal cell with no correspondence divides by zero, and an unsent cell
+       leaves its corners divided by the full count or the mesh never completes
+     - Serious
+     - Cells carry 0 to 16 correspondences and every cell is sent; 1 to 3 fall back
+       to the mean displacement and none to zero, with the error bit
+     - malformed and outside runs
+   * - R14
+     - A warp command right behind the last of 192 cells swaps the tables while that
+       cell is still in the ingress buffer, so the warp lacks its corners and the
+       next mesh receives them
+     - Serious
+     - The mesh is complete only once the fit engine has written the last cell's
+       corners; the map of received cells only finds duplicates and missing cells
+     - Every run with a warp, whose warp packet follows the mesh's last cell at once
+   * - R15
+     - Configuration C, sent while mesh B waits for its swap behind warp A,
+       overwrites B's only configuration, and C's cells are dropped as duplicates
+       or added over B's vertices
+     - Serious
+     - A complete mesh holds back the next configuration or cell packet until its
+       swap, and each mesh's warp packet is sent before the next mesh
+     - workload, malformed and the runs on small send a mesh during the warp
+       before it. No case sends a configuration while a mesh waits for its swap
+   * - R16
+     - An empty cell row falls back to zero displacement, so source rows run
+       backwards from 56 to 52. Row 54 is already released and is never fetched
+       again, and the warp stalls for good
+     - Serious
+     - The release line is the running maximum of the row tops; a tap row above it
+       is clamped to it with the error bit
+     - outside run
+   * - R17
+     - A core reset while ``axi_arvalid`` waits for ``axi_arready`` drops or changes
+       the request, against AXI. If the interconnect takes it anyway, its data
+       arrives after the drain as the next warp's first row
+     - Serious
+     - ``axi_arvalid`` and its payload are held until ``axi_arready`` across a core
+       reset, and that burst is drained before the core side leaves reset
+     - core_reset run, which holds ``axi_arready`` low so that a request waits when
+       the reset falls
+   * - R18
+     - A base column set from the first use of a row misses a later use 0.6 samples
+       further left, and a window past the fetched span reads stale words. If the
+       base depends on memory latency, no exact model can match
+     - Serious
+     - The base follows a rule on the mesh, region and source size alone, with a
+       24-sample margin, and all 32 words of a row are fetched
+     - workload, mirror and tall runs compared exactly; backpressure run with random
+       latency
+   * - R19
+     - A forced fill cycle with the staging buffer straddling two rows needs two
+       writes to one single-port bank, so two words are lost and the row is still
+       marked valid
+     - Serious
+     - A forced cycle writes the oldest waiting word of each bank and keeps the
+       rest; a row is valid once all 32 words are written
+     - Every warp compared exactly; backpressure run with bursty fill
