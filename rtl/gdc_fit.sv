@@ -87,8 +87,10 @@ module gdc_fit (
     S_CORNER_SUM_Y_LAST,
     S_CORNER_X,
     S_CORNER_X_WAIT,
+    S_CORNER_X_STORE,
     S_CORNER_Y,
     S_CORNER_Y_WAIT,
+    S_CORNER_Y_STORE,
     S_CORNER_ADD,
     S_FLUSH,
     S_DONE
@@ -162,7 +164,7 @@ module gdc_fit (
   localparam logic [1:0] DIV_24 = 2'd1;
   localparam logic [1:0] DIV_31 = 2'd2;
 
-  // Address of term (row, column) of the augmented system
+  // Map a term of the augmented system to its address
   function automatic logic [5:0] term_address(input logic [3:0] row, input logic [3:0] column);
     logic [5:0] base;
     logic [3:0] first;
@@ -185,11 +187,10 @@ module gdc_fit (
     term_address = base + 6'(column - first);
   endfunction
 
-  // Row and column of each scaling step, the copied block first
-  function automatic logic [13:0] scale_step(input logic [5:0] step);
+  // List the scaling steps, the copied block first
+  function automatic logic [7:0] scale_step(input logic [5:0] step);
     logic [3:0] row;
     logic [3:0] column;
-    logic [5:0] target;
     case (step)
       6'd0: begin row = 4'd0; column = 4'd0; end
       6'd1: begin row = 4'd0; column = 4'd1; end
@@ -228,15 +229,10 @@ module gdc_fit (
       6'd34: begin row = 4'd7; column = 4'd8; end
       default: begin row = 4'd8; column = 4'd8; end
     endcase
-    if (step <= 6'd5) begin
-      target = term_address(row + 4'd3, column + 4'd3);
-    end else begin
-      target = term_address(row, column);
-    end
-    scale_step = {row, column, target};
+    scale_step = {row, column};
   endfunction
 
-  // Operands and target of each accumulation step
+  // List the operands and target of each accumulation step
   function automatic logic [17:0] accumulate_step(input logic [5:0] step);
     operand_t   left;
     operand_t   right;
@@ -286,7 +282,7 @@ module gdc_fit (
     accumulate_step = {left, right, target, pair_first, pair_second};
   endfunction
 
-  // Coefficient and design-row entry of each residual step
+  // List the residual steps
   function automatic logic [7:0] residual_step(input logic [3:0] step);
     logic [2:0] coefficient;
     operand_t   right;
@@ -305,7 +301,7 @@ module gdc_fit (
     residual_step = {coefficient, right};
   endfunction
 
-  // Coefficient read for each corner sum step
+  // List the coefficients of each corner sum
   function automatic logic [2:0] corner_coefficient(input logic [2:0] step, input logic y);
     case ({y, step})
       4'b0_000: corner_coefficient = 3'd2;
@@ -441,6 +437,8 @@ module gdc_fit (
   // Pipeline
   logic signed [31:0] operand_a;
   logic signed [31:0] operand_b;
+  logic signed [16:0] factor;
+  logic signed [31:0] next_operand_b;
   logic signed [63:0] product;
   logic               stage1_valid;
   logic               stage2_valid;
@@ -541,6 +539,7 @@ module gdc_fit (
   logic               word_valid;
   logic [63:0]        word;
   logic [3:0]         cell_log2;
+  logic [3:0]         last_index;
 
   // Hold the word and the cell size to keep the macro and port paths short
   always_ff @(posedge gated_clk) begin
@@ -549,6 +548,7 @@ module gdc_fit (
     end
     if (state == S_INDEX) begin
       cell_log2 <= cfg_log2;
+      last_index <= 4'(cell_count - 5'd1);
     end
   end
 
@@ -587,7 +587,7 @@ module gdc_fit (
     end
   end
 
-  // Operand multiplexer
+  // Select an operand
   function automatic logic signed [31:0] operand_value(
       input operand_t                select,
       input logic [11:0]             u_value,
@@ -697,22 +697,33 @@ module gdc_fit (
                                  read_data, multiplier, pivot_row_term, reciprocal);
     end
     if (final_load_b) begin
-      operand_b <= operand_value(final_select_b, u, v, target_x, target_y, a6x, a7x, a6y, a7y,
-                                 weight, weighted_u, weighted_v, weighted_tx, weighted_ty,
-                                 weighted_a6x, weighted_a7x, weighted_a6y, weighted_a7y,
-                                 read_data, multiplier, pivot_row_term, reciprocal);
+      operand_b <= next_operand_b;
+    end
+
+    // Keep the 17-bit factor of the product apart, low half, high half or whole
+    if (final_issue) begin
+      case (final_part)
+        PART_LOW: factor <= {1'b0, next_operand_b[15:0]};
+        PART_HIGH: factor <= {operand_b[31], operand_b[31:16]};
+        default: factor <= next_operand_b[16:0];
+      endcase
     end
   end
 
-  // Multiplier pipeline
+  assign next_operand_b = operand_value(final_select_b, u, v, target_x, target_y, a6x, a7x, a6y,
+                                        a7y, weight, weighted_u, weighted_v, weighted_tx,
+                                        weighted_ty, weighted_a6x, weighted_a7x, weighted_a6y,
+                                        weighted_a7y, read_data, multiplier, pivot_row_term,
+                                        reciprocal);
+
+  // Multiply in three stages
   gdc_fit_multiplier u_multiplier (
     .clk           (gated_clk),
     .enable_partial(stage1_valid),
     .enable_product(stage2_valid),
-    .part          (stage1_part),
     .combine       (stage2_part == PART_HIGH),
     .operand_a     (operand_a),
-    .operand_b     (operand_b),
+    .factor        (factor),
     .product       (product)
   );
 
@@ -784,7 +795,7 @@ module gdc_fit (
   assign read_enable = pipe_read | read_granted;
   assign read_address = pipe_read ? stage2_address : sequencer_address;
 
-  // Two-port macro for the normal equations
+  // Hold the normal equations
   gdc_sram_2p64x64 u_equations (
     .clk          (gated_clk),
     .scan_en      (scan_en),
@@ -858,7 +869,7 @@ module gdc_fit (
     end
   end
 
-  // Stage 3 registers
+  // Load the results of stage 3
   always_ff @(posedge gated_clk) begin
     if (stage3_active) begin
       case (stage3_dest)
@@ -919,16 +930,16 @@ module gdc_fit (
       solution <= read_data[31:0];
     end
 
-    // Weight of one exactly by shifting
-    if (state == S_ACC_PREP && weight_full) begin
-      weighted_u <= 21'(next_u) << 8;
-      weighted_v <= 21'(next_v) << 8;
-      weighted_tx <= 25'(next_target_x) <<< 8;
-      weighted_ty <= 25'(next_target_y) <<< 8;
+    // Weight by 256 with a shift
+    if (state == S_ACC_PQ && step == 6'd0 && weight_full) begin
+      weighted_u <= 21'(u) << 8;
+      weighted_v <= 21'(v) << 8;
+      weighted_tx <= 25'(target_x) <<< 8;
+      weighted_ty <= 25'(target_y) <<< 8;
     end
   end
 
-  // Ready flags for values made by the multiplier
+  // Flag the multiplier and the residual as ready
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       multiplier_ready <= 1'b0;
@@ -948,8 +959,8 @@ module gdc_fit (
     end
   end
 
-  // Shift scaled terms and multipliers
-  // Multipliers come from the product shifted right by 8 + L, taken as 23 and then L - 15
+  // Shift scaled terms, coefficients and elimination multipliers. An elimination multiplier
+  // needs the product shifted right by 8 + L, of which 23 are taken here.
   assign shift_value = (stage3_active && stage3_dest == D_MULTIPLIER) ? 45'(product >>> 23) : read_data[44:0];
   assign shift_amount = (stage3_active && stage3_dest == D_MULTIPLIER)
                       ? 7'sd15 - 7'(pivot_length) : pending_amount;
@@ -960,7 +971,7 @@ module gdc_fit (
     .result(shift_result)
   );
 
-  // Write port
+  // Drive the write port
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
@@ -993,7 +1004,7 @@ module gdc_fit (
     end
   end
 
-  // Divider
+  // Divide one bit per cycle
   gdc_fit_divider u_divider (
     .clk      (gated_clk),
     .rst_n    (rst_n),
@@ -1011,7 +1022,7 @@ module gdc_fit (
     .remainder(divide_remainder)
   );
 
-  // Corner values
+  // Evaluate a corner
   logic signed [33:0] corner_numerator;
   logic               corner_y;
   logic [4:0]         origin_index;
@@ -1022,6 +1033,8 @@ module gdc_fit (
   logic               local_inexact;
   logic signed [31:0] local_term;
   logic               local_carry;
+  logic signed [31:0] local_term_held;
+  logic               local_carry_held;
   logic signed [35:0] corner_sum;
   logic signed [31:0] corner_value;
   logic signed [31:0] read_term;
@@ -1029,8 +1042,8 @@ module gdc_fit (
   assign read_term = read_data[31:0];
   assign corner_numerator = numerator;
 
-  // Origin of the corner, the mean and the local position, in 1/256 pixel
-  assign corner_y = (state == S_CORNER_Y_WAIT) | (state == S_FALLBACK_Y);
+  // Add the origin, the mean and the local position, in 1/256 pixel
+  assign corner_y = (state == S_CORNER_Y_STORE) | (state == S_FALLBACK_Y);
   always_comb begin
     if (corner_y) begin
       origin_index = 5'(cell_row) + 5'(fallback & corner[1]);
@@ -1046,12 +1059,26 @@ module gdc_fit (
   // Divide by 2**(8-k) after the division, which gives the same floor
   assign local_magnitude = divide_magnitude >> up_shift;
   assign local_inexact = divide_inexact | |(divide_magnitude & ~(31'h7fff_ffff << up_shift));
-  assign local_term = fallback ? 32'sd0 : (divide_sign ? ~{1'b0, local_magnitude} : {1'b0, local_magnitude});
-  assign local_carry = ~fallback & divide_sign & ~local_inexact;
-  assign corner_sum = 36'(origin) + 36'(offset) + 36'(local_term) + 36'(local_carry);
+  assign local_term = divide_sign ? ~{1'b0, local_magnitude} : {1'b0, local_magnitude};
+  assign local_carry = divide_sign & ~local_inexact;
+
+  // Hold the local position for a cycle to keep the divider out of the corner sum
+  always_ff @(posedge gated_clk) begin
+    if ((state == S_CORNER_X_WAIT || state == S_CORNER_Y_WAIT) && divide_done) begin
+      local_term_held <= local_term;
+      local_carry_held <= local_carry;
+    end
+  end
+
+  assign corner_sum = 36'(origin) + 36'(offset) + (fallback ? 36'sd0 : 36'(local_term_held))
+                    + 36'(~fallback & local_carry_held);
   assign corner_value = saturate32(64'(corner_sum));
 
-  // Sequencer
+  // Decode the sequencer steps
+  logic [3:0]  read_row;
+  logic [3:0]  read_column;
+  logic [5:0]  read_address_term;
+  logic [5:0]  update_term;
   logic [5:0]  scale_read;
   logic [5:0]  scale_write;
   logic [3:0]  scale_row;
@@ -1069,9 +1096,32 @@ module gdc_fit (
   logic signed [31:0] pivot_term;
 
   assign sample_count = cell_count;
-  assign last_sample = (correspondence == sample_count - 5'd1);
-  assign {scale_row, scale_column, scale_write} = scale_step(step);
-  assign scale_read = term_address(scale_row, scale_column);
+  assign last_sample = (correspondence[3:0] == last_index);
+  // Copy the x block 15 addresses on, where its y twin lies
+  assign {scale_row, scale_column} = scale_step(step);
+  assign scale_read = read_address_term;
+  assign scale_write = read_address_term + ((step <= 6'd5) ? 6'd15 : 6'd0);
+
+  // Select the terms that the sequencer reads and updates
+  always_comb begin
+    read_row = pivot_index;
+    read_column = pivot_index;
+    case (state)
+      S_SCALE: begin
+        read_row = scale_row;
+        read_column = scale_column;
+      end
+      S_ROW: read_column = row;
+      S_UPDATE: read_column = next_column;
+      S_BACK_START: read_column = 4'd8;
+      S_BACK_FIRST: read_column = column;
+      default: begin
+      end
+    endcase
+  end
+
+  assign read_address_term = term_address(read_row, read_column);
+  assign update_term = term_address(row, (state == S_UPDATE) ? next_column : row);
   assign accumulate_control = accumulate_step(step);
   assign residual_control = residual_step(step[3:0]);
   assign next_row = next_index(pivot_index, row);
@@ -1079,7 +1129,7 @@ module gdc_fit (
   assign back_first = next_index(pivot_index, pivot_index);
   assign pivot_term = read_data[31:0];
 
-  // Bit length of a diagonal term and of a pivot
+  // Find the bit length of a diagonal term or a pivot
   always_comb begin
     bit_length = 7'd0;
     for (int index = 0; index < 45; index++) begin
@@ -1365,7 +1415,7 @@ module gdc_fit (
           read_use = U_RECIPROCAL;
           state_next = S_PIVOT_LOAD;
         end else begin
-          sequencer_address = term_address(pivot_index, pivot_index);
+          sequencer_address = read_address_term;
           read_use = U_PIVOT;
           state_next = S_PIVOT_CHECK;
         end
@@ -1396,7 +1446,7 @@ module gdc_fit (
       end
       S_ROW: begin
         sequencer_read = 1'b1;
-        sequencer_address = term_address(pivot_index, row);
+        sequencer_address = read_address_term;
         read_use = U_ISSUE;
         if (read_free) begin
           state_next = S_ROW_WAIT;
@@ -1413,7 +1463,7 @@ module gdc_fit (
             select_a = OP_MULTIPLIER;
             select_b = OP_PIVOT_ROW;
             issue_dest = D_UPDATE;
-            issue_address = term_address(row, row);
+            issue_address = update_term;
             state_next = S_UPDATE;
           end
         end
@@ -1423,7 +1473,7 @@ module gdc_fit (
           state_next = S_ROW;
         end else begin
           sequencer_read = 1'b1;
-          sequencer_address = term_address(pivot_index, next_column);
+          sequencer_address = read_address_term;
           read_use = U_ISSUE;
         end
       end
@@ -1436,7 +1486,7 @@ module gdc_fit (
       // Substitute back
       S_BACK_START: begin
         sequencer_read = 1'b1;
-        sequencer_address = term_address(pivot_index, 4'd8);
+        sequencer_address = read_address_term;
         read_use = U_BACK_INIT;
         if (read_free) begin
           state_next = (back_first == 4'd8) ? S_BACK_DRAIN : S_BACK_FIRST;
@@ -1444,7 +1494,7 @@ module gdc_fit (
       end
       S_BACK_FIRST: begin
         sequencer_read = 1'b1;
-        sequencer_address = term_address(pivot_index, column);
+        sequencer_address = read_address_term;
         read_use = U_LOAD_A;
         if (read_free) begin
           state_next = S_BACK_SECOND;
@@ -1545,13 +1595,19 @@ module gdc_fit (
       end
       S_CORNER_X_WAIT: begin
         if (divide_done) begin
-          state_next = S_CORNER_SUM_Y;
+          state_next = S_CORNER_X_STORE;
         end
+      end
+      S_CORNER_X_STORE: begin
+        state_next = S_CORNER_SUM_Y;
       end
       S_CORNER_Y_WAIT: begin
         if (divide_done) begin
-          state_next = S_CORNER_ADD;
+          state_next = S_CORNER_Y_STORE;
         end
+      end
+      S_CORNER_Y_STORE: begin
+        state_next = S_CORNER_ADD;
       end
       S_FALLBACK: begin
         state_next = S_FALLBACK_X;
@@ -1649,7 +1705,7 @@ module gdc_fit (
     end
   end
 
-  // Pending use of a sequencer read
+  // Remember what a sequencer read is for
   always_ff @(posedge gated_clk) begin
     if (sequencer_read && read_granted) begin
       pending_target <= read_target;
@@ -1670,12 +1726,12 @@ module gdc_fit (
         S_ROW: begin
           pending_b <= OP_RECIPROCAL;
           pending_dest <= D_MULTIPLIER;
-          pending_address <= term_address(pivot_index, row);
+          pending_address <= read_address_term;
         end
         S_UPDATE: begin
           pending_a <= OP_MULTIPLIER;
           pending_dest <= D_UPDATE;
-          pending_address <= term_address(row, next_column);
+          pending_address <= update_term;
         end
         default: begin
           pending_dest <= D_BACK;
@@ -1684,7 +1740,7 @@ module gdc_fit (
     end
   end
 
-  // Loop counters
+  // Count loops
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       pass_index <= 2'd0;
@@ -1778,7 +1834,7 @@ module gdc_fit (
     end
   end
 
-  // Cell values
+  // Load the cell values
   always_ff @(posedge gated_clk) begin
     if (state == S_INDEX_WAIT && divide_done) begin
       cell_column <= divide_remainder;
@@ -1819,7 +1875,7 @@ module gdc_fit (
     end
   end
 
-  // Residual norm
+  // Approximate the residual length
   always_ff @(posedge gated_clk) begin
     if (state == S_RES_NORM) begin
       logic [25:0] magnitude_x;
@@ -1834,7 +1890,7 @@ module gdc_fit (
     end
   end
 
-  // Weight written when its division ends
+  // Write a weight when its division ends
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       weight_divide <= 1'b0;
@@ -1862,7 +1918,7 @@ module gdc_fit (
     end
   end
 
-  // Solver values from reads
+  // Take solver values from reads
   always_ff @(posedge gated_clk) begin
     case (pending_use)
       U_DIAGONAL: begin
@@ -1897,19 +1953,19 @@ module gdc_fit (
     end
   end
 
-  // Addition to the vertex table
+  // Offer an addition to the vertex table
   always_ff @(posedge gated_clk) begin
-    if ((state == S_CORNER_Y_WAIT && divide_done) || state == S_FALLBACK_Y) begin
+    if (state == S_CORNER_Y_STORE || state == S_FALLBACK_Y) begin
       add_y <= corner_value;
       add_index <= 8'((5'(cell_row) + 5'(corner[1])) * 17) + 8'(5'(cell_column) + 5'(corner[0]));
     end
-    if ((state == S_CORNER_X_WAIT && divide_done) || state == S_FALLBACK_X) begin
+    if (state == S_CORNER_X_STORE || state == S_FALLBACK_X) begin
       add_x <= corner_value;
     end
   end
 
 
-  // Busy while a cell waits or is fitted
+  // Stay busy while a cell waits or is fitted
   assign busy_next = cell_valid | (state_next != S_IDLE);
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

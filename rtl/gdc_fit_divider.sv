@@ -23,8 +23,6 @@ module gdc_fit_divider (
   logic [30:0] shifter;
   logic [33:0] divisor_held;
   logic [4:0]  steps;
-  logic [1:0]  mode_held;
-  logic        saturated;
   logic [35:0] trial;
   logic [35:0] difference;
   logic        subtract;
@@ -78,9 +76,7 @@ module gdc_fit_divider (
       shifter <= first_shifter;
       steps <= first_steps;
       divisor_held <= divisor;
-      mode_held <= mode;
       sign <= negative;
-      saturated <= (first_partial >= 35'(divisor));
     end else if (busy) begin
       if (subtract) begin
         partial <= difference[34:0];
@@ -92,15 +88,13 @@ module gdc_fit_divider (
     end
   end
 
-  // Saturate, then round towards minus infinity for a negative numerator
+  // Round towards minus infinity for a negative numerator. No quotient of the fit can
+  // exceed its bits, except the reciprocal of a power of two, whose steps all subtract
+  // and leave the saturated quotient with a nonzero remainder, as the arithmetic asks.
+  assign magnitude = shifter;
+  assign inexact = |partial;
+
   always_comb begin
-    magnitude = saturated ? 31'h7fff_ffff : shifter;
-    if (mode_held == MODE_8) begin
-      magnitude = saturated ? 31'h0000_00ff : {23'd0, shifter[7:0]};
-    end else if (mode_held == MODE_24) begin
-      magnitude = saturated ? 31'h00ff_ffff : {7'd0, shifter[23:0]};
-    end
-    inexact = saturated | (|partial);
     if (!sign) begin
       quotient = {1'b0, magnitude};
     end else if (inexact) begin

@@ -3,30 +3,17 @@ module gdc_fit_multiplier (
   input  logic               clk,
   input  logic               enable_partial,
   input  logic               enable_product,
-  input  logic [1:0]         part,
   input  logic               combine,
   input  logic signed [31:0] operand_a,
-  input  logic signed [31:0] operand_b,
+  input  logic signed [16:0] factor,
   output logic signed [63:0] product
 );
 
-  localparam logic [1:0] PART_LOW = 2'd1;
-  localparam logic [1:0] PART_HIGH = 2'd2;
-
-  logic signed [16:0] factor;
   logic signed [32:0] partial_high;
   logic signed [33:0] partial_low;
   logic signed [63:0] partial_sum;
 
-  // Take the low or high half of a wide operand, or a 17-bit one whole
-  always_comb begin
-    case (part)
-      PART_LOW: factor = {1'b0, operand_b[15:0]};
-      PART_HIGH: factor = {operand_b[31], operand_b[31:16]};
-      default: factor = operand_b[16:0];
-    endcase
-  end
-
+  // Multiply the two halves of the first operand
   always_ff @(posedge clk) begin
     if (enable_partial) begin
       partial_high <= $signed(operand_a[31:16]) * factor;
