@@ -66,7 +66,7 @@ module gdc_cg_mesh (
   assign region_bottom = region_y0 + region_height_m1;
   assign cell_size = 9'd1 << log2;
 
-  // walk state of the lane pass (0) and the planner pass (1)
+  // walk state of the lane pass (0) and planner pass (1)
   logic [11:0] strip_x      [2];
   logic [12:0] strip_end    [2];
   logic [11:0] row          [2];
@@ -77,7 +77,7 @@ module gdc_cg_mesh (
   logic [12:0] first_left   [2];
   logic        pass_done    [2];
 
-  // the next strip, shared by both passes
+  // find the next strip
   logic [12:0] next_strip_x [2];
   logic [12:0] next_strip_end [2];
 
@@ -86,7 +86,7 @@ module gdc_cg_mesh (
     assign next_strip_end[p] = (region_right - strip_end[p] > 13'd128) ? strip_end[p] + 13'd128 : region_right;
   end
 
-  // issue: a column is two reads, started on even cycles only
+  // issue a column as two reads, on even cycles only
   logic        phase;
   logic        mid_column;
   logic        current_pass;
@@ -109,7 +109,7 @@ module gdc_cg_mesh (
   assign issue = mid_column || column_start;
   assign issue_pass = mid_column ? current_pass : !choose_lane;
 
-  // cell of the issued column
+  // find the cell of the column
   logic [4:0]  issue_column;
   logic [11:0] issue_row;
   logic [3:0]  issue_cell_row;
@@ -130,7 +130,7 @@ module gdc_cg_mesh (
   assign cell_start = segment_is_first ? {1'b0, strip_x[issue_pass]} : cell_x;
   assign cell_end = column_is_last ? strip_end[issue_pass] : cell_x + {4'd0, cell_size} - 13'd1;
 
-  // mean of the cells that share the vertex
+  // find the cells that share the vertex
   logic column_inner;
   logic row_inner;
 
@@ -164,7 +164,7 @@ module gdc_cg_mesh (
     end
   end
 
-  // pass state
+  // advance the passes
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       phase <= 1'b0;
@@ -227,7 +227,7 @@ module gdc_cg_mesh (
     end
   end
 
-  // results in flight
+  // count results in flight
   logic lane_segment_issued;
   logic planner_row_issued;
 
@@ -244,7 +244,7 @@ module gdc_cg_mesh (
     end
   end
 
-  // vertex sums arrive, shifted by the number of cells that share them
+  // shift each sum by its number of cells
   logic signed [31:0] vertex1_x;
   logic signed [31:0] vertex1_y;
   logic signed [31:0] vertex0_x;
@@ -272,7 +272,8 @@ module gdc_cg_mesh (
     end
   end
 
-  // one multiplier per coordinate: edge products on odd cycles of a column, cell products on even ones
+  // Share one multiplier per coordinate. Edge products fall on odd cycles of a column and
+  // cell products on even ones, so the two never meet.
   logic               slot_edge;
   logic               slot_cell;
   logic               slot_paired;
@@ -294,8 +295,10 @@ module gdc_cg_mesh (
   logic signed [40:0] delta6_y;
   logic signed [39:0] left5_x;
   logic signed [39:0] left5_y;
-  logic signed [39:0] left6_x;
-  logic signed [39:0] left6_y;
+  logic signed [47:0] base6_x;
+  logic signed [47:0] base6_y;
+  logic signed [47:0] span6_x;
+  logic signed [47:0] span6_y;
 
   assign slot_edge = tag2.valid && tag2.second;
   assign slot_cell = tag5.valid;
@@ -330,7 +333,7 @@ module gdc_cg_mesh (
     end
   end
 
-  // edge value E = C*V0 + b*(V1 - V0)
+  // form the edge value E = C*V0 + b*(V1 - V0)
   logic signed [39:0] edge_base_x;
   logic signed [39:0] edge_base_y;
   logic signed [39:0] edge_x;
@@ -358,7 +361,7 @@ module gdc_cg_mesh (
     end
   end
 
-  // cell between this edge and the previous one of the same pass
+  // take the cell between this edge and the previous one
   logic signed [39:0] previous_x [2];
   logic signed [39:0] previous_y [2];
 
@@ -403,25 +406,23 @@ module gdc_cg_mesh (
     if (tag5.valid) begin
       delta6_x <= delta5_x;
       delta6_y <= delta5_y;
-      left6_x <= left5_x;
-      left6_y <= left5_y;
+      base6_x <= 48'(left5_x) <<< log2;
+      base6_y <= 48'(left5_y) <<< log2;
+      span6_x <= (48'(delta5_x) <<< log2) - 48'(delta5_x);
+      span6_y <= (48'(delta5_y) <<< log2) - 48'(delta5_y);
     end
   end
 
-  // numerators at the segment ends: num = C*E_left + a*(E_right - E_left)
-  logic signed [47:0] base_x;
-  logic signed [47:0] base_y;
+  // form the numerators at the segment ends
   logic signed [47:0] start_x;
   logic signed [47:0] start_y;
   logic signed [47:0] end_x;
   logic signed [47:0] end_y;
 
-  assign base_x = 48'(left6_x) <<< log2;
-  assign base_y = 48'(left6_y) <<< log2;
-  assign start_x = tag6.segment_first ? base_x + 48'(product_x) : base_x;
-  assign start_y = tag6.segment_first ? base_y + 48'(product_y) : base_y;
-  assign end_x = tag6.column_last ? base_x + 48'(product_x) : base_x + (48'(delta6_x) <<< log2) - 48'(delta6_x);
-  assign end_y = tag6.column_last ? base_y + 48'(product_y) : base_y + (48'(delta6_y) <<< log2) - 48'(delta6_y);
+  assign start_x = base6_x + (tag6.segment_first ? 48'(product_x) : 48'sd0);
+  assign start_y = base6_y + (tag6.segment_first ? 48'(product_y) : 48'sd0);
+  assign end_x = base6_x + (tag6.column_last ? 48'(product_x) : span6_x);
+  assign end_y = base6_y + (tag6.column_last ? 48'(product_y) : span6_y);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -437,7 +438,8 @@ module gdc_cg_mesh (
     end
   end
 
-  // a strip row inside one cell takes its second product two cycles later
+  // A strip row inside one cell takes its second product two cycles later, in the slot
+  // that the skipped column leaves free.
   always_ff @(posedge clk) begin
     if (tag6.valid) begin
       out_start_x <= start_x;
@@ -452,15 +454,15 @@ module gdc_cg_mesh (
       out_end_y <= end_y;
     end
     if (paired8) begin
-      out_end_x <= base_x + 48'(product_x);
-      out_end_y <= base_y + 48'(product_y);
+      out_end_x <= base6_x + 48'(product_x);
+      out_end_y <= base6_y + 48'(product_y);
     end
   end
 
   assign idle = pass_done[0] && pass_done[1] && !tag0.valid && !tag1.valid && !tag2.valid && !tag3.valid
                 && !tag4.valid && !tag5.valid && !tag6.valid && !paired7 && !paired8 && !out_valid;
 
-  // the multiplier serves one product a cycle
+  // check the multiplier slots
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (32'(slot_edge) + 32'(slot_cell) + 32'(slot_paired) <= 1) else $error("multiplier slots collide");

@@ -104,7 +104,7 @@ module gdc_cg_planner (
     end
   end
 
-  // extremes over the row
+  // track the extremes over the row
   logic               accumulate_open;
   logic signed [32:0] least_row;
   logic signed [32:0] greatest_row;
@@ -174,7 +174,7 @@ module gdc_cg_planner (
     end
   end
 
-  // footprint queue
+  // queue footprints
   logic [12:0] footprint_top    [2];
   logic [12:0] footprint_bottom [2];
   logic [12:0] footprint_left   [2];
@@ -208,7 +208,7 @@ module gdc_cg_planner (
 
   assign footprint_pushed = extreme_valid;
 
-  // base column of the rows taken for this output row
+  // find the base column of the rows taken
   logic [12:0] left_margin;
   logic [9:0]  left_base;
   logic [12:0] width_margin;
@@ -221,7 +221,7 @@ module gdc_cg_planner (
   assign top_base = 10'(({13'd0, width_margin} * 26'd5462) >> 16);
   assign row_base = (left_base < top_base) ? left_base : top_base;
 
-  // allocation sequence
+  // allocate rows
   typedef enum logic [2:0] {
     PLAN_IDLE,
     PLAN_LINE,
@@ -251,6 +251,7 @@ module gdc_cg_planner (
   logic [28:0] row_offset;
   logic [13:0] offset_row;
   logic [3:0]  multiply_bit;
+  logic [12:0] multiply_row;
   logic        release_full;
   logic        record_full;
   logic [63:0] occupied;
@@ -258,7 +259,7 @@ module gdc_cg_planner (
 
   assign strip_count_m1 = 5'(region_width_m1 >> 7);
 
-  // next release line and ranges
+  // compute the release line and ranges
   logic        strip_first;
   logic [12:0] line_next;
   logic [13:0] release_end;
@@ -335,6 +336,7 @@ module gdc_cg_planner (
             end else begin
               row_offset <= '0;
               multiply_bit <= 4'd12;
+              multiply_row <= take_row[12:0];
               plan_state <= PLAN_MULTIPLY;
             end
           end
@@ -342,7 +344,8 @@ module gdc_cg_planner (
 
         // row times stride, one bit a cycle
         PLAN_MULTIPLY: begin
-          row_offset <= (row_offset << 1) + (take_row[multiply_bit] ? {13'd0, source_stride} : 29'd0);
+          row_offset <= (row_offset << 1) + (multiply_row[12] ? {13'd0, source_stride} : 29'd0);
+          multiply_row <= multiply_row << 1;
           multiply_bit <= multiply_bit - 4'd1;
           if (multiply_bit == 4'd0) begin
             offset_row <= take_row;
@@ -386,7 +389,7 @@ module gdc_cg_planner (
 
   assign done = plan_state == PLAN_DONE;
 
-  // release line records for the walk
+  // queue release lines for the walk
   logic [12:0] record_line_queue [RECORD_DEPTH];
   logic [1:0]  record_write;
   logic [1:0]  record_read;
@@ -420,7 +423,7 @@ module gdc_cg_planner (
     end
   end
 
-  // release ranges, one per output row after the first
+  // queue one release range per output row after the first
   logic [13:0] release_from_queue [RELEASE_DEPTH];
   logic [13:0] release_to_queue   [RELEASE_DEPTH];
   logic [1:0]  release_write;
@@ -469,7 +472,7 @@ module gdc_cg_planner (
     end
   end
 
-  // slot occupancy and base table
+  // track slot occupancy and bases
   logic allocate_now;
 
   assign allocate_now = plan_state == PLAN_SEND && alloc_ready;

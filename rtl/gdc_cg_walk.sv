@@ -72,7 +72,7 @@ module gdc_cg_walk #(
   assign strip_left = region_width_m1 - {walk_strip, 7'd0};
   assign strip_width_m1 = (strip_left > 12'd127) ? 7'd127 : 7'(strip_left);
 
-  // lane placement in the queue
+  // place each lane in the queue
   logic [LANES-1:0]       placed;
   logic [LANES-1:0][1:0]  offset;
   logic                   row_begin;
@@ -89,6 +89,17 @@ module gdc_cg_walk #(
   logic signed [LANES-1:0][47:0]        lane_x;
   logic signed [LANES-1:0][47:0]        lane_y;
   logic [LANES-1:0]                     lane_stay;
+  logic [LANES-1:0][1:0]                lane_slot;
+  logic [LANES-1:0][1:0]                lane_into;
+  logic                                 choice_valid;
+  logic [LANES-1:0]                     choice_stay;
+  logic [LANES-1:0][1:0]                choice_slot;
+  logic [LANES-1:0][1:0]                choice_into;
+  logic [LANES-1:0]                     choice_keep;
+  logic                                 choice_last;
+  logic [12:0]                          choice_line;
+  logic [2:0]                           choice_pop;
+  logic [2:0]                           held_count;
   logic signed [LANES-1:0][42:0]        enter_step_x;
   logic signed [LANES-1:0][42:0]        enter_step_y;
   logic signed [LANES-1:0][42:0]        step_x;
@@ -120,32 +131,38 @@ module gdc_cg_walk #(
     assign near_slot = queue_head + near;
     assign far_slot = queue_head + far;
 
-    // stay in the segment, or enter the next one that holds the pixel
-    assign stay = placed[l] && !row_begin && {1'b0, same} < segment_count
+    // stay in the segment or enter the next that holds the pixel
+    assign stay = placed[l] && !row_begin && {1'b0, same} < held_count
                   && pixel <= {1'b0, queue_last[same_slot]};
-    assign take_near = {1'b0, near} < segment_count && pixel <= {1'b0, queue_last[near_slot]};
-    assign take_far = {1'b0, far} < segment_count && pixel <= {1'b0, queue_last[far_slot]};
+    assign take_near = {1'b0, near} < held_count && pixel <= {1'b0, queue_last[near_slot]};
+    assign take_far = {1'b0, far} < held_count && pixel <= {1'b0, queue_last[far_slot]};
     assign lane_ready[l] = !lane_active[l] || stay || take_near || take_far;
     assign chosen = stay ? same : (take_near ? near : far);
     assign chosen_slot = queue_head + chosen;
     assign lane_offset[l] = lane_active[l] ? chosen : offset[l];
     assign into = pixel[6:0] - queue_first[chosen_slot];
 
+    assign lane_stay[l] = stay;
+    assign lane_slot[l] = chosen_slot;
+    assign lane_into[l] = into[1:0];
+
+    // form the numerator one cycle after the choice
     logic signed [47:0] offset_x;
     logic signed [47:0] offset_y;
 
-    assign offset_x = into[1] ? 48'(queue_delta_x[chosen_slot]) <<< 1 : into[0] ? 48'(queue_delta_x[chosen_slot]) : 48'sd0;
-    assign offset_y = into[1] ? 48'(queue_delta_y[chosen_slot]) <<< 1 : into[0] ? 48'(queue_delta_y[chosen_slot]) : 48'sd0;
-    assign enter_x = queue_start_x[chosen_slot] + offset_x;
-    assign enter_y = queue_start_y[chosen_slot] + offset_y;
-    assign enter_step_x[l] = 43'(queue_delta_x[chosen_slot]) * 43'(LANES);
-    assign enter_step_y[l] = 43'(queue_delta_y[chosen_slot]) * 43'(LANES);
-    assign lane_stay[l] = stay;
-    assign lane_x[l] = stay ? beat_position_x[l] + 48'($signed(step_x[l])) : enter_x;
-    assign lane_y[l] = stay ? beat_position_y[l] + 48'($signed(step_y[l])) : enter_y;
+    assign offset_x = choice_into[l][1] ? 48'(queue_delta_x[choice_slot[l]]) <<< 1
+                      : choice_into[l][0] ? 48'(queue_delta_x[choice_slot[l]]) : 48'sd0;
+    assign offset_y = choice_into[l][1] ? 48'(queue_delta_y[choice_slot[l]]) <<< 1
+                      : choice_into[l][0] ? 48'(queue_delta_y[choice_slot[l]]) : 48'sd0;
+    assign enter_x = queue_start_x[choice_slot[l]] + offset_x;
+    assign enter_y = queue_start_y[choice_slot[l]] + offset_y;
+    assign enter_step_x[l] = 43'(queue_delta_x[choice_slot[l]]) * 43'(LANES);
+    assign enter_step_y[l] = 43'(queue_delta_y[choice_slot[l]]) * 43'(LANES);
+    assign lane_x[l] = choice_stay[l] ? beat_position_x[l] + 48'($signed(step_x[l])) : enter_x;
+    assign lane_y[l] = choice_stay[l] ? beat_position_y[l] + 48'($signed(step_y[l])) : enter_y;
   end
 
-  // segments finished by this beat
+  // pop the segments this beat finished
   logic [1:0] least_offset;
   logic [1:0] greatest_offset;
 
@@ -172,13 +189,13 @@ module gdc_cg_walk #(
     if (!rst_n || clear) begin
       queue_head <= '0;
       queue_tail <= '0;
-      segment_count <= '0;
+      held_count <= '0;
     end else begin
       if (segment_valid) begin
         queue_tail <= queue_tail + 2'd1;
       end
       queue_head <= queue_head + pop_count[1:0];
-      segment_count <= segment_count + {2'd0, segment_valid} - pop_count;
+      held_count <= held_count + {2'd0, segment_valid} - pop_count;
     end
   end
 
@@ -192,6 +209,7 @@ module gdc_cg_walk #(
       walk_done <= 1'b1;
       placed <= '0;
       offset <= '0;
+      choice_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else if (start) begin
       row_active <= 1'b0;
@@ -199,9 +217,11 @@ module gdc_cg_walk #(
       walk_strip <= '0;
       walk_done <= 1'b0;
       placed <= '0;
+      choice_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else if (advance) begin
-      beat_valid <= produce;
+      choice_valid <= produce;
+      beat_valid <= choice_valid;
       if (produce) begin
         beat_x <= next_x;
         if (next_last) begin
@@ -226,27 +246,42 @@ module gdc_cg_walk #(
     end
   end
 
-  // beat register
+  // register the lane choice
   always_ff @(posedge clk) begin
     if (advance && produce) begin
-      beat_position_x <= lane_x;
-      beat_position_y <= lane_y;
-      beat_last <= next_last;
-      for (int l = 0; l < LANES; l++) begin
-        beat_keep[l] <= lane_active[l];
-      end
-      for (int l = 0; l < LANES; l++) begin
-        if (!lane_stay[l]) begin
-          step_x[l] <= enter_step_x[l];
-          step_y[l] <= enter_step_y[l];
-        end
-      end
+      choice_stay <= lane_stay;
+      choice_slot <= lane_slot;
+      choice_into <= lane_into;
+      choice_keep <= lane_active;
+      choice_last <= next_last;
+      choice_pop <= pop_count;
       if (row_begin) begin
-        beat_line <= record_line;
+        choice_line <= record_line;
       end
     end
   end
 
-  assign done = walk_done;
+  // register the beat
+  always_ff @(posedge clk) begin
+    if (advance && choice_valid) begin
+      beat_position_x <= lane_x;
+      beat_position_y <= lane_y;
+      beat_last <= choice_last;
+      beat_keep <= choice_keep;
+      beat_line <= choice_line;
+      for (int l = 0; l < LANES; l++) begin
+        if (!choice_stay[l]) begin
+          step_x[l] <= enter_step_x[l];
+          step_y[l] <= enter_step_y[l];
+        end
+      end
+    end
+  end
+
+  assign done = walk_done && !choice_valid;
+
+  // Segments popped by the choice in flight stay reserved until its numerators are formed,
+  // so that a new segment cannot overwrite them first.
+  assign segment_count = held_count + (choice_valid ? choice_pop : 3'd0);
 
 endmodule

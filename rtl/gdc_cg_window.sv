@@ -19,7 +19,8 @@ module gdc_cg_window (
   output logic [3:0]              slot_need,
   output logic [2:0]              rotation,
   output logic [2:0][1:0]         row_select,
-  output logic [3:0][3:0]         tap,
+  output logic [2:0]              sample,
+  output logic [2:0][1:0]         column_select,
   output logic [3:0]              row_zero,
   output logic [5:0]              phase_h,
   output logic [5:0]              phase_v,
@@ -55,7 +56,8 @@ module gdc_cg_window (
   logic [12:0]        tap_column   [4];
   logic [3:0]         line_clamped;
 
-  // Saturate first so that the tap arithmetic is 15 bits wide; the limits lie beyond every clamp.
+  // Saturate first so that the tap arithmetic is 15 bits wide. The limits lie beyond every
+  // clamp, so no tap changes.
   function automatic logic signed [14:0] saturate(input logic signed [31:0] value);
     if (value < -32'sd4) begin
       return -15'sd4;
@@ -116,12 +118,13 @@ module gdc_cg_window (
     end
   end
 
-  // word and sample of the first tap column, bases of the four slots
+  // divide the first tap column by 6
   logic [10:0]     word0;
   logic [2:0]      sample0;
   logic [10:0]     word0_3;
   logic            second_word3;
-  logic [3:0][3:0] tap3;
+  logic [2:0]      sample3;
+  logic [2:0][1:0] column_select3;
   logic [9:0]      base3 [4];
   logic [5:0]      slot3;
   logic [2:0][1:0] row_delta3;
@@ -132,7 +135,7 @@ module gdc_cg_window (
 
   assign word0 = 11'(({13'd0, column0} * 26'd10923) >> 16);
   assign sample0 = 3'(column0 - 13'(word0 * 11'd6));
-  // bases of four consecutive slots from two groups of four
+  // read four slot bases from two groups of four
   logic [7:0][9:0] group_base;
   logic [3:0]      group;
 
@@ -145,9 +148,8 @@ module gdc_cg_window (
   always_ff @(posedge clk) begin
     if (advance) begin
       word0_3 <= word0;
-      for (int t = 0; t < 4; t++) begin
-        tap3[t] <= {1'b0, sample0} + {2'd0, column_delta2[t]};
-      end
+      sample3 <= sample0;
+      column_select3 <= column_delta2[3:1];
       second_word3 <= {1'b0, sample0} + {2'd0, column_delta2[3]} >= 4'd6;
       base3[0] <= group_base[{1'b0, row0[1:0]}];
       for (int r = 1; r < 4; r++) begin
@@ -162,7 +164,7 @@ module gdc_cg_window (
     end
   end
 
-  // span check and bank addresses
+  // check the span and form the bank addresses
   logic [3:0]      zero4;
   logic [7:0][7:0] address4;
   logic [7:0]      use4;
@@ -174,30 +176,42 @@ module gdc_cg_window (
     assign delta4[r] = row_delta3[r-1];
   end
 
+  // compute the span check and addresses of every row and word
+  logic [3:0][10:0]      base_word;
+  logic [10:0]           last_word;
+  logic [3:0][5:0]       row_slot;
+  logic [3:0][1:0][2:0]  word_bank;
+  logic [3:0][1:0][7:0]  word_address;
+
+  assign last_word = word0_3 + {10'd0, second_word3};
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    assign base_word[r] = {base3[r], 1'b0};
+    assign row_slot[r] = slot3 + {4'd0, delta4[r]};
+    assign zero4[r] = word0_3 < base_word[r] || last_word > base_word[r] + 11'd31;
+    for (genvar c = 0; c < 2; c++) begin : g_word
+      logic [10:0] word;
+      logic [10:0] word_offset;
+
+      assign word = word0_3 + 11'(c);
+      assign word_offset = word - base_word[r];
+      assign word_bank[r][c] = 3'({row_slot[r], 1'b0} + 7'(word[2:0]));
+      assign word_address[r][c] = {row_slot[r], word_offset[4:3]};
+    end
+  end
+
+  // gather them by bank
   always_comb begin
     use4 = '0;
     address4 = '0;
     need4 = '0;
     for (int r = 0; r < 4; r++) begin
-      logic [10:0] base_word;
-      logic [10:0] last_word;
-      logic [5:0]  row_slot;
-      base_word = {base3[r], 1'b0};
-      last_word = word0_3 + {10'd0, second_word3};
-      row_slot = slot3 + {4'd0, delta4[r]};
-      zero4[r] = word0_3 < base_word || last_word > base_word + 11'd31;
       if (keep3 && !zero4[r]) begin
         need4[delta4[r]] = 1'b1;
         for (int c = 0; c < 2; c++) begin
-          logic [10:0] word;
-          logic [10:0] word_offset;
-          logic [2:0]  bank;
-          word = word0_3 + 11'(c);
-          word_offset = word - base_word;
-          bank = 3'({row_slot, 1'b0} + 7'(word[2:0]));
           if (c == 0 || second_word3) begin
-            use4[bank] = 1'b1;
-            address4[bank] = {row_slot, word_offset[4:3]};
+            use4[word_bank[r][c]] = 1'b1;
+            address4[word_bank[r][c]] = word_address[r][c];
           end
         end
       end
@@ -212,7 +226,8 @@ module gdc_cg_window (
       slot_need <= need4;
       rotation <= 3'({slot3, 1'b0} + 7'(word0_3[2:0]));
       row_select <= row_delta3;
-      tap <= tap3;
+      sample <= sample3;
+      column_select <= column_select3;
       row_zero <= keep3 ? zero4 : 4'hf;
       phase_h <= phase_h3;
       phase_v <= phase_v3;

@@ -56,7 +56,8 @@ module gdc_coord_gen #(
   output logic [LANES-1:0][3:0]         request_need,
   output logic [LANES-1:0][2:0]         request_rotation,
   output logic [LANES-1:0][2:0][1:0]    request_row_select,
-  output logic [LANES-1:0][3:0][3:0]    request_tap,
+  output logic [LANES-1:0][2:0]         request_sample,
+  output logic [LANES-1:0][2:0][1:0]    request_column_select,
   output logic [LANES-1:0][3:0]         request_zero,
   output logic [LANES-1:0][5:0]         request_phase_h,
   output logic [LANES-1:0][5:0]         request_phase_v,
@@ -105,7 +106,7 @@ module gdc_coord_gen #(
   logic [12:0] source_width;
   logic [12:0] source_height;
 
-  // region against the mesh it will use
+  // check the region against its mesh
   logic [3:0]  check_cols_m1;
   logic [3:0]  check_rows_m1;
   logic [3:0]  check_log2;
@@ -125,9 +126,26 @@ module gdc_coord_gen #(
   assign region_inside = {1'b0, warp_x0} + {1'b0, warp_width_m1} < mesh_width
                          && {1'b0, warp_y0} + {1'b0, warp_height_m1} < mesh_height;
 
-  assign command_seen = gate_enable && warp_state == WARP_IDLE && warp_valid && !refill_down && !abort
-                        && (warp_reuse || mesh_complete);
-  assign command_usable = region_inside && (!warp_reuse || front_valid);
+  // Check the region a cycle before the command is taken, to keep the compare off the
+  // swap path. The command holds its fields until it is taken.
+  logic region_checked;
+  logic region_fits;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      region_checked <= 1'b0;
+    end else begin
+      region_checked <= warp_state == WARP_IDLE && warp_valid && !warp_ready;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    region_fits <= region_inside;
+  end
+
+  assign command_seen = gate_enable && warp_state == WARP_IDLE && warp_valid && region_checked
+                        && !refill_down && !abort && (warp_reuse || mesh_complete);
+  assign command_usable = region_fits && (!warp_reuse || front_valid);
   assign accept = command_seen && command_usable;
   assign drop = command_seen && !command_usable;
   assign warp_ready = command_seen;
@@ -214,7 +232,7 @@ module gdc_coord_gen #(
     end
   end
 
-  // cell passes over the front mesh
+  // run cell passes over the front mesh
   logic               pass_valid;
   logic               pass_planner;
   logic               pass_row_last;
@@ -263,7 +281,7 @@ module gdc_coord_gen #(
     .idle              (mesh_idle)
   );
 
-  // row footprints, release line and allocation
+  // plan rows one row ahead
   logic             record_valid;
   logic [12:0]      record_line;
   logic             record_take;
@@ -343,7 +361,7 @@ module gdc_coord_gen #(
     .done             (walk_done)
   );
 
-  // window addresses, four stages behind the walk
+  // form window addresses, four stages behind the walk
   logic [4:1]       stage_valid;
   logic [4:1]       stage_last;
   logic [LANES-1:0] lane_clamped;
@@ -380,7 +398,8 @@ module gdc_coord_gen #(
       .slot_need    (request_need[l]),
       .rotation     (request_rotation[l]),
       .row_select   (request_row_select[l]),
-      .tap          (request_tap[l]),
+      .sample       (request_sample[l]),
+      .column_select(request_column_select[l]),
       .row_zero     (request_zero[l]),
       .phase_h      (request_phase_h[l]),
       .phase_v      (request_phase_v[l]),
@@ -393,7 +412,7 @@ module gdc_coord_gen #(
   assign request_last = stage_last[4];
   assign pipeline_empty = !walk_valid && stage_valid == '0;
 
-  // error events
+  // pulse error events
   assign error_next = drop || abort_event || (request_valid && request_ready && (|lane_clamped));
 
   always_ff @(posedge gated_clk) begin

@@ -36,7 +36,7 @@ module gdc_tc_fill (
   localparam int ENTRIES = 4;
   localparam int OUTSTANDING = 8;
 
-  // row waiting for its bursts
+  // hold the row for its bursts
   logic        hold_valid;
   logic [5:0]  hold_slot;
   logic [39:0] hold_address;
@@ -49,7 +49,7 @@ module gdc_tc_fill (
   assign beats_to_boundary = 9'd256 - {1'b0, hold_address[11:4]};
   assign split = beats_to_boundary < 9'd16;
 
-  // rows in flight, in request order
+  // queue rows in flight, in request order
   logic [5:0] outstanding_slot     [OUTSTANDING];
   logic [1:0] outstanding_rotation [OUTSTANDING];
   logic [2:0] outstanding_write;
@@ -148,7 +148,7 @@ module gdc_tc_fill (
     end
   end
 
-  // oldest waiting word of each bank
+  // pick the oldest waiting word of each bank
   logic [7:0]                     bank_pick;
   logic [7:0][1:0]                bank_entry;
   logic [ENTRIES-1:0][1:0]        written;
@@ -177,7 +177,7 @@ module gdc_tc_fill (
     end
   end
 
-  // older[e][f]: entry f arrived before entry e
+  // order entries by arrival (older[e][f] when f came first)
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       entry_valid <= '0;
@@ -189,6 +189,7 @@ module gdc_tc_fill (
       fill_ready <= 1'b0;
     end else begin
       logic [ENTRIES-1:0]      valid_next;
+      logic [ENTRIES-1:0]      waiting_next;
       logic [ENTRIES-1:0][1:0] pending_next;
       pending_next = entry_pending & ~written;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -206,9 +207,12 @@ module gdc_tc_fill (
           receive_row <= !receive_row;
         end
       end
+      for (int e = 0; e < ENTRIES; e++) begin
+        waiting_next[e] = pending_next[e] != 2'b00;
+      end
       entry_valid <= valid_next;
       entry_pending <= pending_next;
-      forced <= (&valid_next) && (|pending_next);
+      forced <= &(valid_next & waiting_next);
       fill_ready <= !(&valid_next);
     end
   end
@@ -227,7 +231,7 @@ module gdc_tc_fill (
     end
   end
 
-  // bank write port, data held in the staging entry until the write lands
+  // drive write data from the staging entry until the write lands
   logic [7:0][1:0] write_entry;
 
   always_ff @(posedge clk) begin
@@ -242,7 +246,7 @@ module gdc_tc_fill (
     assign write_data[b] = {4'd0, entry_data[write_entry[b]][b % 2]};
   end
 
-  // row valid once all 32 words are written
+  // mark a row valid once all 32 words are written
   logic [5:0] row_words [2];
 
   always_ff @(posedge clk) begin

@@ -28,7 +28,8 @@ module gdc_tile_cache #(
   input  logic [LANES-1:0][3:0]         request_need,
   input  logic [LANES-1:0][2:0]         request_rotation,
   input  logic [LANES-1:0][2:0][1:0]    request_row_select,
-  input  logic [LANES-1:0][3:0][3:0]    request_tap,
+  input  logic [LANES-1:0][2:0]         request_sample,
+  input  logic [LANES-1:0][2:0][1:0]    request_column_select,
   input  logic [LANES-1:0][3:0]         request_zero,
   input  logic [LANES-1:0][5:0]         request_phase_h,
   input  logic [LANES-1:0][5:0]         request_phase_v,
@@ -77,14 +78,15 @@ module gdc_tile_cache #(
 
   assign flush = ring_clear || abort;
 
-  // C0: two beats wait with their registered bank addresses
+  // hold two beats with their bank addresses (C0)
   logic [1:0][LANES-1:0][7:0][7:0]  queue_address;
   logic [1:0][LANES-1:0][7:0]       queue_use;
   logic [1:0][LANES-1:0][5:0]       queue_slot;
   logic [1:0][LANES-1:0][3:0]       queue_need;
   logic [1:0][LANES-1:0][2:0]       queue_rotation;
   logic [1:0][LANES-1:0][2:0][1:0]  queue_row_select;
-  logic [1:0][LANES-1:0][3:0][3:0]  queue_tap;
+  logic [1:0][LANES-1:0][2:0]       queue_sample;
+  logic [1:0][LANES-1:0][2:0][1:0]  queue_column_select;
   logic [1:0][LANES-1:0][3:0]       queue_zero;
   logic [1:0][LANES-1:0][5:0]       queue_phase_h;
   logic [1:0][LANES-1:0][5:0]       queue_phase_v;
@@ -109,7 +111,8 @@ module gdc_tile_cache #(
       queue_need[queue_write] <= request_need;
       queue_rotation[queue_write] <= request_rotation;
       queue_row_select[queue_write] <= request_row_select;
-      queue_tap[queue_write] <= request_tap;
+      queue_sample[queue_write] <= request_sample;
+      queue_column_select[queue_write] <= request_column_select;
       queue_zero[queue_write] <= request_zero;
       queue_phase_h[queue_write] <= request_phase_h;
       queue_phase_v[queue_write] <= request_phase_v;
@@ -134,7 +137,7 @@ module gdc_tile_cache #(
     end
   end
 
-  // row miss, found a cycle ahead from the registered row valid bits
+  // look up row misses a cycle ahead
   logic [63:0] row_valid;
 
   function automatic logic rows_missing(input logic [LANES-1:0][5:0] slot,
@@ -162,7 +165,7 @@ module gdc_tile_cache #(
     end
   end
 
-  // C1: lane conflict, row miss, credit and forced fill
+  // issue the head beat (C1)
   logic [5:0]              credits;
   logic                    forced;
   logic                    head_valid;
@@ -206,7 +209,7 @@ module gdc_tile_cache #(
     end
   end
 
-  // banks that the lanes may read this cycle, taken from registers only
+  // mark the banks that the lanes may read
   logic [7:0]      lane_block;
   logic [7:0][7:0] lane_address;
   logic [7:0]      lane_read;
@@ -231,7 +234,7 @@ module gdc_tile_cache #(
     end
   end
 
-  // fill staging and fetch requests
+  // stage fills and request rows
   logic [7:0]       write_enable;
   logic [7:0][7:0]  write_address;
   logic [7:0][63:0] write_data;
@@ -268,7 +271,7 @@ module gdc_tile_cache #(
     .idle           (fill_idle)
   );
 
-  // C2: bank registers drive the macros
+  // register the bank ports (C2)
   logic [7:0]       bank_enable;
   logic [7:0]       bank_write;
   logic [7:0][7:0]  bank_address;
@@ -286,7 +289,7 @@ module gdc_tile_cache #(
 
   always_ff @(posedge gated_clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (lane_read[b] || write_enable[b]) begin
+      if (lane_block[b] || write_enable[b]) begin
         bank_address[b] <= lane_block[b] ? lane_address[b] : write_address[b];
       end
     end
@@ -304,12 +307,13 @@ module gdc_tile_cache #(
     );
   end
 
-  // select fields follow each lane's read
+  // carry the select fields with each read
   logic [LANES-1:0]            read2;
   logic [LANES-1:0][7:0]       use2;
   logic [LANES-1:0][2:0]       rotation2;
   logic [LANES-1:0][2:0][1:0]  row_select2;
-  logic [LANES-1:0][3:0][3:0]  tap2;
+  logic [LANES-1:0][2:0]       sample2;
+  logic [LANES-1:0][2:0][1:0]  column_select2;
   logic [LANES-1:0][3:0]       zero2;
   logic [LANES-1:0][5:0]       phase_h2;
   logic [LANES-1:0][5:0]       phase_v2;
@@ -319,7 +323,8 @@ module gdc_tile_cache #(
   logic [LANES-1:0]            read3;
   logic [LANES-1:0][2:0]       rotation3;
   logic [LANES-1:0][2:0][1:0]  row_select3;
-  logic [LANES-1:0][3:0][3:0]  tap3;
+  logic [LANES-1:0][2:0]       sample3;
+  logic [LANES-1:0][2:0][1:0]  column_select3;
   logic [LANES-1:0][3:0]       zero3;
   logic [LANES-1:0][5:0]       phase_h3;
   logic [LANES-1:0][5:0]       phase_v3;
@@ -343,37 +348,40 @@ module gdc_tile_cache #(
     end
   end
 
+  // Load the C2 fields every cycle, so that no enable of a register group hangs on the
+  // C1 result. A lane's fields are used only in the cycle after it went.
+  always_ff @(posedge gated_clk) begin
+    use2 <= head_use;
+    rotation2 <= queue_rotation[queue_read];
+    row_select2 <= queue_row_select[queue_read];
+    sample2 <= queue_sample[queue_read];
+    column_select2 <= queue_column_select[queue_read];
+    zero2 <= queue_zero[queue_read];
+    phase_h2 <= queue_phase_h[queue_read];
+    phase_v2 <= queue_phase_v[queue_read];
+    keep2 <= queue_keep[queue_read];
+    last2 <= queue_last[queue_read];
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (go[l]) begin
-        use2[l] <= head_use[l];
-        rotation2[l] <= queue_rotation[queue_read][l];
-        row_select2[l] <= queue_row_select[queue_read][l];
-        tap2[l] <= queue_tap[queue_read][l];
-        zero2[l] <= queue_zero[queue_read][l];
-        phase_h2[l] <= queue_phase_h[queue_read][l];
-        phase_v2[l] <= queue_phase_v[queue_read][l];
-        keep2[l] <= queue_keep[queue_read][l];
-      end
       if (read2[l]) begin
         rotation3[l] <= rotation2[l];
         row_select3[l] <= row_select2[l];
-        tap3[l] <= tap2[l];
+        sample3[l] <= sample2[l];
+        column_select3[l] <= column_select2[l];
         zero3[l] <= zero2[l];
         phase_h3[l] <= phase_h2[l];
         phase_v3[l] <= phase_v2[l];
         keep3[l] <= keep2[l];
       end
     end
-    if (beat_done) begin
-      last2 <= queue_last[queue_read];
-    end
     if (done2) begin
       last3 <= last2;
     end
   end
 
-  // C3: bank and sample select into the window registers
+  // select the windows (C3)
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [159:0] selected;
 
@@ -381,7 +389,8 @@ module gdc_tile_cache #(
       .bank_data (bank_data),
       .rotation  (rotation3[l]),
       .row_select(row_select3[l]),
-      .tap       (tap3[l]),
+      .sample    (sample3[l]),
+      .column_select(column_select3[l]),
       .row_zero  (zero3[l]),
       .window    (selected)
     );
@@ -396,13 +405,19 @@ module gdc_tile_cache #(
     end
   end
 
+  // Mask the beat of the cycle in which an abort arrives, because the lanes would
+  // deliver it after a short abort has already ended.
+  logic window_ready;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
-      window_valid <= 1'b0;
+      window_ready <= 1'b0;
     end else begin
-      window_valid <= done3;
+      window_ready <= done3;
     end
   end
+
+  assign window_valid = window_ready && !abort && !refill_down;
 
   always_ff @(posedge gated_clk) begin
     if (done3) begin
@@ -410,7 +425,7 @@ module gdc_tile_cache #(
     end
   end
 
-  // credits for the output FIFO
+  // count output FIFO credits
   always_ff @(posedge gated_clk) begin
     if (!rst_n || refill_down || abort) begin
       credits <= 6'(OUT_DEPTH);
@@ -420,9 +435,9 @@ module gdc_tile_cache #(
   end
 
   assign cache_idle = queue_count == 2'd0 && read2 == '0 && read3 == '0 && !done2 && !done3 && fill_idle;
-  assign busy = !cache_idle || window_valid || credits != 6'(OUT_DEPTH);
+  assign busy = !cache_idle || window_ready || credits != 6'(OUT_DEPTH);
 
-  // bank enables only for the lanes and the fill of this cycle
+  // check each bank enable against its users
   logic [7:0] bank_user;
 
   always_comb begin

@@ -106,7 +106,8 @@ module mythen_gdc #(
   logic [LANES-1:0][3:0]         request_need;
   logic [LANES-1:0][2:0]         request_rotation;
   logic [LANES-1:0][2:0][1:0]    request_row_select;
-  logic [LANES-1:0][3:0][3:0]    request_tap;
+  logic [LANES-1:0][2:0]         request_sample;
+  logic [LANES-1:0][2:0][1:0]    request_column_select;
   logic [LANES-1:0][3:0]         request_zero;
   logic [LANES-1:0][5:0]         request_phase_h;
   logic [LANES-1:0][5:0]         request_phase_v;
@@ -291,7 +292,8 @@ module mythen_gdc #(
     .request_need      (request_need),
     .request_rotation  (request_rotation),
     .request_row_select(request_row_select),
-    .request_tap       (request_tap),
+    .request_sample       (request_sample),
+    .request_column_select(request_column_select),
     .request_zero      (request_zero),
     .request_phase_h   (request_phase_h),
     .request_phase_v   (request_phase_v),
@@ -325,7 +327,8 @@ module mythen_gdc #(
     .request_need      (request_need),
     .request_rotation  (request_rotation),
     .request_row_select(request_row_select),
-    .request_tap       (request_tap),
+    .request_sample       (request_sample),
+    .request_column_select(request_column_select),
     .request_zero      (request_zero),
     .request_phase_h   (request_phase_h),
     .request_phase_v   (request_phase_v),
