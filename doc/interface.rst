@@ -12,7 +12,7 @@ arithmetic*, and the structure behind the ports is in *Mythen-GDC plan*.
 Ports
 -----
 
-``LANES`` is the number of output samples per beat (1 to 3, built with 2).
+``LANES`` is the number of output samples per beat (1 to 3, built with 1).
 
 .. list-table::
    :header-rows: 1

@@ -59,6 +59,11 @@ Units
      - Output FIFO, credits, valid/ready
      - none
 
+The lane count ``LANES`` (1 to 3) was chosen after the first synthesis so that the
+placed cell count comes nearest 50,000. One lane gives about 61,000 placed cells and
+a lane rate of 0.954 on the reference warp, two lanes about 78,800, so the block is
+built with one lane (run r07, *Lane count*).
+
 Wrappers stand around every macro (``gdc_sram_sp256x64``, ``gdc_sram_2p64x64``),
 every clock gate (``gdc_clock_gate``) and every synchronizer (``gdc_sync``).
 

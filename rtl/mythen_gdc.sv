@@ -1,6 +1,6 @@
 // Mythen-GDC top level
 module mythen_gdc #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // clocks, resets and test
   input  logic                 core_clk,

@@ -3,7 +3,7 @@
 
 module mythen_gdc_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam int PACKET_LIMIT = 65536;
   localparam int BEAT_LIMIT = 1 << 20;
@@ -180,16 +180,19 @@ module mythen_gdc_tb;
   int          warp_a_beats;
   int          warp_total;
   int          axi_beats_expected;
+  int          warp_a_axi_beats;
   int          cell_packets;
 
   // run settings
   real         period_ns;
   int          expected_error;
-  bit          check_axi_beats;
   bit          measure_rate;
   string       rate_figure;
   int          pix_ready_percent;
   int          pkt_gap_percent;
+  bit          long_holds;
+  int          hold_left;
+  int          error_passes;
   longint      watchdog_cycles;
   int unsigned random_state;
 
@@ -205,6 +208,7 @@ module mythen_gdc_tb;
   real         stream_done_time;
   bit          core_seen_reset;
   bit          core_reset_before;
+  bit          after_config;
   int          beat_index;
   longint      last_progress_cycle;
   longint      progress_marker;
@@ -214,6 +218,11 @@ module mythen_gdc_tb;
   longint      warp_samples;
   bit          finished;
   bit          stopped;
+
+  // error response watch
+  bit          error_watch;
+  int          error_watch_base;
+  longint      error_beat_cycle;
 
   // fabric reset abort
   bit          abort_pending;
@@ -327,10 +336,11 @@ module mythen_gdc_tb;
     warp_a_beats = int'(meta[3]);
     warp_total = int'(meta[4]);
     axi_beats_expected = int'(meta[5]);
-    $display("bench: case %s, %0d packet words, %0d beats (%0d in the first warp), %0d warps, %0d AXI beats, error %0d",
-             case_name, packet_total, beat_total, warp_a_beats, warp_total, axi_beats_expected, meta_error);
+    warp_a_axi_beats = int'(meta[6]);
+    $display("bench: case %s, %0d packet words, %0d beats (%0d in the first warp), %0d warps, %0d AXI beats (%0d in the first warp), error %0d",
+             case_name, packet_total, beat_total, warp_a_beats, warp_total, axi_beats_expected, warp_a_axi_beats, meta_error);
     if (packet_total < 1 || packet_total > PACKET_LIMIT || beat_total > BEAT_LIMIT
-        || warp_a_beats > beat_total || meta_error > 1) begin
+        || warp_a_beats > beat_total || warp_a_axi_beats > axi_beats_expected || meta_error > 1) begin
       stop_run($sformatf("case %s has meta values out of range", case_name));
       return;
     end
@@ -441,11 +451,31 @@ module mythen_gdc_tb;
       end
     end
 
-    // drive the sink's ready
-    if (pix_ready_percent >= 100) begin
+    // drive the sink's ready, with long holds that let the planner run ahead of the walk
+    if (hold_left > 0) begin
+      pix_ready <= 1'b0;
+      hold_left = hold_left - 1;
+    end else if (long_holds && beat_index > 0 && random_below(1000) == 0) begin
+      hold_left = 200 + random_below(801);
+      pix_ready <= 1'b0;
+      $display("bench: pix_ready held low for %0d cycles from beat %0d", hold_left, beat_index);
+    end else if (pix_ready_percent >= 100) begin
       pix_ready <= 1'b1;
     end else begin
       pix_ready <= (random_below(100) < pix_ready_percent);
+    end
+
+    // check that status_error waits for the read beat with the error response
+    if (error_watch && core_rst_n === 1'b1) begin
+      if (axi_error_beats == error_watch_base && status_error !== 1'b0) begin
+        fail("status_error set before the read beat with the error response");
+        error_watch = 0;
+      end else if (axi_error_beats != error_watch_base && error_beat_cycle == 0) begin
+        error_beat_cycle = cycle;
+      end else if (error_beat_cycle != 0 && status_error === 1'b1) begin
+        $display("bench: status_error rose %0d cycles after the error response", cycle - error_beat_cycle);
+        error_watch = 0;
+      end
     end
 
     // expect the first word in the first cycle after a core reset
@@ -466,6 +496,13 @@ module mythen_gdc_tb;
       if (packet_index == 0) begin
         first_word_cycle = cycle;
         first_word_time = $realtime;
+      end
+      if (after_config) begin
+        $display("bench: word %0d after a configuration taken at cycle %0d, beat %0d", packet_index, cycle, beat_index);
+      end
+      after_config = (packet_index == 0 || packet_words[packet_index - 1][64]) && pkt_data[63:60] == 4'd1;
+      if (after_config) begin
+        $display("bench: configuration at word %0d taken at cycle %0d, beat %0d", packet_index, cycle, beat_index);
       end
       packet_index = packet_index + 1;
       first_word_due = 0;
@@ -524,7 +561,7 @@ module mythen_gdc_tb;
   endtask
 
   // Wait for every beat and for status_busy to fall, then check the totals
-  task automatic finish_stream(longint axi_base);
+  task automatic finish_stream(longint axi_base, longint axi_expected, int error_base);
     while (!(packet_index == packet_limit && beat_index >= beat_total && status_busy === 1'b0
              && cycle > last_word_cycle + 8)) begin
       @(posedge core_clk);
@@ -547,13 +584,13 @@ module mythen_gdc_tb;
     if (axi_outstanding != 0) begin
       fail($sformatf("%0d AXI beats still outstanding at the end", axi_outstanding));
     end
-    $display("bench: %0d AXI requests, %0d read beats since the last reset, %0d expected, %0d with an error response",
-             axi_requests, axi_requested_beats - axi_base, axi_beats_expected, axi_error_beats);
-    if (error_beat >= 0 && axi_error_beats != 1) begin
-      fail($sformatf("%0d read beats carried the error response, expected 1", axi_error_beats));
+    $display("bench: %0d AXI requests, %0d read beats counted, %0d expected, %0d with an error response",
+             axi_requests, axi_requested_beats - axi_base, axi_expected, axi_error_beats - error_base);
+    if (error_beat >= 0 && axi_error_beats - error_base != 1) begin
+      fail($sformatf("%0d read beats carried the error response, expected 1", axi_error_beats - error_base));
     end
-    if (check_axi_beats && axi_requested_beats - axi_base != longint'(axi_beats_expected)) begin
-      fail($sformatf("%0d AXI read beats, expected %0d", axi_requested_beats - axi_base, axi_beats_expected));
+    if (axi_requested_beats - axi_base != axi_expected) begin
+      fail($sformatf("%0d AXI read beats, expected %0d", axi_requested_beats - axi_base, axi_expected));
     end
   endtask
 
@@ -661,12 +698,13 @@ module mythen_gdc_tb;
       end
     end
     $display("bench: drain ended %0d cycles after the core reset", drain_cycles);
-    finish_stream(axi_base);
+    finish_stream(axi_base, axi_beats_expected, 0);
   endtask
 
   // Reset the AXI port alone in the first warp, then finish the stream
   task automatic run_fabric_reset();
-    int trigger;
+    int     trigger;
+    longint axi_base;
 
     if (warp_total < 2 || beat_total <= warp_a_beats) begin
       stop_run($sformatf("case %s has no second warp to follow the fabric reset", case_name));
@@ -683,6 +721,12 @@ module mythen_gdc_tb;
     end
     @(posedge fabric_clk);
     fabric_rst_n <= 1'b0;
+    axi_base = axi_requested_beats;
+    $display("bench: %0d AXI read beats requested before fabric_rst_n fell, %0d in the whole first warp",
+             axi_base, warp_a_axi_beats);
+    if (axi_base > longint'(warp_a_axi_beats)) begin
+      fail($sformatf("%0d AXI read beats requested in the first warp, at most %0d", axi_base, warp_a_axi_beats));
+    end
     abort_time = $realtime;
     late_beats = 0;
     abort_window = 1'b1;
@@ -703,7 +747,49 @@ module mythen_gdc_tb;
       @(posedge core_clk);
     end
     abort_window = 1'b0;
-    finish_stream(0);
+
+    // the aborted warp requests nothing more, and every later warp reads its own rows once
+    finish_stream(axi_base, longint'(axi_beats_expected - warp_a_axi_beats), 0);
+  endtask
+
+  // Repeat the stream with one error response per pass, and a core reset between passes
+  task automatic run_axi_error();
+    int     offsets[];
+    int     first;
+    longint axi_base;
+    int     error_base;
+
+    // one early beat, then four neighbours in the middle of the first warp, where the fill is busy
+    offsets = new[error_passes];
+    offsets[0] = 3 + random_below(13);
+    first = warp_a_axi_beats / 4 + 4 * random_below(warp_a_axi_beats / 8 + 1);
+    for (int pass = 1; pass < error_passes; pass++) begin
+      offsets[pass] = first + pass - 1;
+    end
+
+    for (int pass = 0; pass < error_passes; pass++) begin
+      // Change the reset on a falling edge, so that the port monitor and the design sample it at one edge.
+      if (pass > 0) begin
+        @(negedge core_clk);
+        core_rst_n <= 1'b0;
+        repeat (4 + random_below(4)) begin
+          @(negedge core_clk);
+        end
+        core_rst_n <= 1'b1;
+        @(posedge core_clk);
+        beat_index = 0;
+        finished = 0;
+      end
+      axi_base = axi_requested_beats;
+      error_base = axi_error_beats;
+      error_beat = u_memory.beat_number + offsets[pass];
+      error_watch_base = error_base;
+      error_beat_cycle = 0;
+      error_watch = 1;
+      $display("bench: pass %0d of %0d, error response on read beat %0d of the pass", pass + 1, error_passes, offsets[pass]);
+      finish_stream(axi_base, axi_beats_expected, error_base);
+      error_watch = 0;
+    end
   endtask
 
   initial begin
@@ -736,6 +822,7 @@ module mythen_gdc_tb;
     stream_done_time = 0.0;
     core_seen_reset = 0;
     core_reset_before = 0;
+    after_config = 0;
     last_progress_cycle = 0;
     progress_marker = 0;
     warp_first_cycle = 0;
@@ -754,7 +841,13 @@ module mythen_gdc_tb;
     error_beat = -1;
     pix_ready_percent = 100;
     pkt_gap_percent = 0;
-    check_axi_beats = 1;
+    long_holds = 0;
+    hold_left = 0;
+    error_passes = 1;
+    error_watch = 0;
+    error_watch_base = 0;
+    error_beat_cycle = 0;
+    warp_a_axi_beats = 0;
     measure_rate = 0;
     rate_figure = "lane_rate";
 
@@ -795,14 +888,12 @@ module mythen_gdc_tb;
         rvalid_gap_percent = 20;
         pix_ready_percent = 70;
         pkt_gap_percent = 20;
-      end
-      "fabric_reset": begin
-        check_axi_beats = 0;
+        long_holds = 1;
       end
       "axi_error": begin
-        error_beat = 3 + random_below(13);
+        error_passes = 5;
       end
-      "fit_only", "largest", "malformed", "outside", "tall", "core_reset", "idle": begin
+      "fit_only", "largest", "malformed", "outside", "tall", "core_reset", "fabric_reset", "idle": begin
       end
       default: begin
         stop_run($sformatf("unknown test %s", test_name));
@@ -816,8 +907,8 @@ module mythen_gdc_tb;
       expected_error = 1;
     end
     packet_limit = packet_total;
-    watchdog_cycles = 50000 + 5000 * longint'(cell_packets) + 40 * longint'(beat_total)
-                      + 40 * longint'(axi_beats_expected) + 8 * longint'(packet_total);
+    watchdog_cycles = (50000 + 5000 * longint'(cell_packets) + 40 * longint'(beat_total)
+                       + 40 * longint'(axi_beats_expected) + 8 * longint'(packet_total)) * longint'(error_passes);
 
     if (!stopped) begin
       power_on_reset();
@@ -826,7 +917,8 @@ module mythen_gdc_tb;
         "idle": run_idle();
         "core_reset": run_core_reset();
         "fabric_reset": run_fabric_reset();
-        default: finish_stream(0);
+        "axi_error": run_axi_error();
+        default: finish_stream(0, axi_beats_expected, 0);
       endcase
 
       if (test_name == "fit_only") begin
