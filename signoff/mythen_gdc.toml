@@ -27,3 +27,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 mode = "func"
 from_ns = "warp_start_ns"
 to_ns = "warp_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,247 @@
+Mythen-GDC floorplan
+====================
+
+The block is an L: a 1.6:1 rectangle whose north-east quarter is left to the
+block-matching engine's SRAMs. The south band runs the full width and holds the tile
+cache, the lanes, the pixel output and the refill unit. The north-west arm holds the
+ingress buffers, the fit engine and the vertex tables. Data enter at the notch, go down
+the arm and leave on the south edge, and source rows come in from the west. The
+floorplan script (``flow/floorplan.tcl`` with ``flow/macros.tcl``, ``flow/pins.tcl``
+and ``flow/power_grid.tcl``) finds every macro and port by name, so you rebuild it
+unchanged after any RTL change with ``make floorplan``. Its settings stand in
+``flow/config.mk``.
+
+Outline
+-------
+
+The die is the polygon (0, 0), (W, 0), (W, H/2), (W/2, H/2), (W/2, H), (0, H) with
+W = 1.6 H. The core is the die inset by a margin m of 2.16 um (8 rows, 40 sites), so its
+area is
+
+.. math::
+
+   A_{core} = (W - 2m)(H/2 - 2m) + (W/2 - 2m)\,H/2
+
+The utilization at the floorplan is the area of the standard cells and macros of the
+synthesized netlist over this L-shaped core, and the specification sets it at 54%. The
+script solves the formula for H and rounds W/2 and H/2 up to a multiple of 0.54 um,
+which is two rows and ten sites, so that both arms hold whole rows and the notch corner
+lies on the placement grid.
+
+The macros take 10 x 16.72 x 42.0 + 3 x 8.36 x 28.0 = 7,724.6 um2. With the synthesis
+of run r10 the outline comes out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells of the synthesized netlist
+     - 8,029.5 um2
+   * - Macros
+     - 7,724.6 um2
+   * - Core area needed at 54%
+     - 29,174.3 um2
+   * - Die width x height (bounding box)
+     - 257.04 x 160.92 um, 41,363 um2
+   * - Notch
+     - 128.52 x 80.46 um
+   * - L-shaped core area
+     - 29,235.2 um2
+   * - Utilization at the floorplan
+     - 53.9%
+
+The outline is fixed at RTL freeze. Until then it follows the netlist, and
+``build/flow/floorplan/outline.txt`` records the figures of each run.
+
+The die is a true polygon, which the layout tools accept, rather than a rectangle with
+a blockage over the notch. Rows, taps, straps and pins then exist only inside the L, and
+nothing has to be kept out of the notch by a blockage that a later step could forget.
+
+Pins
+----
+
+Pins are spread evenly along their stretch of edge in bus order, each on a routing
+track, 0.384 um long. Pins on the west edge and on the notch edge are on M4, pins on the
+south edge on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+   * - ``pkt_*``
+     - Notch inner vertical edge (the arm's east edge, x = W/2)
+     - H/2 + 2 um to H - 2 um
+   * - ``pix_*``, ``status_*``, ``core_clk``, ``core_rst_n``
+     - South
+     - 0.3 W to 0.7 W, below the lanes
+   * - ``axi_*``, ``fabric_clk``, ``fabric_rst_n``
+     - West, south band
+     - 2 um to H/2 - 2 um, beside the refill unit
+   * - ``scan_en``, ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+     - West, arm
+     - H/2 + 2 um to H - 2 um
+
+The scan ports are made by the scan stitch and placed by the same script.
+
+Macros
+------
+
+Every macro has its pins on the left edge on M4, so it stands unrotated (R0, pins west)
+or mirrored about the vertical axis (MY, pins east). Each one is flush with a core edge,
+abuts another macro back to back, or leaves at least 14 um of rows, because shorter rows
+get no tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - 8 cache banks (``u_tile_cache``)
+     - One row along the top of the south band, flush with the notch floor and the east
+       edge, in four pairs. Each pair faces a shared channel.
+     - West bank of a pair MY, east bank R0
+   * - 2 vertex tables (``u_vertex_table``)
+     - The arm's south end, 5.4 um (20 rows) above the bank row, the east table one
+       channel width from the notch edge
+     - R0, pins west towards the coordinate generator at the junction of arm and band
+   * - 2 ingress buffers (``u_ingress``)
+     - Flush with the arm's north edge, the east buffer one channel width from the
+       notch edge
+     - MY, pins east towards the packet pins
+   * - Fit buffer (``u_fit``)
+     - Flush with the arm's north and west edges
+     - MY, pins east into the fit engine
+
+The bank row is 4 x (16.72 + 16.2 + 16.72) = 198.56 um long. With W = 257.04 um it
+starts at x = 56.32 um, so the west end of the south band keeps 54.2 um for the
+refill unit and the coordinate generator. Banks 0 to 2 lie under the arm. The bank row must leave at least one channel width at
+the west edge, and the arm must be tall enough for the vertex tables below the ingress
+buffers. The script stops with an error if either fails.
+
+The vertex tables stand a few rows above the banks rather than on them. The rails
+between the two rows of macros then reach the core straps wherever a bank channel ends,
+which they cannot do in a channel that a macro closes from above.
+
+Channels and keep-outs
+----------------------
+
+A channel is 16.2 um (300 sites): 14 um of rows that get taps, and a halo of 1.08 um
+on each side. The same width separates the east macros of the arm from the notch edge,
+which leaves room for the packet parser between the packet pins and the ingress buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Size
+     - Purpose
+   * - Row halo around every macro
+     - 1.08 um in x and y
+     - No cells against the macro edge; pin access from M5
+   * - Pin strip beside every macro's pin edge
+     - 2.16 um wide, at most 40% density
+     - Room for the hold buffers that every macro input needs at the fast corner.
+       It holds global placement back and is removed before legalization
+   * - Notch
+     - Outside the die
+     - No cells, pins or wires
+
+Taps
+----
+
+``TAPCELL_ASAP7_75t_R`` serves as tap and endcap. Taps repeat every 25 um along each
+row, inside the kit's 30 um from any cell, and every row piece beside a macro is at least
+14 um long, so each gets one.
+
+Power grid
+----------
+
+The grid joins M1 rails to the bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (pair)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - Rails along the rows (M2 doubles M1 for the via stack)
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - Core straps, and over each macro its own straps at 2.16 um, which cross the
+       macro's M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - Core straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - Core straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 50 um
+     - Bump straps, one pair under each row of bumps
+   * - M9
+     - vertical
+     - 1.6 um
+     - 50 um
+     - Bump straps, one pair under each column of bumps, which are also the block's
+       supply pins
+
+The bumps sit on a 50 um grid with centres at (25 + 50i, 25 + 50j) um, VDD where i + j
+is even and VSS where it is odd, wherever the 16 um bump lies inside the L. Under each
+column of bumps one VDD strap runs 6 um west of the centre and one VSS strap 6 um east,
+and likewise on M8 south and north of each row, so every bump of the checkerboard lands
+on a strap of its own net. The floorplan writes the bumps that fit inside the L as supply
+sources on their M9 straps to ``build/flow/floorplan/bumps.toml``, in the form of the
+sign-off configuration's ``[power]`` table.
+
+Vias above M6 use cut pitches of 0.078 um (M6 to M7) and 0.114 um (M7 to M9), which the
+kit's via spacing rules need. M8 and M9 have no resistance
+in the platform's RC file, so the flow gives them the extraction rules' values (8.4e-3
+and 8.9e-3 in the platform's units) before any drop analysis.
+
+Routing layers
+--------------
+
+Signals and clocks route on M2 to M7 (clocks from M4). M8 and M9 carry the bump straps
+alone. Pins stay on M4 and M5.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin (SDFH for rising-edge flops) right after the
+floorplan, under its own name, with SE on ``scan_en``. After a first global placement
+the flops of each clock domain are ordered along 5.4 um horizontal bands, alternating in
+direction, and cut into chains of even length: chains 0 to N-2 hold the core_clk flops
+and chain N-1 the fabric_clk flops, so no lockup latch is needed. N is 8, which gives
+core chains of about 1,360 flops (13.6 us of shift at 100 MHz) and a fabric chain of
+1,052. The SDFH cells have only QN, so each chain inverts at every stage. A
+synchronizer's first stage is never the last flop of a chain. ``scan_en`` is buffered as
+a tree by the placement repair.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed layout and these settings to the rules above:
+utilization at the floorplan, the outline, keep-outs, pin edges, macro orientation and
+rows, routing layers and the chains (every flop in one chain, each chain on one clock).
+``make check-floorplan-bad`` runs the same check on the faulty layout in
+``tests/cases/floorplan_bad`` and passes only if the check fails there. The floorplan and
+placement scripts also stop on an illegal macro, an unconnected supply pin or a broken
+grid, and the placement stops on an endpoint without a constraint.

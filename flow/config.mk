@@ -1,0 +1,35 @@
+# Mythen-GDC flow settings
+
+# design
+export DESIGN_NAME = mythen_gdc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FUNC_SDC = flow/constraints/func.sdc
+export SHIFT_SDC = flow/constraints/shift.sdc
+export NUM_CORES = 8
+
+# synthesis
+export SYNTH_VT = RVT LVT
+
+# floorplan
+export CORE_UTILIZATION = 54
+export OUTLINE_ASPECT = 1.6
+export CORE_MARGIN = 2.16
+export MACRO_CHANNEL = 16.2
+export MACRO_STACK_GAP = 5.4
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PIN_STRIP = 2.16
+export MACRO_PIN_STRIP_DENSITY = 40
+export TAP_DISTANCE = 25
+export BUMP_PITCH = 50
+
+# scan
+export SCAN_CHAINS = 8
+
+# placement
+export PLACE_DENSITY = 0.66
+export PLACE_SEED = 1
+export REPAIR_SLVT = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
