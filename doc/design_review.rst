@@ -67,8 +67,9 @@ of the plan and were settled the same way.
      - Serious
      - ``pix_keep`` marks the lanes that carry a pixel; each lane carries its own
        cell parameters; three lanes only if the workload run still reaches 0.8
-     - ``pix_keep`` and data checked on every beat of every run. No case yet has
-       an odd strip width or left column at 2 lanes
+     - ``pix_keep`` and data checked on every beat of every run. The largest and
+       small cases have regions with an odd left column and width. At the built
+       ``LANES`` of 1 no beat is partial or spans two cells
    * - R7
      - The first C1 stall path (subtract, divide by 6, select, compare, OR tree and
        fan-out) is about 29 gate stages, about -157 ps at SS
@@ -88,7 +89,8 @@ of the plan and were settled the same way.
        still leave
      - Minor
      - The cut is at the synchronized reset, bounded at 3 ``core_clk`` cycles
-     - fabric_reset run counts the beats after the falling edge
+     - fabric_reset run counts the beats after the falling edge, and the read
+       beats before and after the reset
    * - R10
      - Macro clock to output planned at 218 ps x 1.10 leaves out the 5% OCV
      - Minor
@@ -132,8 +134,8 @@ of the plan and were settled the same way.
      - Serious
      - A complete mesh holds back the next configuration or cell packet until its
        swap, and each mesh's warp packet is sent before the next mesh
-     - workload, malformed and the runs on small send a mesh during the warp
-       before it. No case sends a configuration while a mesh waits for its swap
+     - The runs on small, which send configuration C while mesh B waits for its
+       swap behind warp A, and compare warp B and warp C exactly
    * - R16
      - An empty cell row falls back to zero displacement, so source rows run
        backwards from 56 to 52. Row 54 is already released and is never fetched

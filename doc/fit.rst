@@ -394,12 +394,14 @@ the clock-gate cell.
        random words, Huber threshold 0, 1 and 65535, strong distortion
    * - 120
      - A random mix of the above with random thresholds
+   * - 4
+     - A last pivot exactly at ``PIVOT_MIN`` and one just above it, and two cells that
+       become singular only in pass 3
 
-The 255 cells reach every fallback (counts 0 to 3, a singular pivot in passes 1 and 2,
-a corner denominator) and cells fitted in one and in three passes. Eight further sets
-of 255 cells from seeds 1 to 8 also match, and one of their cells stops after two
-passes. No vector has a pivot exactly at ``PIVOT_MIN`` or a singular pass 3, so those
-two cases are untested.
+The 259 cells reach every fallback (counts 0 to 3, a singular pivot in each pass, a
+pivot at the bound, a corner denominator) and cells fitted in one and in three passes.
+Eight further sets of 255 random cells from seeds 1 to 8 also match, and one of their
+cells stops after two passes.
 
 Accuracy
 --------

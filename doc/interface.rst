@@ -515,7 +515,8 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, synchronous to its clock and at least
-4 cycles long. Either reset reaches the other domain through a synchronizer. At power-up
+4 cycles long. Its effects below hold from the second rising edge that samples it low,
+because the first edge opens the root clock gates. Either reset reaches the other domain through a synchronizer. At power-up
 both resets must be low together for at least 4 cycles of the slower clock, so that
 both sides of the refill FIFOs start from a known state.
 

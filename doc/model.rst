@@ -63,7 +63,7 @@ You regenerate every case folder under ``tests/cases`` with::
 
 Name one or more cases to write only those, add ``--log`` to print the model's events
 (drops, fallbacks, swaps, warps and window clamps), or give ``--output`` to write
-elsewhere. All eight cases take about 5 seconds. The generator prints one line per
+elsewhere. All eight cases take about 7 seconds. The generator prints one line per
 case with its packet words, beats, read beats, final status and the worst vertex error
 against the true mapping, and one line per warp with the source rows and base columns
 of each strip and the three clamp counts.
@@ -114,8 +114,10 @@ quarter of the cell and the rest anywhere. The Huber threshold is 8 (half a pixe
        cells in random order, no warp
      - As A
    * - ``largest``
-     - 16 x 12 cells of 16, 4 to 6 correspondences a cell, and a warp of the whole
-       256 x 192 mesh
+     - 16 x 12 cells of 16, 4 to 6 correspondences a cell, cells 1 to 191 in order
+       with an empty second copy of each right after it or after the next cell,
+       indices 192 and 255, then cell 0. A warp of 255 x 192 at (1, 0), so the
+       second strip is 127 columns wide
      - A homography with about 1% perspective across the region, 300 x 232 source
    * - ``malformed``
      - A cell before any configuration, a clear, an unknown type, packets one word
@@ -123,8 +125,8 @@ quarter of the cell and the rest anywhere. The Huber threshold is 8 (half a pixe
        abandoned by a new configuration, a 6 x 4 mesh of 16-pixel cells with 0 to 3
        correspondences in four corner, four edge and four interior cells and one
        cell of eight equal points, a duplicate, indices 24 and 200, a cell with
-       n = 17, positions at or above ``16*C``, ignored bits set in headers, and cell
-       20 sent after its warp. Then a 2 x 1 mesh of 64-pixel cells sent while that
+       n = 17, positions at or above ``16*C``, ignored bits set in headers, an empty
+       second copy of cell 0, and cell 20 sent after its warp. Then a 2 x 1 mesh of 64-pixel cells sent while that
        warp runs, its warp, and a ``reuse`` warp outside the mesh
      - Rotation by 1 degree with a small offset, then -1 degree
    * - ``outside``
@@ -138,9 +140,14 @@ quarter of the cell and the rest anywhere. The Huber threshold is 8 (half a pixe
        columns from top to bottom, 300 x 800 source
    * - ``small``
      - 2 x 2 cells of 32 with 16 correspondences, warp A of 64 x 64 right behind the
-       last cell, mesh B (8 correspondences) right behind warp A, warp B of 64 x 32 at
-       (0, 16), and warp B again with ``reuse`` on 48 x 48 at (8, 8)
-     - A: rotation by 1.5 degrees with a 6-row rise. B: rotation by -2 degrees
+       last cell, mesh B (5 correspondences) right behind warp A, and warp B of
+       63 x 32 at (1, 16). Then mesh C, one cell of 64 with 16 correspondences,
+       sent while mesh B waits for its swap behind warp A, warp C of 64 x 40 at
+       (0, 8), and a ``reuse`` warp of 48 x 48 at (8, 8) on mesh C
+     - A: rotation by 1.5 degrees with a 6-row rise. B: rotation by -2 degrees.
+       C: rotation by 1 degree, offset by (66, 44) into the 120 x 96 source, so
+       that warp C reaches past its right edge and the ``reuse`` warp past its
+       right and bottom edges
 
 In ``outside`` the empty row makes the source rows run backwards between output rows
 16 and 32, so windows there are clamped to the release line. Below the empty row the
@@ -186,18 +193,18 @@ Results
      - 0
      - 0
    * - ``largest``
-     - 1156
+     - 1349
      - 1
-     - 49152, 24576, 16512
+     - 48960, 24576, 16512
      - 24576
      - 6176
-     - 0
+     - 1
    * - ``malformed``
-     - 198
+     - 199
      - 2
      - 10944, 5472, 3648
      - 3072
-     - 1968
+     - 1888
      - 1
    * - ``outside``
      - 148
@@ -214,15 +221,18 @@ Results
      - 12416
      - 0
    * - ``small``
-     - 115
-     - 3
-     - 8448, 4224, 2880
+     - 124
+     - 4
+     - 10976, 5504, 3728
      - 2048
-     - 2624
+     - 3232
      - 0
 
 In ``outside`` warp 1 clamps 2944 tap rows to the release line and 680 to the 60-row
-limit, and 30 window rows miss their base span. No other warp clamps a window.
+limit, and 30 window rows miss their base span. No other warp clamps a window. Tap
+columns are clamped to the left edge of the source in ``outside`` and ``malformed``,
+to the right edge in warp C and the ``reuse`` warp of ``small``, tap rows to the top
+edge in ``malformed`` and to the bottom edge in that ``reuse`` warp.
 
 On ``workload`` the fit gives vertices within 0.54 pixel of the true mapping for mesh
 A (median 0.07 pixel). The worst vertices border the cells with outliers, and away

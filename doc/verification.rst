@@ -5,7 +5,7 @@ The top-level testbench ``mythen_gdc_tb`` is written from *Mythen-GDC interface*
 alone. It sends a case's packet stream into the design, serves the source image from
 a memory model on the AXI port, and compares every pixel beat with the beats that the
 reference model wrote for the case. It sees only the ports of ``mythen_gdc``, which
-stands once as ``dut`` with its built ``LANES`` of 2, and it overrides no parameter.
+stands once as ``dut`` with its built ``LANES`` of 1, and it overrides no parameter.
 
 Structure
 ---------
@@ -31,15 +31,18 @@ Structure
 ``core_clk`` runs at the period given by ``+period_ns`` (0.909 ns, split into whole
 picoseconds), and ``fabric_clk`` at 1.25 ns with its first edge 0.2 ns in. Both
 resets start low and are released after 4 cycles of their own clock, the minimum
-that the specification allows. ``scan_en`` is held at 0.
+that the specification allows. Every reset changes at a falling edge of its clock,
+so that the design and the monitors see it at the same rising edge. ``scan_en`` is
+held at 0.
 
 Cases
 -----
 
 Every case folder in ``tests/cases/`` is written by the reference model's generator,
-in the formats of that folder's README. The bench reads ``meta_l2.memh`` first, then
-as many packet words and expected beats as it gives, and loads ``source.memh`` into
-the memory model over zeros. A missing file or a value out of range fails the run.
+in the formats of that folder's README. The bench reads the meta file of its
+``LANES`` (``meta_l1.memh``) first, then as many packet words and expected beats as
+it gives, and loads ``source.memh`` into the memory model over zeros. A missing file
+or a value out of range fails the run.
 
 The packet driver offers the first word from the first edge of the reset on, so the
 word is waiting in the first cycle after the reset ends. Later words follow back to
@@ -89,6 +92,7 @@ Runs
    * - ``+test=mirror``
      - mirror
      - The reference warp with the rotation's other sense. Prints its lane rate
+       and fails below 0.8
    * - ``+test=fit_only``
      - fit_only
      - One mesh fitted with no warp. Prints the cycles from the first packet word to
@@ -100,13 +104,19 @@ Runs
        ``status_error`` and ``axi_arvalid`` stay low
    * - ``+test=largest``
      - largest
-     - A 16 x 12 mesh of 16-pixel cells with 4 to 6 correspondences each
+     - A 16 x 12 mesh of 16-pixel cells with 4 to 6 correspondences each. Every
+       cell but the last one sent also comes a second time as an empty packet,
+       and cells 192 and 255 are sent, so every bit of the map of received cells
+       must drop a duplicate. The warp of 255 x 192 starts at column 1, so cell
+       boundaries fall at odd columns of each strip and the second strip is 127
+       columns wide
    * - ``+test=malformed``
      - malformed
      - Unknown types, wrong lengths, fields out of range, a duplicate, a missing and
        out-of-range cells, a cell of 17, a clear packet, an abandoned mesh, cells
-       with 0 to 3 correspondences and a singular cell, a warp waiting for its last
-       cell, and a mesh with another cell size sent while warp A runs
+       with 0 to 3 correspondences and a singular cell, a second copy of cell 0, a
+       warp waiting for its last cell, and a mesh with another cell size sent while
+       warp A runs
    * - ``+test=outside``
      - outside
      - Source positions outside the image, an empty cell row inside the mesh that
@@ -117,9 +127,10 @@ Runs
        ring row needs its own base column
    * - ``+test=backpressure +seed=7``
      - small
-     - ``pix_ready`` high in 70% of cycles, memory latency 20 to 200 cycles per
-       request, ``axi_arready`` low in 30% of cycles, gaps in 20% of read beats and
-       in 20% of packet words. The output must not depend on any of them
+     - ``pix_ready`` high in 70% of cycles and held low for 200 to 1,000 cycles
+       about once in 1,000 cycles, memory latency 20 to 200 cycles per request,
+       ``axi_arready`` low in 30% of cycles, gaps in 20% of read beats and in 20%
+       of packet words. The output must not depend on any of them
    * - ``+test=core_reset +seed=2``
      - small
      - Early in warp A the memory holds ``axi_arready`` low until a request
@@ -131,14 +142,15 @@ Runs
    * - ``+test=fabric_reset +seed=3``
      - small
      - In the middle of warp A the packet stream is held after the word on offer,
-       and ``fabric_rst_n`` falls at a random ``fabric_clk`` edge for 4 to 12
+       and ``fabric_rst_n`` falls at a random ``fabric_clk`` cycle for 4 to 12
        cycles. The stream resumes in the first ``core_clk`` cycle after the reset,
-       and the warps that follow must match the model exactly
+       and the warps that follow must match the model exactly, with their own read
+       beats and no more
    * - ``+test=axi_error +seed=5``
      - small
-     - One of the read beats 3 to 15 carries SLVERR, and the monitor must count
-       exactly one. Its data is still used, so the beats are unchanged, and
-       ``status_error`` must end at 1
+     - The stream is sent five times, with a core reset of 4 to 7 cycles between
+       passes. In each pass one read beat carries SLVERR, as described under
+       Error response
 
 Sign-off runs all twelve. Their run time together must stay under 40 seconds.
 
@@ -164,8 +176,8 @@ and ``status_busy`` is low. The bench then watches 64 more cycles and checks:
   axi_error runs.
 * No AXI beat is still outstanding.
 * The number of AXI read beats requested since the last reset equals the case's
-  count, so each source row is read once per strip. The fabric_reset run prints the
-  count but does not check it, because the aborted warp's reads are cut short.
+  count, so each source row is read once per strip. The fabric_reset run counts
+  from the reset instead, as described under Fabric reset abort.
 
 While every packet word has been taken and expected beats remain, ``status_busy``
 must be high.
@@ -173,8 +185,10 @@ must be high.
 Packet and pixel ports
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* From the first edge that samples ``core_rst_n`` low until the edge that samples it
-  high, ``pkt_ready``, ``pix_valid``, ``status_busy`` and ``status_error`` are low.
+* From the third edge that samples ``core_rst_n`` low until the edge that samples it
+  high, ``pkt_ready``, ``pix_valid``, ``status_busy`` and ``status_error`` are low,
+  since the interface lets the reset act from its second edge. No beat is taken at an
+  edge that samples ``core_rst_n`` low.
 * The first packet word, offered while the reset is low, is taken at the latest at
   the second edge that samples ``core_rst_n`` high.
 * After a reset no control output is unknown, and no pixel field is unknown while
@@ -205,7 +219,7 @@ Watchdogs
 A run fails when no packet word, pixel beat, AXI request or read beat has moved for
 100,000 ``core_clk`` cycles, and when it runs past a limit set from the case:
 50,000 cycles, plus 5,000 for each cell packet, 40 for each expected beat and each
-AXI beat, and 8 for each packet word.
+AXI beat, and 8 for each packet word, times the number of passes.
 
 Figures
 -------
@@ -225,7 +239,7 @@ Figures
      - Times of warp A's first and last beat, the window of the full-load power
    * - ``FIGURE mirror_lane_rate R``
      - mirror
-     - As ``lane_rate``, for the other sense of rotation
+     - As ``lane_rate``, for the other sense of rotation, with the same minimum
    * - ``FIGURE fit_cycles N``
      - fit_only
      - ``core_clk`` cycles from the first packet word to the fall of
@@ -246,6 +260,33 @@ The fabric_reset run counts the beats transferred at ``core_clk`` edges after
 low. The scoreboard then moves on to the first beat of the second warp, so every
 beat of the warps that follow is checked exactly.
 
+The aborted warp may not read more than its own rows, so the read beats requested
+before ``fabric_rst_n`` falls must not exceed the case's count for the first warp
+(the seventh meta value). No beat of the aborted warp may be requested after the
+reset, so the beats requested from the fall to the end of the run must equal the
+case's total less that count.
+
+Error response
+--------------
+
+The axi_error run sends the stream of small five times. Before each pass after the
+first, ``core_rst_n`` is low for 4 to 7 cycles, which clears ``status_error``. In
+each pass exactly one read beat carries SLVERR, and the bench checks the following:
+
+* ``status_error`` is 0 from the end of the reset until that beat is transferred on
+  the AXI port, so the error comes from the beat and not from earlier work.
+* The beats are unchanged, because the data is used as returned.
+* The monitor counts exactly one beat with an error response.
+* ``status_error`` is 1 at the end of the pass.
+
+The first pass puts the error on one of read beats 3 to 15, while the cache is still
+empty. The other four put it on four consecutive beats from about a quarter of warp A
+on, where the cache fill often holds a beat back because its staging buffer is full.
+A full buffer repeats every fourth beat, so one of the four beats waits in the
+refill's output register while the fill is stalled. The bench cannot see the fill,
+so this rests on the fill's timing, and the mutant run is what shows that it still
+holds.
+
 Assertions in the RTL
 ---------------------
 
@@ -262,6 +303,13 @@ Gate-level runs
 The same runs are repeated on netlists that start every flop and memory at random
 values. The bench judges no output before the first edge that samples each reset
 low, and its own state is set before time 0 passes, so the runs behave the same.
+
+A root clock gate whose enable flop starts at 0 is closed at the first edge of the
+power-up reset, so ``pix_valid`` can keep a random 1 until the second edge clears
+it. Before the outputs were judged from the third edge, every run on the
+synthesized netlist failed from one of the three random starts (seed 3) for this
+reason, and the scoreboard took a beat during the reset, which put every later beat
+off by one.
 
 Design review coverage
 ----------------------
@@ -284,8 +332,10 @@ Design review coverage
    * - R5 mesh bookkeeping on malformed packets
      - malformed run
    * - R6 partial beats and beats across two cells
-     - ``pix_keep`` and data checked on every beat of every run. Neither case
-       occurs at the built ``LANES`` (see Known gaps)
+     - ``pix_keep`` and data checked on every beat of every run. The largest run
+       and warp B of small start at an odd column with an odd width, so cell
+       boundaries and strip ends fall at odd columns. At the built ``LANES`` of 1
+       no beat is partial and none spans two cells (see Known gaps)
    * - R9 queued beats after a fabric reset
      - fabric_reset run
    * - R12 cache fill rate
@@ -295,8 +345,11 @@ Design review coverage
    * - R14 swap before the last cell is fitted
      - Every run with a warp: the warp packet follows the last cell at once
    * - R15 mesh sent before the previous swap
-     - workload, malformed and the runs on small send a mesh while the warp before
-       it runs. The hold-back itself is not exercised (see Known gaps)
+     - The runs on small. Mesh C's configuration is taken while mesh B waits for
+       its swap behind warp A, and its cells wait until the swap. A configuration
+       that replaced mesh B's would change the cell size of warp B, which is
+       compared exactly. The bench prints the cycle and beat at which each
+       configuration and the word after it are taken
    * - R16 source rows running backwards
      - outside run
    * - R17 request withdrawn by a core reset
@@ -310,14 +363,64 @@ Design review coverage
 R7, R8, R10 and R11 concern timing, scan and cell counts and are covered in the
 flow, as *Mythen-GDC design review* says.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants of the RTL for its main score and 20 for its control score,
+and runs the twelve runs on each until one fails. On the current RTL the bench
+catches 28 of the 30 (the bar is 85%) and 18 of the 20 control mutants, 2 of which
+sign-off proves equivalent. The four survivors change nothing at the ports in any run,
+and every run gives the same cycle counts with and without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason it survives
+   * - ``planner_room`` in ``gdc_cg_mesh`` sees ``footprint_count`` bit 0 stuck at 1
+     - Performance only. At the first column of a strip it holds back the planner
+       pass for a few cycles when one read is in flight and no footprint waits. The
+       planner runs ahead of the walk, so the delay never reaches the pixel port,
+       and no check that the specification supports can see it
+   * - ``round_row_last`` in ``gdc_cg_planner`` is not cleared by ``core_rst_n``
+     - Equivalent. The flop is loaded in every cycle from ``point_second``, which the
+       reset clears at its first edge, so from the second edge of the 4-cycle reset
+       it holds 0 either way. Every warp also starts with ``clear``
+   * - The root gate enable of ``gdc_beat_delay`` loses ``|stage_valid``
+     - Equivalent. A beat in the delay line holds one of the cache's output credits,
+       and the cache reports busy, which is the gate's wake input, until every
+       credit has returned
+   * - ``record_push`` in ``gdc_cg_planner`` ignores ``record_full``
+     - Not reached. Whenever the record queue is full, the planner waits in its
+       release state with the release queue, also four entries deep, full. A count
+       of such cycles in the planner stayed at 0 in the workload run, in the
+       backpressure run with seeds 7 to 10, and with a 400-cycle output stall after
+       every 67th beat, which stops the walk at every position of a row. This is
+       not proven
+
+The earlier survivors are now caught as follows. An error response whose beat the
+fill holds back was lost when the refill's error flag did not hold its value, which
+the four error beats of the axi_error run now meet. A duplicate of cell 127 went
+unnoticed with one bit of the map of received cells stuck, which the empty copies in
+largest now meet for every bit. A source height that was never loaded went unnoticed
+because no tap row reached the bottom of a source, which small now does. A walk
+mutant on the last column of a segment was equivalent at 2 lanes, because lane 0
+only ever held even columns, and the odd left column of largest now meets it at 1
+lane.
+
 Known gaps
 ----------
 
-* Every case has even strip widths and an even region left column, so at the built
-  ``LANES`` no beat is partial (``pix_keep`` of ``01``) and none spans two cells.
-  The checks exist but are not exercised.
-* No case sends a configuration packet while a complete mesh waits for its swap
-  behind a running warp, so the hold-back of R15 is exercised only for cell and
-  warp packets that arrive behind a running warp.
-* Each reset run resets once, at one random phase given by its seed, and never for
-  less than the specification's 4 cycles.
+* At the built ``LANES`` of 1 every beat carries one pixel, so ``pix_keep`` is always
+  1 and no beat spans two cells. The cases hold the expected beats at 2 and 3 lanes,
+  with partial beats at the end of odd strips, but the bench runs only the built
+  ``LANES``.
+* Each reset run resets once in mid-traffic, at one random phase given by its seed,
+  and never for less than the specification's 4 cycles. The axi_error run adds four
+  core resets while the design is idle.
+* In the small runs, configuration C is taken during warp A only because the fit of
+  mesh B is shorter than warp A. The bench prints the beat at which it is taken
+  (2,288 of 4,096 in the axi_error run) but does not require it.
+* The bench does not count taps clamped to the edges of the source, which set no
+  status bit. *Mythen-GDC reference model* lists the warps that reach each edge.
+* The error responses rest on the fill's timing, as described under Error response.

@@ -124,8 +124,23 @@ def largest(rng, memory, stream):
                           Fraction(4, 100000), Fraction(-3, 100000))
     config = MeshConfig(16, 12, 4, HUBER)
     cells = mesh_cells(config, mapping, rng, counts=lambda index: 4 + index % 3, noise=1)
-    send_mesh(stream, config, cells)
-    stream.warp(0, 0, 256, 192, **source.fields())
+
+    # every cell but the last one sent is repeated as an empty packet, so each bit of the map is checked
+    order = list(range(1, config.cells)) + [0]
+    stream.config(config.cols, config.rows, config.cell_log2, config.huber)
+    for number, index in enumerate(order[:-1]):
+        stream.cell(index, cells[index])
+        if number % 2:
+            stream.cell(index, [])
+            stream.cell(order[number - 1], [])
+    stream.cell(order[-2], [])
+    stream.cell(config.cells, [])
+    stream.cell(255, [])
+    stream.cell(order[-1], cells[order[-1]])
+
+    # an odd left column and width put cell ends on odd strip columns, and at 2 or 3 lanes give beats across
+    # two cells and a partial last beat in each row of the second strip
+    stream.warp(1, 0, 255, 192, **source.fields())
     return [mapping]
 
 
@@ -174,12 +189,15 @@ def malformed(rng, memory, stream):
         if number == 14:
             stream.cell(11, cells[11] * 3 + cells[11][:2], count=17)
 
+    # a second copy of cell 0, the one cell that largest never repeats
+    stream.cell(0, [])
+
     # the warp waits for the missing cell
     stream.warp(0, 0, 96, 64, **source.fields())
     stream.cell(20, cells[20])
 
     # a mesh with another cell size while warp A runs
-    mapping_b = Rotation(-1, (64, 32), offset=(10, 12))
+    mapping_b = Rotation(-1, (64, 32), offset=(10, -10))
     config_b = MeshConfig(2, 1, 6, HUBER)
     cells_b = mesh_cells(config_b, mapping_b, rng, counts=6, noise=1)
     send_mesh(stream, config_b, cells_b)
@@ -227,11 +245,18 @@ def small(rng, memory, stream):
 
     mapping_b = Rotation(-2, (32, 32), offset=(30, 18))
     config_b = MeshConfig(2, 2, 5, HUBER)
-    cells_b = mesh_cells(config_b, mapping_b, rng, counts=8, noise=1)
+    cells_b = mesh_cells(config_b, mapping_b, rng, counts=5, noise=1)
     send_mesh(stream, config_b, cells_b)
-    stream.warp(0, 16, 64, 32, **source.fields())
+    stream.warp(1, 16, 63, 32, **source.fields())
+
+    # a mesh of another cell size, held while mesh B waits for its swap behind warp A
+    mapping_c = Rotation(1, (32, 32), offset=(66, 44))
+    config_c = MeshConfig(1, 1, 6, HUBER)
+    cells_c = mesh_cells(config_c, mapping_c, rng, noise=1)
+    send_mesh(stream, config_c, cells_c)
+    stream.warp(0, 8, 64, 40, **source.fields())
     stream.warp(8, 8, 48, 48, reuse=True, **source.fields())
-    return [mapping_a, mapping_b, mapping_b]
+    return [mapping_a, mapping_b, mapping_c, mapping_c]
 
 
 def generate(name, output):
@@ -261,7 +286,7 @@ def main():
     for name in arguments.cases or CASES:
         start = time.time()
         engine, summary, errors = generate(name, arguments.output)
-        words, beats, error, first, warps, axi = summary[2]
+        words, beats, error, first, warps, axi, first_axi = summary[2]
         worst = f", worst vertex error {max(errors):.3f} px" if errors else ""
         print(f"{name}: {words} packet words, {warps} warps, {beats} beats at 2 lanes "
               f"(first warp {first}), {axi} read beats, status_error {error}{worst} "

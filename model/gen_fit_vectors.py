@@ -139,6 +139,19 @@ def build_cases(seed):
         else:
             correspondences = random_cell(rng, count)
         add(log2, rng.choice((0, 1, 8, 16, 64, rng.randrange(65536))), correspondences, "mix")
+
+    # Cells found by search whose last pivot of pass 1 is exactly PIVOT_MIN (a fallback) and
+    # PIVOT_MIN + 1 (a fit), each with every other pivot well above the bound
+    add(5, 16, [(243, 238, -38, -41), (12, 496, -38, -41), (186, 269, -38, -41), (288, 4, -38, -41)],
+        "pivot at bound")
+    add(5, 16, [(142, 316, -13, 51), (264, 359, -13, 51), (189, 431, -13, 51), (35, 326, -13, 51)],
+        "pivot above bound")
+
+    # Cells found by search whose third pass is singular after the weights of the second
+    add(5, 1, [(16, 219, 23, -10), (477, 114, 4, -5), (81, 41, 21, -16), (332, 87, 19, -16), (242, 71, 11, 15)],
+        "singular pass 3")
+    add(7, 4, [(1237, 1447, 28, 23), (743, 2004, 3, 7), (88, 1860, 4, 30), (478, 1883, -24, -4),
+               (1589, 1945, 18, -25), (1343, 1931, 20, -10), (607, 1890, -25, -17)], "singular pass 3")
     return cases
 
 

@@ -21,6 +21,7 @@ module gdc_tb_port_monitor #(
 
   bit                  seen_reset;
   bit                  reset_before;
+  int                  reset_edges;
   bit                  held;
   logic [10*LANES-1:0] held_data;
   logic [LANES-1:0]    held_keep;
@@ -35,6 +36,7 @@ module gdc_tb_port_monitor #(
     failures = 0;
     seen_reset = 0;
     reset_before = 0;
+    reset_edges = 0;
     held = 0;
     held_data = '0;
     held_keep = '0;
@@ -44,8 +46,8 @@ module gdc_tb_port_monitor #(
   always @(posedge clk) begin
     if (seen_reset) begin
 
-      // check the outputs during a core reset
-      if (reset_before) begin
+      // check the outputs during a core reset, from the second edge that samples it
+      if (reset_before && reset_edges >= 2) begin
         if (pkt_ready !== 1'b0) begin
           fail("pkt_ready not low while core_rst_n is low");
         end
@@ -58,7 +60,7 @@ module gdc_tb_port_monitor #(
         if (status_error !== 1'b0) begin
           fail("status_error not low while core_rst_n is low");
         end
-      end else begin
+      end else if (!reset_before) begin
         if ($isunknown({pkt_ready, pix_valid, status_busy, status_error})) begin
           fail("control output unknown after reset");
         end
@@ -84,6 +86,7 @@ module gdc_tb_port_monitor #(
     held_last = pix_last;
 
     reset_before = (core_rst_n !== 1'b1);
+    reset_edges = reset_before ? reset_edges + 1 : 0;
     if (core_rst_n === 1'b0) begin
       seen_reset = 1;
     end

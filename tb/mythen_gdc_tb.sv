@@ -411,7 +411,7 @@ module mythen_gdc_tb;
     end
 
     // check each transferred beat
-    if (core_seen_reset && pix_valid === 1'b1 && pix_ready === 1'b1) begin
+    if (core_seen_reset && core_rst_n === 1'b1 && pix_valid === 1'b1 && pix_ready === 1'b1) begin
       last_progress_cycle = cycle;
       if (abort_pending && $realtime > abort_time) begin
         late_beats = late_beats + 1;
@@ -490,7 +490,7 @@ module mythen_gdc_tb;
     // drive packet words, restarting the stream on a core reset
     if (core_rst_n !== 1'b1) begin
       packet_index = 0;
-    end else if (core_seen_reset && pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
+    end else if (core_seen_reset && core_rst_n === 1'b1 && pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
       last_progress_cycle = cycle;
       last_word_cycle = cycle;
       if (packet_index == 0) begin
@@ -555,7 +555,7 @@ module mythen_gdc_tb;
     rate = real'(warp_samples) / (real'(LANES) * real'(cycles));
     $display("bench: first warp %0d samples in %0d cycles", warp_samples, cycles);
     $display("FIGURE %s %0.4f", rate_figure, rate);
-    if (test_name == "workload" && rate < LANE_RATE_MIN) begin
+    if (measure_rate && rate < LANE_RATE_MIN) begin
       fail($sformatf("lane rate %0.4f below %0.2f", rate, LANE_RATE_MIN));
     end
   endtask
@@ -595,18 +595,21 @@ module mythen_gdc_tb;
   endtask
 
   // Release both resets after the minimum of four cycles
+  // Every reset changes on a falling edge, so that the design and the monitors see it at the same rising edge.
   task automatic power_on_reset();
     fork
       begin
         repeat (4) begin
           @(posedge core_clk);
         end
+        @(negedge core_clk);
         core_rst_n <= 1'b1;
       end
       begin
         repeat (4) begin
           @(posedge fabric_clk);
         end
+        @(negedge fabric_clk);
         fabric_rst_n <= 1'b1;
       end
     join
@@ -666,7 +669,7 @@ module mythen_gdc_tb;
     end else begin
       $display("bench: request at %h waits for axi_arready", axi_araddr);
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n <= 1'b0;
     $display("bench: core_rst_n low at beat %0d, %0.3f ns, %0d AXI beats outstanding",
              beat_index, $realtime, axi_outstanding);
@@ -680,6 +683,7 @@ module mythen_gdc_tb;
     repeat (length - 10) begin
       @(posedge core_clk);
     end
+    @(negedge core_clk);
     core_rst_n <= 1'b1;
     @(posedge core_clk);
     axi_base = axi_requested_beats;
@@ -719,7 +723,7 @@ module mythen_gdc_tb;
     repeat (random_below(8)) begin
       @(posedge fabric_clk);
     end
-    @(posedge fabric_clk);
+    @(negedge fabric_clk);
     fabric_rst_n <= 1'b0;
     axi_base = axi_requested_beats;
     $display("bench: %0d AXI read beats requested before fabric_rst_n fell, %0d in the whole first warp",
@@ -735,6 +739,7 @@ module mythen_gdc_tb;
     repeat (4 + random_below(9)) begin
       @(posedge fabric_clk);
     end
+    @(negedge fabric_clk);
     fabric_rst_n <= 1'b1;
     @(posedge fabric_clk);
 
@@ -768,7 +773,7 @@ module mythen_gdc_tb;
     end
 
     for (int pass = 0; pass < error_passes; pass++) begin
-      // Change the reset on a falling edge, so that the port monitor and the design sample it at one edge.
+      // reset the core between passes
       if (pass > 0) begin
         @(negedge core_clk);
         core_rst_n <= 1'b0;

@@ -60,7 +60,8 @@ def write_case(folder, stream, memory, engine):
     for lanes in LANE_COUNTS:
         beats = output_beats(rows, lanes)
         first = len(output_beats(engine.warps[0].rows, lanes)) if engine.warps else 0
-        meta = [len(stream.words), len(beats), int(engine.error), first, len(engine.warps), axi_beats]
+        first_axi = engine.warps[0].axi_beats if engine.warps else 0
+        meta = [len(stream.words), len(beats), int(engine.error), first, len(engine.warps), axi_beats, first_axi]
         write_lines(os.path.join(folder, f"expected_l{lanes}.memh"), beat_lines(beats))
         write_lines(os.path.join(folder, f"meta_l{lanes}.memh"), [f"{value:08x}" for value in meta])
         summary[lanes] = meta

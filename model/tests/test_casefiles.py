@@ -43,7 +43,7 @@ class CaseFiles(unittest.TestCase):
                 self.assertEqual(len(expected), beats)
                 self.assertTrue(all(re.fullmatch("[0-3][0-9a-f]{8}", line) for line in expected))
                 meta = [int(value, 16) for value in lines(f"meta_l{lanes}.memh")]
-                self.assertEqual(meta, [14, beats, 0, beats, 1, engine.warps[0].axi_beats])
+                self.assertEqual(meta, [14, beats, 0, beats, 1, engine.warps[0].axi_beats, engine.warps[0].axi_beats])
             last = int(lines("expected_l3.memh")[10], 16)
             self.assertEqual(last >> 33, 1)
             self.assertEqual((last >> 30) & 7, 0b011)
