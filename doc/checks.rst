@@ -1,0 +1,247 @@
+Mythen-GDC own checks
+=====================
+
+The sign-off command judges timing, total power at full load, static IR drop,
+placement, routing, the physical decks, equivalence, crossings and the testbench on
+RTL and netlists. It does not measure the power of the idle and fit-only activities,
+the SLVT share, the share of flops behind clock gates, a scan shift through the chains,
+or the utilization of the L-shaped core against the starting target. Five short
+scripts under ``scripts/`` measure these on the files that the flow leaves. Each one
+prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its figure,
+and exits nonzero on a miss. A missing file, an unread report or a statement that a
+reader does not understand is a failure, never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Script
+     - Measures
+     - Bar
+     - Input
+   * - ``power_idle_ratio``, ``power_fit_only_ratio``
+     - ``power_ratios.py``
+     - Standard-cell power of the idle and fit-only runs over the workload run
+     - at most 0.15 and 0.35
+     - routed netlist, SPEF, testbench
+   * - ``slvt_share``
+     - ``check_slvt.py``
+     - SLVT cells among standard cells
+     - at most 25%
+     - final netlist or DEF
+   * - ``clock_gated_flops``
+     - ``check_clock_gating.py``
+     - Flops whose clock passes through a clock gate
+     - at least 92%
+     - final netlist or DEF
+   * - ``scan_shift``, ``scan_shift_four_state``
+     - ``scan_shift_sim.py``
+     - A pattern shifted through every chain, macro enables low
+     - no wrong bit, no enable high
+     - routed netlist with scan ports
+   * - ``core_utilization``
+     - ``check_utilization.py``
+     - Cells and macros over the L-shaped core
+     - 54% within 52 to 56%
+     - floorplan DEF
+
+Running the checks
+------------------
+
+``flow/checks.mk`` has one target for each script and a ``checks`` target that runs
+all of them and fails at the end if any failed. The inputs are make variables, so you can
+point them at any run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FINAL_NETLIST``
+     - ``build/flow/final/mythen_gdc.v``
+   * - ``FINAL_DEF``
+     - ``build/flow/final/mythen_gdc.def``
+   * - ``SPEF``
+     - ``build/flow/final/mythen_gdc.spef``
+   * - ``FLOORPLAN_DEF``
+     - ``build/flow/floorplan/floorplan.def``
+   * - ``POWER_SDC``
+     - ``flow/constraints/func.sdc``
+   * - ``CHECKS_DIR``
+     - ``build/checks`` (work folders and logs)
+
+For example::
+
+    make checks FINAL_NETLIST=build/flow/final/mythen_gdc.v SPEF=build/flow/final/mythen_gdc.spef
+    make check-slvt FINAL_DEF=build/flow/place/place.def
+
+The SLVT and clock-gating checks read ``FINAL_DEF`` in the targets, and take a
+Verilog netlist as well. The scripts share the netlist, DEF and LEF readers of
+``scripts/netlist_reader.py``. They need Python 3, Verilator and OpenSTA (``sta``),
+and read the kit's LEF, Liberty and cell models from ``$FLOW_HOME/platforms/asap7``.
+Run them from the project's root. A check that misses its bar stands in
+``signoff/pending`` under its key, which has no colon, with its figure::
+
+    power_idle_ratio      0.19 against 0.15 at TT, routed netlist of the first full pass
+
+Power ratios
+------------
+
+The testbench runs on the routed netlist once for each of ``+test=workload``,
+``+test=fit_only`` and ``+test=idle``, with ``+period_ns`` set to the first clock of
+``design.json``. The bench, its top, the RTL files and the design's top are taken from
+``design.json``. Each run gives its window by the bench's own ``FIGURE`` lines, and
+only the activity inside the window counts. A run whose bench does not end with
+``BENCH PASS`` on the netlist still gives its figures, but the check fails. Flops start
+at zero, because the windows open long after reset and sign-off's gate simulation
+judges the start from random states.
+
+``make check-power`` simulates the three runs side by side in the team's four-state
+simulator through ``tools/checks/power_activity.sh``, which dumps each whole run as a
+VCD file. ``power_ratios.py --activity-dir`` then cuts the window out of each VCD into
+a SAIF file. ``make check-power-verilator`` needs no team tool. It simulates each run
+twice in Verilator: a quick RTL pass gives the window, and the netlist pass writes a
+SAIF file of that window alone and must print the same figures as the RTL pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Role
+   * - ``workload``
+     - ``warp_start_ns`` to ``warp_end_ns``
+     - full load
+   * - ``fit_only``
+     - ``fit_start_ns`` to ``fit_end_ns``
+     - fit-only load
+   * - ``idle``
+     - ``idle_start_ns`` to ``idle_end_ns``
+     - clocks running, no traffic
+
+The power of each window is computed by OpenSTA at the typical corner (TT, 0.70 V,
+25 C), which is the corner of the sign-off power check, from the TT Liberty files of
+the RVT, LVT and SLVT cells and of the macros, the functional-mode constraints and the
+SPEF. The standard-cell power is the total less the macro and pad groups. The check
+fails when the SAIF annotates fewer than 95% of the pins in any run, because the ratio
+would then rest on default activities.
+
+The cell models are the kit's RVT Verilog models, copied under the LVT and SLVT names.
+Their flop outputs are delayed by 10 ps in the copy, because in a zero-delay netlist a
+flop on a deeper branch of the clock tree would otherwise take its neighbour's new
+value. Only the pins of each cell are traced. The SAIF records the clock tree, the
+clock gates and the macros' pins, so a closed gate counts. Names that hold ``/`` are
+renamed in copies of the netlist and the SPEF, because the SAIF reader takes ``/`` as
+a hierarchy divider, and the scopes of unnamed primitives are dropped from the SAIF.
+
+At about 80,000 cells the Verilator netlist simulation took 44 minutes to build and ran
+75 cycles a second, or 40 with the trace on, so that check takes over an hour. On a
+60,000-cell netlist the four-state simulator ran the workload run in 20 seconds, or
+6 minutes while it wrote an 8 GB VCD file, and cutting the window out of that file took
+about 25 minutes. Leave about 20 GB free in the work folder. The VCD files are removed
+once the figures are out.
+
+SLVT share
+----------
+
+Every instance whose LEF class is ``CORE`` is counted, apart from taps, fill and decap
+cells (classes ``CORE WELLTAP`` and ``CORE SPACER``), which the flow adds in the RVT
+flavour and which would only lower the share. Macros are left out. A cell is SLVT when
+its master ends in ``_SL``.
+
+Clock gating
+------------
+
+A flop is an instance of a ``DFF*``, ``SDF*`` or ``ASYNC_DFF*`` master. Its clock pin is
+traced towards the root through buffers and inverters (``BUF*``, ``HB*``, ``INV*``,
+``CKINV*``) to the first cell that is not one of these. The flop is gated when that
+cell is a clock gate (``ICG*``) whose enable is not tied high. A clock from a port or
+from other logic leaves the flop ungated, and a clock pin that cannot be traced (no
+single driver, or a loop) fails the check. The first ungated flops are listed by name.
+
+Scan shift
+----------
+
+The script traces each chain in the netlist from ``scan_in[i]`` through scan inputs,
+buffers and inverters to ``scan_out[i]``, and fails when a chain branches, ends on
+another chain's output, mixes clock domains or leaves a flop off every chain. It also
+fails when the test input of a clock gate is not driven from ``scan_en`` through
+buffers, because such a gate can stop the shift clock. It then
+writes two include files for ``tests/scan/scan_shift_tb.sv`` into its work folder: the
+chain lengths and inversions, and the instance of the netlist with its ports connected.
+The testbench keeps ``scan_en`` at 1, drives both clocks at 100 MHz, drives random bits
+into every chain for twice the longest chain plus 64 cycles, and drives every other
+input with random values each cycle. Each bit must appear at ``scan_out`` after exactly
+its chain's length, inverted where the chain inverts. At every falling clock edge an
+assertion checks that every macro enable (``ce_in`` and ``we_in`` of
+``fakeram_256x64``, ``ren_in`` and ``wen_in`` of ``fakeregfile_64x64``) is low, as
+design review R8 asks. The cell models are those of the power check, and the macro
+models are ``tb/models``.
+
+Verilator simulates in two states from a random start, so it cannot show an unknown
+value. ``make check-scan-four-state`` runs the same testbench on the same includes in
+the team's four-state simulator, from unknown flops, through the wrapper
+``tools/checks/scan_shift_four_state.sh``. There an unknown value that reaches
+``scan_out`` after the chain's length counts as a wrong bit, such as one behind a
+clock gate whose enable is unknown.
+
+Core utilization
+----------------
+
+The floorplan DEF holds every instance of the synthesized netlist and the placed
+macros. The core is measured row by row. Each row band spans from its westmost to its
+eastmost row, widened to any macro that overlaps it or lies within 5 um above or below
+it, because keep-outs cut rows short beside macros. Notches at the row ends up to
+20 um tall are then closed. Every band is then clipped to the die polygon shrunk by
+the core margins, which are taken from the lowest and westmost rows, so the notch of
+the L stays out. The utilization is the area of the standard cells (taps, fill and
+decap left out) and macros over that core, as the plan defines it. Note that the DEF
+is read after the scan flop swap, so the scan flops count at their own size. The
+sign-off placement figure ``utilisation_pct`` differs because it counts taps and is
+taken after placement.
+
+Bad inputs
+----------
+
+Each script has been seen to fail on a bad input kept under ``tests/cases/checks``.
+``make checks-bad-inputs`` runs them all, and each target passes only when its check
+fails with the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected line
+   * - ``check-bad-power``
+     - shift register with no clock gate (``power_ungated.*``)
+     - ``FAIL power_ratios idle/full 0.5...``
+   * - ``check-bad-power-verilator``
+     - the same, through Verilator
+     - ``FAIL power_ratios idle/full 0.5...``
+   * - ``check-bad-slvt``
+     - two SLVT cells of four (``slvt_heavy.v``)
+     - ``FAIL slvt_share 50.00%``
+   * - ``check-bad-clock-gating``
+     - one flop of four behind a working gate (``clock_gating_low.v``)
+     - ``FAIL clock_gated_flops 25.00%``
+   * - ``check-bad-scan-shift``
+     - a chain flop with its scan enable tied low (``scan_enable_stuck.v``)
+     - ``FAIL scan_shift: N of M shifted bits wrong``
+   * - ``check-bad-scan-macro``
+     - a macro enabled from an input during shift (``scan_macro_enabled.v``)
+     - ``FAIL scan_shift: a macro enable is high during shift``
+   * - ``check-bad-scan-four-state``
+     - the stuck scan enable of ``check-bad-scan-shift``
+     - ``FAIL scan_shift_four_state: N errors``
+   * - ``check-bad-utilization``
+     - L-shaped core filled to 72% (``utilization_high.def``)
+     - ``FAIL core_utilization 72.29%``
+
+Limits
+------
+
+The simulations have no cell or wire delays, so the power check counts no glitches,
+as the sign-off power check does not. The clock-gating check takes only the name patterns
+above as flops, gates, buffers and inverters, so a new kind of clock cell must be added
+to them.
