@@ -195,10 +195,11 @@ it, because keep-outs cut rows short beside macros. Notches at the row ends up t
 20 um tall are then closed. Every band is then clipped to the die polygon shrunk by
 the core margins, which are taken from the lowest and westmost rows, so the notch of
 the L stays out. The utilization is the area of the standard cells (taps, fill and
-decap left out) and macros over that core, as the plan defines it. Note that the DEF
-is read after the scan flop swap, so the scan flops count at their own size. The
-sign-off placement figure ``utilisation_pct`` differs because it counts taps and is
-taken after placement.
+decap left out) and macros over that core, as the plan defines it: the standard cells
+are those of the synthesized netlist (``--netlist``), because the floorplan DEF is
+written after the scan flop swap, which adds about 770 um2 of cell area. The script
+prints the DEF's own cell area beside the figure. The sign-off placement figure
+``utilisation_pct`` differs because it counts taps and is taken after placement.
 
 Bad inputs
 ----------

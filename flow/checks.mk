@@ -3,6 +3,7 @@
 CHECKS_PYTHON ?= python3
 CHECKS_DIR ?= build/checks
 CHECK_CASES ?= tests/cases/checks
+SYNTH_NETLIST_FILE ?= build/flow/synth/mythen_gdc.v
 FLOORPLAN_DEF ?= build/flow/floorplan/floorplan.def
 FINAL_DEF ?= build/flow/final/mythen_gdc.def
 FINAL_NETLIST ?= build/flow/final/mythen_gdc.v
@@ -45,7 +46,7 @@ check-scan-four-state:
 	tools/checks/scan_shift_four_state.sh $(FINAL_NETLIST) $(CHECKS_DIR)/scan_four_state
 
 check-utilization:
-	$(CHECKS_PYTHON) scripts/check_utilization.py $(FLOORPLAN_DEF)
+	$(CHECKS_PYTHON) scripts/check_utilization.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST_FILE)
 
 # Each check must fail on its bad input with the expected line
 define expect_failure

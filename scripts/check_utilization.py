@@ -4,7 +4,7 @@ import argparse
 import collections
 import sys
 
-from netlist_reader import ReadError, default_lefs, read_def, read_lefs
+from netlist_reader import read_verilog, ReadError, default_lefs, read_def, read_lefs
 
 TARGET_PCT = 54.0
 TOLERANCE_PCT = 2.0
@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT, help="percent either side")
     parser.add_argument("--halo", type=float, default=5.0, help="um; rows this near a macro's top or bottom reach its sides")
     parser.add_argument("--window", type=float, default=10.0, help="um; row-end notches up to twice this height are closed")
+    parser.add_argument("--netlist", help="synthesized netlist whose standard cells stand in for the DEF's")
     args = parser.parse_args()
 
     try:
@@ -96,6 +97,25 @@ def main():
         else:
             cell_area += cell.width * cell.height
             counts["standard cells"] += 1
+    # Take the standard cells of the synthesized netlist, as the specification's figure does
+    if args.netlist:
+        print(f"reading {args.netlist}")
+        try:
+            netlist = read_verilog(args.netlist)
+        except ReadError as error:
+            print(f"FAIL core_utilization: {error}")
+            return 1
+        print(f"  standard cells of the DEF: {counts['standard cells']}, {cell_area:.1f} um2 (not counted)")
+        cell_area = 0.0
+        counts["standard cells"] = 0
+        for instance in netlist.instances.values():
+            cell = cells.get(instance.master)
+            if cell is None:
+                print(f"FAIL core_utilization: no LEF macro for {instance.master} (instance {instance.name})")
+                return 1
+            if not cell.is_block() and not cell.is_physical_only():
+                cell_area += cell.width * cell.height
+                counts["standard cells"] += 1
     if counts["standard cells"] == 0:
         print("FAIL core_utilization: the DEF holds no standard cell")
         return 1
