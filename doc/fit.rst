@@ -12,12 +12,12 @@ Notation
 --------
 
 All values are integers. ``>>`` is an arithmetic shift, which rounds towards minus
-infinity, and ``<<`` never loses bits. Three helpers are used throughout:
+infinity, and ``<<`` never loses bits. Three functions are used throughout:
 
 .. list-table::
    :header-rows: 1
 
-   * - Helper
+   * - Function
      - Value
    * - ``sat(v, b)``
      - ``v`` clamped to the signed ``b``-bit range ``-2**(b-1) .. 2**(b-1)-1``
