@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SIGNOFF_CONFIG := signoff/mythen_gdc.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture equivalence early check-floorplan check-floorplan-bad bench test clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views signoff signoff-run reset-x picture equivalence early check-floorplan check-floorplan-bad bench unit-fit test clean FORCE
 
 all: place
 
@@ -22,8 +22,10 @@ define refresh_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 SYNTH_SETTINGS := DESIGN_NAME|SYNTH_VT
-FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS)|CORE_UTILIZATION|OUTLINE_ASPECT|CORE_MARGIN|MACRO_[A-Z_]*|TAP_DISTANCE|BUMP_PITCH|M[A-Z]*_ROUTING_LAYER
+FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS)|CORE_UTILIZATION|OUTLINE_ASPECT|CORE_MARGIN|MACRO_[A-Z_]*|TAP_DISTANCE|BUMP_[A-Z_]*|M[A-Z]*_ROUTING_LAYER
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS)|SCAN_CHAINS|PLACE_[A-Z_]*|REPAIR_SLVT
+CTS_SETTINGS := $(PLACE_SETTINGS)|CTS_[A-Z_]*|HOLD_MARGIN|SLEW_MARGIN
+ROUTE_SETTINGS := $(CTS_SETTINGS)|ROUTE_[A-Z_]*
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
@@ -51,7 +53,7 @@ $(FLOW)/floorplan/floorplan.def: $(FLOW)/floorplan/inputs.sha
 	SYNTH_NETLIST=$(FLOW)/synth/mythen_gdc.v RESULTS_DIR=$(FLOW)/floorplan \
 	  $(LAYOUT) flow/floorplan.tcl > $(FLOW)/floorplan/log.txt 2>&1 || (tail -20 $(FLOW)/floorplan/log.txt; exit 1)
 	$(call check_log,$(FLOW)/floorplan/log.txt)
-	@grep -E '^(outline|cells|check|scan)' $(FLOW)/floorplan/log.txt
+	@grep -E "^(outline|cells|check|scan|bumps)" $(FLOW)/floorplan/log.txt
 
 floorplan: $(FLOW)/floorplan/floorplan.def
 
@@ -70,6 +72,112 @@ $(FLOW)/place/place.def: $(FLOW)/place/inputs.sha
 	@grep -E '^(worst|tns|Design|cells)' $(FLOW)/place/reports/summary.rpt
 
 place: $(FLOW)/place/place.def
+
+# clock tree, repair at both corners
+CTS_INPUTS := $(FLOW)/place/place.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/cts.tcl flow/checks.tcl \
+	flow/report_timing.tcl $(FUNC_SDC)
+$(FLOW)/cts/inputs.sha: FORCE $(FLOW)/place/place.def
+	$(call refresh_hash,$@,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(FLOW)/cts/cts.def: $(FLOW)/cts/inputs.sha
+	@echo "cts: from $(FLOW)/place/place.odb"
+	LOAD_DB=$(FLOW)/place/place.odb RESULTS_DIR=$(FLOW)/cts \
+	  $(LAYOUT) flow/cts.tcl > $(FLOW)/cts/log.txt 2>&1 || (tail -20 $(FLOW)/cts/log.txt; exit 1)
+	$(call check_log,$(FLOW)/cts/log.txt)
+	@grep -E '^(clock tree|check)' $(FLOW)/cts/log.txt
+	@cat $(FLOW)/cts/reports/summary.rpt
+
+cts: $(FLOW)/cts/cts.def
+
+# global route and repair on its wires, which stops on overflow or a setup miss
+GRT_INPUTS := $(FLOW)/cts/cts.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/grt.tcl flow/checks.tcl \
+	flow/report_timing.tcl $(FUNC_SDC)
+$(FLOW)/grt/inputs.sha: FORCE $(FLOW)/cts/cts.def
+	$(call refresh_hash,$@,$(GRT_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW)/grt/grt.odb: $(FLOW)/grt/inputs.sha
+	@echo "grt: from $(FLOW)/cts/cts.odb"
+	LOAD_DB=$(FLOW)/cts/cts.odb RESULTS_DIR=$(FLOW)/grt \
+	  $(LAYOUT) flow/grt.tcl > $(FLOW)/grt/log.txt 2>&1 || (tail -20 $(FLOW)/grt/log.txt; exit 1)
+	$(call check_log,$(FLOW)/grt/log.txt)
+	@grep -E '^(global route|check)' $(FLOW)/grt/log.txt
+	@cat $(FLOW)/grt/reports/summary.rpt
+
+grt: $(FLOW)/grt/grt.odb
+
+# detailed route
+ROUTE_INPUTS := $(FLOW)/grt/grt.odb flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/route.tcl flow/markers.tcl $(FUNC_SDC)
+$(FLOW)/route/inputs.sha: FORCE $(FLOW)/grt/grt.odb
+	$(call refresh_hash,$@,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW)/route/route.def: $(FLOW)/route/inputs.sha
+	@echo "route: from $(FLOW)/grt/grt.odb"
+	LOAD_DB=$(FLOW)/grt/grt.odb RESULTS_DIR=$(FLOW)/route \
+	  $(LAYOUT) flow/route.tcl > $(FLOW)/route/log.txt 2>&1 || (tail -20 $(FLOW)/route/log.txt; exit 1)
+	$(call check_log,$(FLOW)/route/log.txt)
+	@grep -E '^route' $(FLOW)/route/log.txt
+
+route: $(FLOW)/route/route.def
+
+# repair on the routed wires and route the changed nets again
+ECO_INPUTS := $(FLOW)/route/route.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/eco.tcl flow/markers.tcl $(FUNC_SDC)
+$(FLOW)/eco/inputs.sha: FORCE $(FLOW)/route/route.def
+	$(call refresh_hash,$@,$(ECO_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW)/eco/eco.def: $(FLOW)/eco/inputs.sha
+	@echo "eco: from $(FLOW)/route/route.odb"
+	LOAD_DB=$(FLOW)/route/route.odb RESULTS_DIR=$(FLOW)/eco \
+	  $(LAYOUT) flow/eco.tcl > $(FLOW)/eco/log.txt 2>&1 || (tail -20 $(FLOW)/eco/log.txt; exit 1)
+	$(call check_log,$(FLOW)/eco/log.txt)
+	@grep -E '^(eco|worst)' $(FLOW)/eco/log.txt
+
+eco: $(FLOW)/eco/eco.def
+
+# fill, final views, extraction and the merged GDS
+FINAL_INPUTS := $(FLOW)/eco/eco.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/final.tcl flow/checks.tcl \
+	flow/report_timing.tcl flow/report_shift.tcl flow/markers.tcl flow/gds.py $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW)/final/inputs.sha: FORCE $(FLOW)/eco/eco.def
+	$(call refresh_hash,$@,$(FINAL_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW)/final/mythen_gdc.gds: $(FLOW)/final/inputs.sha
+	@echo "final: from $(FLOW)/eco/eco.odb"
+	LOAD_DB=$(FLOW)/eco/eco.odb RESULTS_DIR=$(FLOW)/final \
+	  $(LAYOUT) flow/final.tcl > $(FLOW)/final/log.txt 2>&1 || (tail -20 $(FLOW)/final/log.txt; exit 1)
+	$(call check_log,$(FLOW)/final/log.txt)
+	@grep -E '^(check|final)' $(FLOW)/final/log.txt
+	@cat $(FLOW)/final/reports/summary.rpt
+	LOAD_DB=$(FLOW)/final/mythen_gdc.odb RESULTS_DIR=$(FLOW)/final \
+	  $(LAYOUT) flow/report_shift.tcl > $(FLOW)/final/shift_log.txt 2>&1 || (tail -20 $(FLOW)/final/shift_log.txt; exit 1)
+	$(call check_log,$(FLOW)/final/shift_log.txt)
+	@cat $(FLOW)/final/reports/shift.rpt
+	GDS_DEF=$(abspath $(FLOW)/final/mythen_gdc.def) GDS_OUTPUT=$(abspath $@) GDS_ALLOW_EMPTY='fake.*' \
+	  klayout -zz -r flow/gds.py > $(FLOW)/final/gds.log 2>&1 || (tail -20 $(FLOW)/final/gds.log; exit 1)
+	@tail -1 $(FLOW)/final/gds.log
+
+final: $(FLOW)/final/mythen_gdc.gds
+
+# hand-off views: abstract, a timing view of each corner from a session of its own, netlist, SPEF, SDC and GDS
+# The timing views take constraints without the input driving cell, which would count
+# the slow library's buffer into every arc of the fast view.
+VIEWS := $(FLOW)/views
+views: $(FLOW)/final/mythen_gdc.gds
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/timing_view.sdc
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/timing_view.sdc VIEW_SPEF=$(FLOW)/final/mythen_gdc.spef \
+	  LOAD_DB=$(FLOW)/final/mythen_gdc.odb RESULTS_DIR=$(VIEWS) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/log_$$corner.txt 2>&1 || { tail -20 $(VIEWS)/log_$$corner.txt; exit 1; }; \
+	  grep '^views:' $(VIEWS)/log_$$corner.txt; \
+	done
+	cp $(FLOW)/final/mythen_gdc.gds $(FLOW)/final/mythen_gdc.v $(FLOW)/final/mythen_gdc.spef $(VIEWS)/
+	cp $(FUNC_SDC) $(VIEWS)/mythen_gdc_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/mythen_gdc_shift.sdc
+	@ls $(VIEWS)
+
+# picture of the routed layout
+doc/layout.png: $(FLOW)/final/mythen_gdc.gds flow/layout_picture.py
+	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(FLOW)/final/picture.log 2>&1
+	@tail -1 $(FLOW)/final/picture.log
 
 # layout picture
 $(FLOW)/place/place.png: $(FLOW)/place/place.def flow/picture.py
@@ -97,10 +205,48 @@ check-floorplan-bad:
 
 # testbench through sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out $(FLOW)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(FLOW)/signoff_bench
+
+# unit testbench of the fit engine against the reference model's vectors
+FIT_UNIT_FILES := tests/unit/gdc_fit_tb.sv $(wildcard rtl/gdc_fit*.sv) rtl/gdc_clock_gate.sv rtl/gdc_sram_2p64x64.sv \
+	tb/models/fakeregfile_64x64.sv
+unit-fit:
+	@mkdir -p $(FLOW)/unit_fit
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gdc_fit_tb --Mdir $(FLOW)/unit_fit \
+	  $(FIT_UNIT_FILES) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(FLOW)/unit_fit/build.log 2>&1 \
+	  || (tail -20 $(FLOW)/unit_fit/build.log; exit 1)
+	$(FLOW)/unit_fit/Vgdc_fit_tb
+
+# the project's own checks on the final layout
+FINAL_DEF := $(FLOW)/final/mythen_gdc.def
+FINAL_NETLIST := $(FLOW)/final/mythen_gdc.v
+SPEF := $(FLOW)/final/mythen_gdc.spef
+FLOORPLAN_DEF := $(FLOW)/floorplan/floorplan.def
+CHECKS_DIR := $(FLOW)/checks
+-include flow/checks.mk
+
+# whole sign-off of the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff-run: $(FLOW)/final/mythen_gdc.gds
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff $(SIGNOFF_FLAGS)
+
+# no control output unknown after reset, in four states
+reset-x:
+	python3 scripts/check_reset_x.py --work $(FLOW)/reset_x
+
+# from a clean checkout to GDS, then sign-off and every own check, each going on past a failure
+SIGNOFF_STEPS := final doc/layout.png signoff-run checks reset-x
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench place equivalence early check-floorplan check-floorplan-bad
+TEST_STEPS := bench unit-fit place equivalence early check-floorplan check-floorplan-bad
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
@@ -113,6 +259,7 @@ test:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/equivalence
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/grt $(FLOW)/route $(FLOW)/eco $(FLOW)/final \
+	  $(FLOW)/equivalence $(FLOW)/signoff $(FLOW)/reset_x
 
 FORCE:

@@ -183,7 +183,11 @@ value. ``make check-scan-four-state`` runs the same testbench on the same includ
 the team's four-state simulator, from unknown flops, through the wrapper
 ``tools/checks/scan_shift_four_state.sh``. There an unknown value that reaches
 ``scan_out`` after the chain's length counts as a wrong bit, such as one behind a
-clock gate whose enable is unknown.
+clock gate whose enable is unknown. ``make checks`` runs only this four-state route:
+on the routed netlist of run r20 (64,000 cells) it shifted all 8 chains, 11,669 bits,
+with no wrong bit in 6 s, while the Verilator build of the same bench had not finished
+after several minutes and was stopped. ``make check-scan`` keeps the Verilator route
+for smaller netlists.
 
 Core utilization
 ----------------

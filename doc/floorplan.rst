@@ -63,7 +63,9 @@ Pins
 
 Pins are spread evenly along their stretch of edge in bus order, each on a routing
 track, 0.384 um long. Pins on the west edge and on the notch edge are on M4, pins on the
-south edge on M5.
+south edge on M5. The packet pins stand 0.096 um (two M4 pitches) back from the notch
+edge. The router counts the notch as wide metal, which needs 0.072 um of spacing, and
+flagged every packet pin that touched the edge (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +181,8 @@ The grid joins M1 rails to the bumps on M9.
      - vertical
      - 0.12 um
      - 5.4 um
-     - Core straps, and over each macro its own straps at 2.16 um, which cross the
-       macro's M4 supply pins
+     - Core straps, and over each macro its own straps, 0.408 um wide at 2.16 um, which
+       cross the macro's M4 supply pins with several cuts each
    * - M6
      - horizontal
      - 0.288 um
@@ -188,28 +190,41 @@ The grid joins M1 rails to the bumps on M9.
      - Core straps
    * - M7
      - vertical
-     - 0.544 um
-     - 10.8 um
-     - Core straps
+     - 0.624 um
+     - 5.4 um
+     - Core straps, within the kit's 0.64 um limit of M7 width
    * - M8
      - horizontal
-     - 1.6 um
-     - 50 um
-     - Bump straps, one pair under each row of bumps
+     - 1.44 um
+     - 5 um
+     - Bump straps
    * - M9
      - vertical
-     - 1.6 um
-     - 50 um
-     - Bump straps, one pair under each column of bumps, which are also the block's
-       supply pins
+     - 1.44 um
+     - 5 um
+     - Bump straps, which are also the block's supply pins
 
 The bumps sit on a 50 um grid with centres at (25 + 50i, 25 + 50j) um, VDD where i + j
-is even and VSS where it is odd, wherever the 16 um bump lies inside the L. Under each
-column of bumps one VDD strap runs 6 um west of the centre and one VSS strap 6 um east,
-and likewise on M8 south and north of each row, so every bump of the checkerboard lands
-on a strap of its own net. The floorplan writes the bumps that fit inside the L as supply
-sources on their M9 straps to ``build/flow/floorplan/bumps.toml``, in the form of the
-sign-off configuration's ``[power]`` table.
+is even and VSS where it is odd. The M8 and M9 straps repeat every 5 um, a tenth of the
+bump pitch, with VDD 6.25 um west (or south) of each column (or row) of bump centres and
+VSS 6.25 um east (or north). VDD and VSS then alternate 2.5 um apart, so that 1.44 um
+straps leave the 1.06 um of space that wide M8 and M9 need, and every 16 um pad covers
+three straps of its own net. The mesh is this dense because sign-off takes 0.4 ohm a
+square for M8 and M9, and the kit allows them at most 2 um of width. With one pair of
+1.6 um straps under each row and column of bumps the static drop was 19% (run r14).
+
+Every bump whose centre lies inside the L feeds the grid, 7 VDD and 6 VSS, although the
+pads of four of them overhang the notch edge, since the bumps follow the chip's grid.
+The floorplan writes them to ``build/flow/floorplan/bumps.toml`` in the form of the
+sign-off configuration's ``[power]`` table, as five points 4 um apart along each strap of
+the bump's net that its pad covers, leaving out points outside the core. A single point
+per bump would overstate the drop on the thin M9.
+
+The last whole sign-off (run r22) measured 2.06% on VDD and 2.71% on VSS, against the
+specification's 2.4%. The VSS figure is at the fit engine's macro in the arm's
+north-west corner, about 75 um from the nearest VSS bumps, and is still open. The
+figures are estimates, since they rest on the stated macro power and typical-only macro
+views.
 
 Vias above M6 use cut pitches of 0.078 um (M6 to M7) and 0.114 um (M7 to M9), which the
 kit's via spacing rules need. M8 and M9 have no resistance
@@ -219,8 +234,39 @@ and 8.9e-3 in the platform's units) before any drop analysis.
 Routing layers
 --------------
 
-Signals and clocks route on M2 to M7 (clocks from M4). M8 and M9 carry the bump straps
-alone. Pins stay on M4 and M5.
+Signals and clocks route on M2 to M7 (clocks from M4, as *Mythen-GDC clock tree*
+explains). M8 and M9 carry the bump straps alone. Pins stay on M4 and M5.
+
+The routing stages run in this order, each from the database that the one before it
+saved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Stops when
+   * - ``make grt``
+     - Global route, then slew, setup and hold repair on its wires and an incremental
+       route of what changed
+     - Any gcell edge overflows, or setup is worse than -18 ps (2% of the period)
+       or hold is negative after repair
+   * - ``make route``
+     - Detailed route on M2 to M7, antenna check
+     - The router fails
+   * - ``make eco``
+     - Extraction, repair at both corners on the extracted wires, new routes for the
+       nets whose pins changed or moved
+     - The router fails
+   * - ``make final``
+     - Fillers of each threshold flavour, the router's check, extraction, timing of both
+       modes at both corners, the final DEF, netlist and SPEF, and the GDS merged from
+       the DEF and the kit's cell layouts (the macros have none)
+     - A cell other than a macro has no layout
+
+``make signoff`` runs all of these from a clean checkout, then the whole sign-off and
+the project's own checks, and goes on past a failing step so that every failure shows.
+It runs in ``build/flow`` unless ``FLOW`` names another folder.
 
 Scan chains
 -----------

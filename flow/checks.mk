@@ -10,7 +10,7 @@ FINAL_NETLIST ?= build/flow/final/mythen_gdc.v
 SPEF ?= build/flow/final/mythen_gdc.spef
 POWER_SDC ?= flow/constraints/func.sdc
 
-CHECK_TARGETS = check-power check-slvt check-clock-gating check-scan check-scan-four-state check-utilization
+CHECK_TARGETS = check-power check-slvt check-clock-gating check-scan-four-state check-utilization
 CHECK_BAD_TARGETS = check-bad-power check-bad-power-verilator check-bad-slvt check-bad-clock-gating check-bad-scan-shift \
 	check-bad-scan-macro check-bad-scan-four-state check-bad-utilization
 

@@ -23,6 +23,8 @@ export MACRO_PIN_STRIP = 2.16
 export MACRO_PIN_STRIP_DENSITY = 40
 export TAP_DISTANCE = 25
 export BUMP_PITCH = 50
+export BUMP_STRAP_PITCH = 5
+export BUMP_STRAP_OFFSET = 6.25
 
 # scan
 export SCAN_CHAINS = 8
@@ -33,3 +35,13 @@ export PLACE_SEED = 1
 export REPAIR_SLVT = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export CTS_MAX_SKEW = 30
+export HOLD_MARGIN = 10
+# Slew repair keeps 10% of each limit in hand for the difference between estimated and extracted wires.
+export SLEW_MARGIN = 10
+
+# routing
+# Detailed routing starts only if global routing leaves setup within 2% of the period.
+export ROUTE_SETUP_FLOOR = -18

@@ -82,19 +82,38 @@ puts $outline "core_area $core_area"
 puts $outline "utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]"
 close $outline
 
-# list the bumps of the checkerboard as supply sources on their M9 straps
+# list the bumps of the checkerboard whose centres lie inside the L as supply sources
+# A bump feeds the M9 straps of its own net that its 16 um pad covers, so each one is
+# given as five points 4 um apart along each of those straps, leaving out points that
+# fall outside the core. A pad may overhang the notch edge, since the bumps follow the
+# chip's grid.
+proc in_core {x y} {
+  global width height half_width half_height margin
+  expr {$x > $margin && $x < $width - $margin && $y > $margin && $y < $height - $margin
+    && !($x > $half_width - $margin && $y > $half_height - $margin)}
+}
 set pitch $::env(BUMP_PITCH)
-set pad 8.0
+set strap_pitch $::env(BUMP_STRAP_PITCH)
+set strap_offset $::env(BUMP_STRAP_OFFSET)
+set pad 16.0
 set sources [dict create VDD {} VSS {}]
+set bump_count [dict create VDD 0 VSS 0]
 for {set i 0} {($i + 0.5) * $pitch < $width} {incr i} {
   for {set j 0} {($j + 0.5) * $pitch < $height} {incr j} {
     set x [expr {($i + 0.5) * $pitch}]
     set y [expr {($j + 0.5) * $pitch}]
-    if {$x + $pad > $width || $y + $pad > $height || ($x + $pad > $half_width && $y + $pad > $half_height)} continue
-    if {($i + $j) % 2 == 0} {
-      dict lappend sources VDD [format {["M9", %.3f, %.3f]} [expr {$x - 6.0}] $y]
-    } else {
-      dict lappend sources VSS [format {["M9", %.3f, %.3f]} [expr {$x + 6.0}] $y]
+    if {$x > $half_width && $y > $half_height} continue
+    set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+    set first [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
+    dict incr bump_count $net
+    foreach strap {-2 -1 0 1 2} {
+      set strap_x [expr {$first + $strap * $strap_pitch}]
+      if {abs($strap_x - $x) > $pad / 2} continue
+      foreach step {-8 -4 0 4 8} {
+        if {[in_core $strap_x [expr {$y + $step}]]} {
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+        }
+      }
     }
   }
 }
@@ -103,6 +122,7 @@ dict for {net points} $sources {
   puts $bumps "sources.$net = \[[join $points {, }]\]"
 }
 close $bumps
+puts "bumps: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS"
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def

@@ -48,7 +48,10 @@ proc spread_pins {names edge position from to} {
 }
 
 # packets on the notch's inner vertical edge
-spread_pins [ports_matching {pkt_*}] east $half_width \
+# These pins stand back from the edge by two M4 pitches, because the router takes the
+# notch for wide metal, which needs 0.072 um of spacing, and flags a pin that touches it.
+set notch_inset 0.096
+spread_pins [ports_matching {pkt_*}] east [expr {$half_width - $notch_inset}] \
   [expr {$half_height + $edge_clearance}] [expr {$height - $edge_clearance}]
 
 # pixels, status and the core clock and reset on the south edge, below the lanes

@@ -51,8 +51,11 @@ foreach pin_strip $pin_strips {
   odb::dbBlockage_destroy $pin_strip
 }
 
-# repair slew, capacitance and fanout, which builds the scan_en tree, then setup
+# buffer every port that switches, so that no port drives or loads logic straight
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# repair slew, capacitance and fanout, which builds the scan_en tree, then setup
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 1000
 

@@ -34,3 +34,39 @@ foreach inst [$block getInsts] {
     error "scan swap: [$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
   }
 }
+
+# put every clock gate's test input on scan_en
+# Synthesis ties the test input of each gate that it infers low, which would stop those
+# gates' flops in shift mode. The tie cells go with them, unless they drive other pins.
+set tie_nets {}
+set rewired 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable_net} continue
+  if {$net ne "NULL"} {
+    lappend tie_nets $net
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable_net
+  incr rewired
+}
+set removed 0
+foreach net [lsort -unique $tie_nets] {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan swap: $rewired clock gates moved to scan_en, $removed tie cells removed"
+
+# stop on a clock gate whose test input is not scan_en
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable_net} {
+    error "scan swap: clock gate [$inst getName] has its test input off scan_en"
+  }
+}

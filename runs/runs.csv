@@ -9,3 +9,16 @@ r07,c06c095,synthesis,,,,,,,54230,lane count: 54230 70009 and 87545 cells at 1 2
 r08,6c6027e,placement,-80.7,-17029,-3.1,32,,19482,76779,CI run; cells barred as in synthesis; RVT and LVT only; worst path u_coord_gen.u_walk 27 stages
 r09,6c6027e,placement,-0.5,-0.5,-3.2,1,,19494,77115,second setup repair with SLVT: 6366 SLVT cells (7.8%); worst path u_coord_gen.u_walk 27 stages
 r10,f3d7286,placement,21.3,0.0,-1.7,7,,16995,58478,one lane; RVT and LVT only as the SLVT pass found nothing to repair; worst path u_coord_gen.g_window 26 stages
+r11,91cf29d,clock tree,0.8,0.0,9.6,,,17693,63217,clock gates' test inputs on scan_en; macros taken off and hung on the nearest leaf buffer after the build; banks 200 ps late; hold repair stopped at 1932 buffers
+r12,91cf29d,detailed route,6.5,0.0,10.2,0,134,17595,62031,macros left on the tree (1196 hold buffers at the tree); slack at global route; every packet pin flagged against the notch
+r13,91cf29d,detailed route,9.0,0.0,10.3,0,67,17486,61462,packet pins 0.064 um back from the notch; spacing to the notch still short
+r14,91cf29d,final,11.1,0.0,10.1,0,0,17583,62052,packet pins 0.096 um back; GDS; slack on extracted wires; whole sign-off: func timing met at SS TT FF; IR drop 19.3%; shift hold -22.8 ps
+r15,91cf29d,final,11.1,0.0,12.4,0,0,17668,63499,ECO stage on the routed wires (2903 nets routed again); shift mode timed in the flow: hold -19.6 ps on the refill crossings
+r16,91cf29d,final,4.0,0.0,12.6,0,0,17676,63779,shift crossings excepted; buffers on every port; slew repair after hold repair; shift hold +12.6 ps
+r17,91cf29d,final,8.6,0.0,12.6,0,0,17711,63955,M8 and M9 straps every 5 um; 13 bumps; IR drop 4.2% VDD and 5.7% VSS (sign-off ir alone)
+r18,91cf29d,final,4.8,0.0,12.6,0,0,17806,64976,slew repair keeps 10% in hand and hold repair follows it
+r19,91cf29d,final,7.3,0.0,12.7,0,0,17697,64182,M8 and M9 straps 1.44 um with three under each pad; M7 straps every 5.4 um; global route left 33 gcell edges over the 25% layer reserve with free tracks
+r20,91cf29d,sign-off,16.2,0.0,12.6,0,0,17697,64182,make signoff from a clean build; same layout as r19; sign-off fails shift setup on fabric_rst_n (-3.53 ns) and IR drop 2.41% VDD 3.03% VSS at the arm's north macros
+r21,91cf29d,sign-off,13.5,0.0,11.6,0,0,17756,64736,reset ports out of the shift crossing bound; M5 macro straps 0.408 um; M7 straps 0.816 um; sign-off: timing met in both modes; VDD drop passes; VSS drop 2.55%; 88 M7.W.2 markers
+r22,91cf29d,sign-off,13.4,0.0,12.8,0,0,17687,64067,M7 straps 0.624 um; whole sign-off fails only the VSS drop 2.71% at the fit macro; DRC clean
+r23,91cf29d,final,1.4,0.0,12.5,0,0,17683,,M5 macro straps every 1.08 um; sign-off ir alone: VSS drop 2.59%; not adopted

@@ -60,3 +60,14 @@ if {$chains > 0} {
   set_output_delay {*}$fabric -max 4000 [get_ports "scan_out\[$fabric_chain\]"]
   set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 }
+
+# clock-domain crossings
+# The tester drives both clocks with no fixed phase between them, and no chain crosses
+# from one to the other. Keep the functional bound of one core_clk period on the paths
+# between their registers, and drop the hold check between the clocks, which has no
+# meaning between unrelated edges. The reset ports keep their check of one shift period,
+# since the bound cannot hold behind the tester's 4 ns input budget.
+set_max_delay -ignore_clock_latency 909 -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency 909 -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
