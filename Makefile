@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SIGNOFF_CONFIG := signoff/mythen_gdc.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco final views signoff signoff-run reset-x picture equivalence early check-floorplan check-floorplan-bad bench unit-fit test clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views signoff signoff-run reset-x picture equivalence early check-floorplan check-floorplan-bad bench unit-fit cases test clean FORCE
 
 all: place
 
@@ -206,6 +206,11 @@ check-floorplan-bad:
 # testbench through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(FLOW)/signoff_bench
+
+# test cases and the fit engine's unit vectors, from the reference model
+cases:
+	python3 model/gen_cases.py
+	python3 model/gen_fit_vectors.py
 
 # unit testbench of the fit engine against the reference model's vectors
 FIT_UNIT_FILES := tests/unit/gdc_fit_tb.sv $(wildcard rtl/gdc_fit*.sv) rtl/gdc_clock_gate.sv rtl/gdc_sram_2p64x64.sv \

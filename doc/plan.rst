@@ -422,3 +422,31 @@ lane rate on the reference warp: a 256 x 128 output region with an 8 x 4 mesh of
 region's centre plus a vertical shift rising by 24 rows from the left edge to the
 right edge, with the next mesh fitted during the warp, the sink always ready and
 the memory answering 80 ``fabric_clk`` cycles after each request.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stood for the first whole sign-off run (r20), with ``LANES`` = 1.
+Later RTL changes need a reason from a report, a review finding or a failing test.
+The outline that 54% starting utilization gives (standard cells of the synthesized
+netlist, 8,029.5 um2, and the 13 macros, 7,724.6 um2, over the L-shaped core, measured
+by ``scripts/check_utilization.py`` on the floorplan of run r10 as 53.89%) is fixed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Die polygon
+     - (0, 0), (257.04, 0), (257.04, 80.46), (128.52, 80.46), (128.52, 160.92),
+       (0, 160.92)
+   * - Core polygon
+     - (2.16, 2.16), (254.88, 2.16), (254.88, 78.30), (126.36, 78.30),
+       (126.36, 158.76), (2.16, 158.76)
+   * - Bounding box
+     - 257.04 x 160.92, 41,362.9 um2
+   * - Die area
+     - 31,022.2 um2
+   * - Core area
+     - 29,235.2 um2
