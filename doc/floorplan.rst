@@ -115,7 +115,8 @@ get no tap.
        notch edge
      - MY, pins east towards the packet pins
    * - Fit buffer (``u_fit``)
-     - Flush with the arm's north and west edges
+     - Under the arm's north edge, one channel west of the ingress buffers, about
+       25 um from a VSS bump
      - MY, pins east into the fit engine
 
 The bank row is 4 x (16.72 + 16.2 + 16.72) = 198.56 um long. With W = 257.04 um it
@@ -220,11 +221,13 @@ sign-off configuration's ``[power]`` table, as five points 4 um apart along each
 the bump's net that its pad covers, leaving out points outside the core. A single point
 per bump would overstate the drop on the thin M9.
 
-The last whole sign-off (run r22) measured 2.06% on VDD and 2.71% on VSS, against the
-specification's 2.4%. The VSS figure is at the fit engine's macro in the arm's
-north-west corner, about 75 um from the nearest VSS bumps, and is still open. The
-figures are estimates, since they rest on the stated macro power and typical-only macro
-views.
+Run r22 measured 2.06% on VDD and 2.71% on VSS, against the specification's 2.4%, with
+the VSS figure at the fit engine's macro in the arm's north-west corner, 75 um from the
+nearest VSS bumps. Run r24 moved that macro into the row of the ingress buffers, about
+25 um from a VSS bump: the VSS drop fell to 2.17%, and the VDD drop rose to 2.45% at a
+clock buffer of the fit engine near the arm's north edge (62.7, 156.3), between the VDD
+bumps at x = 25 and x = 125 um. That 0.05-point miss is still open. The figures are
+estimates, since they rest on the stated macro power and typical-only macro views.
 
 Vias above M6 use cut pitches of 0.078 um (M6 to M7) and 0.114 um (M7 to M9), which the
 kit's via spacing rules need. M8 and M9 have no resistance

@@ -72,8 +72,10 @@ foreach name [lreverse $ingress_buffers] {
   set x [expr {$x - $channel - $regfile_width}]
 }
 
-# fit buffer in the arm's north-west corner, pins east into the fit engine
-place_macro -macro_name $fit_buffer -location [list $margin [pin_grid [expr {$core_north - $regfile_height}]]] -orientation MY
+# fit buffer west of the ingress buffers, pins east into the fit engine
+# In the arm's north-west corner it lay 75 um from the nearest ground bump and its drop
+# missed the specification's bar, so it stands in the ingress row, 25 um from that bump.
+place_macro -macro_name $fit_buffer -location [list $x $ingress_y] -orientation MY
 
 # fix the macros
 foreach inst [$block getInsts] {

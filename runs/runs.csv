@@ -22,4 +22,5 @@ r20,91cf29d,sign-off,16.2,0.0,12.6,0,0,17697,64182,make signoff from a clean bui
 r21,91cf29d,sign-off,13.5,0.0,11.6,0,0,17756,64736,reset ports out of the shift crossing bound; M5 macro straps 0.408 um; M7 straps 0.816 um; sign-off: timing met in both modes; VDD drop passes; VSS drop 2.55%; 88 M7.W.2 markers
 r22,91cf29d,sign-off,13.4,0.0,12.8,0,0,17687,64067,M7 straps 0.624 um; whole sign-off fails only the VSS drop 2.71% at the fit macro; DRC clean
 r23,91cf29d,final,1.4,0.0,12.5,0,0,17683,,M5 macro straps every 1.08 um; sign-off ir alone: VSS drop 2.59%; not adopted
+r24,a2b4b28,sign-off,15.0,0.0,12.1,0,0,17760,64534,fit macro moved into the ingress row beside a VSS bump; whole sign-off fails only the VDD drop 2.45% (VSS 2.17%) and the record of r22's wire length; adopted
 r25,c600e41,report,62.3,,,,,,64067,paths named by the design review on the r22 layout: C1 issue path 15 cells +62.3 ps; bank clock to window register +71.2 ps; cells by master class
