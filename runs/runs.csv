@@ -24,3 +24,4 @@ r22,91cf29d,sign-off,13.4,0.0,12.8,0,0,17687,64067,M7 straps 0.624 um; whole sig
 r23,91cf29d,final,1.4,0.0,12.5,0,0,17683,,M5 macro straps every 1.08 um; sign-off ir alone: VSS drop 2.59%; not adopted
 r24,a2b4b28,sign-off,15.0,0.0,12.1,0,0,17760,64534,fit macro moved into the ingress row beside a VSS bump; whole sign-off fails only the VDD drop 2.45% (VSS 2.17%) and the record of r22's wire length; adopted
 r25,c600e41,report,62.3,,,,,,64067,paths named by the design review on the r22 layout: C1 issue path 15 cells +62.3 ps; bank clock to window register +71.2 ps; cells by master class
+r26,bd6bdc0,sign-off,,,,,,,,routing check alone with --record on the r24 layout: wire length 429306 um recorded in runs/signoff.csv in place of r22's 420092

@@ -20,4 +20,4 @@ mythen_gdc,power_mw,108.438
 mythen_gdc,setup_slack_ns,0.013419
 mythen_gdc,synth_cells,54217
 mythen_gdc,timed_endpoints,47578
-mythen_gdc,wire_length_um,420092
+mythen_gdc,wire_length_um,429306
