@@ -219,7 +219,7 @@ fails with the expected line.
      - Input
      - Expected line
    * - ``check-bad-power``
-     - shift register with no clock gate (``power_ungated.*``)
+     - shift register with no clock gate (``power_ungated.*``, its parasitics written into the check folder by ``write_power_ungated_spef.py``)
      - ``FAIL power_ratios idle/full 0.5...``
    * - ``check-bad-power-verilator``
      - the same, through Verilator

@@ -58,15 +58,20 @@ endef
 
 checks-bad-inputs: $(CHECK_BAD_TARGETS)
 
-POWER_BAD_CASE = --netlist $(CHECK_CASES)/power_ungated.v --spef $(CHECK_CASES)/power_ungated.spef \
+POWER_BAD_SPEF = $(CHECKS_DIR)/power_ungated.spef
+POWER_BAD_CASE = --netlist $(CHECK_CASES)/power_ungated.v --spef $(POWER_BAD_SPEF) \
 	--sdc $(CHECK_CASES)/power_ungated.sdc --top power_ungated --rtl $(CHECK_CASES)/power_ungated.v \
 	--bench $(CHECK_CASES)/power_ungated_tb.sv --bench-top power_ungated_tb --bench-inc --macros --period-ns 0.909
 
-check-bad-power:
+$(POWER_BAD_SPEF): $(CHECK_CASES)/write_power_ungated_spef.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) $< $@
+
+check-bad-power: $(POWER_BAD_SPEF)
 	$(call expect_failure,FAIL power_ratios idle/full 0.5,tools/checks/power_activity.sh \
 	  $(CHECKS_DIR)/bad_power $(POWER_BAD_CASE))
 
-check-bad-power-verilator:
+check-bad-power-verilator: $(POWER_BAD_SPEF)
 	$(call expect_failure,FAIL power_ratios idle/full 0.5,$(CHECKS_PYTHON) scripts/power_ratios.py \
 	  $(POWER_BAD_CASE) --work $(CHECKS_DIR)/bad_power_verilator)
 
