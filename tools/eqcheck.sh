@@ -24,7 +24,10 @@ mkdir -p "$work/inputs"
 echo "eqcheck: writing the reference"
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top mythen_gdc "${lib_args[@]}" -o "$work/inputs/ref.v" --findings "$work/inputs/findings.txt" "${rtl[@]}"
+# the design's defines from design.json (RTL_DEFINES, NAME=VALUE words)
+define_args=()
+for define in ${RTL_DEFINES:-}; do define_args+=(-D "$define"); done
+gatesyn ref --top mythen_gdc "${lib_args[@]}" "${define_args[@]}" -o "$work/inputs/ref.v" --findings "$work/inputs/findings.txt" "${rtl[@]}"
 
 # stop on a read past the end of an array, or a value that the RTL leaves open
 # The findings also list x Const and x Index for the reference writer's own enables and trimmed

@@ -32,7 +32,12 @@ set_keep_hierarchy -all -across
 set_thread_count 4
 set_reset_inputs {core_rst_n fabric_rst_n}
 
-read_rtl -top mythen_gdc {*}$sources
+# the design's defines from design.json (RTL_DEFINES, NAME=VALUE words; the lane count among them)
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top mythen_gdc {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 synthesize -stages $out/stages
 write_hints $out/hints
