@@ -5,6 +5,8 @@ include tools/tools.mk
 
 FLOW := build/flow
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# the design's defines (the lane count among them), as NAME=VALUE words for synthesis and the equivalence step
+export RTL_DEFINES := $(shell python3 -c "import json; d = json.load(open('design.json')).get('defines') or {}; print(' '.join(f'{k}={v}' for k, v in d.items()))")
 SIGNOFF_CONFIG := signoff/mythen_gdc.toml
 
 .DELETE_ON_ERROR:
@@ -21,7 +23,7 @@ define refresh_hash
 	@env | grep -E '^($(3))=' | sort | sha256sum >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
-SYNTH_SETTINGS := DESIGN_NAME|SYNTH_VT
+SYNTH_SETTINGS := DESIGN_NAME|SYNTH_VT|RTL_DEFINES
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS)|DIE_AREA|CORE_AREA|CORE_MARGIN|MACRO_[A-Z_]*|TAP_DISTANCE|BUMP_[A-Z_]*|M[A-Z]*_ROUTING_LAYER
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS)|SCAN_CHAINS|PLACE_[A-Z_]*|REPAIR_SLVT
 CTS_SETTINGS := $(PLACE_SETTINGS)|CTS_[A-Z_]*|HOLD_MARGIN|SLEW_MARGIN

@@ -51,6 +51,9 @@
       "sync": true
     }
   ],
+  "defines": {
+    "GDC_LANES": 1
+  },
   "bench": {
     "top": "mythen_gdc_tb",
     "files": [

@@ -1,6 +1,7 @@
 // Mythen-GDC top level
+// LANES comes from GDC_LANES, which design.json's defines set for the design, its bench and the flow
 module mythen_gdc #(
-  parameter int LANES = 1
+  parameter int LANES = `GDC_LANES
 ) (
   // clocks, resets and test
   input  logic                 core_clk,

@@ -58,7 +58,12 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     file_list = work / "reset_x.f"
-    file_list.write_text("\n".join(str(path) for path in models + sources + [BENCH]) + "\n")
+    defines = design.get("defines") or {}
+    if not isinstance(defines, dict):
+        say("FAIL: the design's defines are not a table of names and values")
+        return 1
+    file_list.write_text("\n".join([f"+define+{name}={value}" for name, value in defines.items()]
+                                   + [str(path) for path in models + sources + [BENCH]]) + "\n")
     say(f"{len(models)} models, file list in {file_list}")
 
     # run the four-state simulator named by the tool settings

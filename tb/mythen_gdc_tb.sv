@@ -3,7 +3,7 @@
 
 module mythen_gdc_tb;
 
-  localparam int LANES = 1;
+  localparam int LANES = `GDC_LANES;  // the design's lane count, from design.json's defines
 
   localparam int PACKET_LIMIT = 65536;
   localparam int BEAT_LIMIT = 1 << 20;

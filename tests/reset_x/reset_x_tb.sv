@@ -35,7 +35,7 @@ bind gdc_clock_gate reset_x_gate_probe u_reset_x_probe (.clk(clk), .enable(enabl
 module reset_x_tb;
   import reset_x_pkg::*;
 
-  localparam int LANES = 2;
+  localparam int LANES = `GDC_LANES;  // the design's lane count, from design.json's defines
   localparam int CORE_PERIOD_PS = 909;
   localparam int FABRIC_PERIOD_PS = 1250;
   localparam int RESET_CYCLES = 4;
@@ -81,7 +81,7 @@ module reset_x_tb;
   logic         axi_rvalid = 1'b0;
   logic         axi_rready;
 
-  mythen_gdc #(.LANES(LANES)) dut (.*);
+  mythen_gdc dut (.*);
 
   always #(CORE_PERIOD_PS / 2) core_clk = ~core_clk;
   always #(FABRIC_PERIOD_PS / 2) fabric_clk = ~fabric_clk;
