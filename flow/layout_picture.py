@@ -31,6 +31,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.show_layout(layout, False)
 for name, colour in shown.items():
     properties = lay.LayerPropertiesNode()
