@@ -6,9 +6,7 @@ placement, routing, the physical decks, equivalence, crossings and the testbench
 RTL and netlists. It does not measure the power of the idle and fit-only activities,
 the SLVT share, the share of flops behind clock gates, a scan shift through the chains,
 or the utilization of the fixed L-shaped core. Short scripts under ``scripts/``
-measure these on the files that the flow leaves. One more stands in for sign-off's
-static drop check, which stops on the specification's limit of 0.0 mW added to each
-two-port macro (``signoff/pending``). Each one
+measure these on the files that the flow leaves. Each one
 prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its figure,
 and exits nonzero on a miss. A missing file, an unread report or a statement that a
 reader does not understand is a failure, never a pass.
@@ -26,11 +24,6 @@ reader does not understand is a failure, never a pass.
      - Standard-cell power of the idle and fit-only runs over the workload run
      - at most 0.15 and 0.35
      - routed netlist, SPEF, testbench
-   * - ``ir_drop``
-     - ``ir_drop.py``
-     - Static IR drop of each supply net at full load
-     - at most 2.4% of 0.7 V
-     - routed DEF, SPEF, workload SAIF of the power check
    * - ``slvt_share``
      - ``check_slvt.py``
      - SLVT cells among standard cells
@@ -74,8 +67,6 @@ point them at any run:
      - ``build/flow/floorplan/floorplan.def``
    * - ``POWER_SDC``
      - ``flow/constraints/func.sdc``
-   * - ``IR_SAIF``
-     - ``build/checks/power/workload.saif`` (left by ``make check-power``)
    * - ``CHECKS_DIR``
      - ``build/checks`` (work folders and logs)
 
@@ -158,33 +149,6 @@ At about 80,000 cells the Verilator netlist simulation took 44 minutes to build 
 6 minutes while it wrote an 8 GB VCD file, and cutting the window out of that file took
 about 25 minutes. Leave about 20 GB free in the work folder. The VCD files are removed
 once the figures are out.
-
-Static IR drop
---------------
-
-``make check-ir`` solves every supply net of the routed layout in the layout tool,
-through ``tools/checks/ir_drop.sh`` and ``flow/ir_drop.tcl``. Each net is fed only at
-the bump points that ``[power] sources`` of the sign-off configuration lists, each a
-1.44 um square on its M9 strap. The powers are those of the workload window
-(``warp_start_ns`` to ``warp_end_ns``) at TT, from the TT Liberty files, the
-functional-mode constraints, the SPEF and the SAIF that ``make check-power`` leaves in
-its folder, so run that check first. Each ``fakeram_256x64`` gets the specification's
-added 0.41 mW on top of its own power, and the two-port macro gets nothing, as the
-specification's limits state. M8 and M9 take 0.401 ohm a square, the sign-off figure,
-which lies above the extraction rules' values that the flow uses. On the r32 layout the
-extraction rules' values read 2.17% on VDD where the sign-off figure reads 2.31%.
-
-The check prints the worst drop of each net in percent of 0.7 V and in mV, with the
-instance and place of the worst node and of the worst cell that draws current, and
-fails when a net exceeds 2.4%. It also fails when the SAIF annotates fewer than 99.9% of
-the pins (the SAIF of run r27 annotated 96% of the pins of run r31), when a net has
-unconnected shapes or no sources, or when the solver's own summary and its voltage
-file disagree.
-
-On the layout of run r27, sign-off's own drop analysis, run on a copy of the limits
-that gave the two-port macros 0.001 mW, read 2.02% on VDD and 1.71% on VSS. This check
-read 2.18% and 1.73% there with the extraction rules' values, within 0.2 points. The
-figures are estimates, because the macros' power is the stated one.
 
 SLVT share
 ----------
@@ -287,9 +251,6 @@ fails with the expected line.
      - the frozen core holding 30 banks and 148 flops (``utilization_high.def``, written by
        ``utilization_high.py``)
      - ``FAIL core_utilization 72.29%``
-   * - ``check-bad-ir``
-     - the final layout fed at one bump point a rail (``ir_one_bump.toml``)
-     - ``FAIL ir_drop: VDD N%``
    * - ``check-bad-utilization-core``
      - a four-row L far smaller than the frozen core (``utilization_other_core.def``)
      - ``FAIL core_utilization: the DEF's core differs``

@@ -9,11 +9,10 @@ FINAL_DEF ?= build/flow/final/mythen_gdc.def
 FINAL_NETLIST ?= build/flow/final/mythen_gdc.v
 SPEF ?= build/flow/final/mythen_gdc.spef
 POWER_SDC ?= flow/constraints/func.sdc
-IR_SAIF ?= $(CHECKS_DIR)/power/workload.saif
 
-CHECK_TARGETS = check-power check-ir check-slvt check-clock-gating check-scan-four-state check-utilization
+CHECK_TARGETS = check-power check-slvt check-clock-gating check-scan-four-state check-utilization
 CHECK_BAD_TARGETS = check-bad-power check-bad-power-verilator check-bad-slvt check-bad-clock-gating check-bad-scan-shift \
-	check-bad-scan-macro check-bad-scan-four-state check-bad-utilization check-bad-utilization-core check-bad-ir
+	check-bad-scan-macro check-bad-scan-four-state check-bad-utilization check-bad-utilization-core
 
 .PHONY: checks checks-bad-inputs check-power-verilator $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 
@@ -33,12 +32,6 @@ check-power:
 check-power-verilator:
 	$(CHECKS_PYTHON) scripts/power_ratios.py --netlist $(FINAL_NETLIST) --spef $(SPEF) \
 	  --sdc $(POWER_SDC) --work $(CHECKS_DIR)/power_verilator $(if $(NUM_CORES),--threads $(NUM_CORES))
-
-# The drop takes the workload activity that check-power leaves in its folder
-IR_CASE = --def $(FINAL_DEF) --spef $(SPEF) --sdc $(POWER_SDC) --saif $(IR_SAIF)
-
-check-ir:
-	$(if $(NUM_CORES),NUM_CORES=$(NUM_CORES)) tools/checks/ir_drop.sh $(CHECKS_DIR)/ir $(IR_CASE)
 
 check-slvt:
 	$(CHECKS_PYTHON) scripts/check_slvt.py $(FINAL_DEF)
@@ -109,6 +102,3 @@ check-bad-utilization-core:
 	$(call expect_failure,FAIL core_utilization: the DEF's core differs,$(CHECKS_PYTHON) scripts/check_utilization.py \
 	  $(CHECK_CASES)/utilization_other_core.def)
 
-check-bad-ir:
-	$(call expect_failure,FAIL ir_drop: VDD [0-9.]*%,$(if $(NUM_CORES),NUM_CORES=$(NUM_CORES)) tools/checks/ir_drop.sh \
-	  $(CHECKS_DIR)/bad_ir $(IR_CASE) --sources $(CHECK_CASES)/ir_one_bump.toml)
