@@ -10,7 +10,7 @@ export RTL_DEFINES := $(shell python3 -c "import json; d = json.load(open('desig
 SIGNOFF_CONFIG := signoff/mythen_gdc.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco final views views-check-bad signoff signoff-run reset-x picture equivalence equivalence-final check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die bench unit-fit cases test clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views views-check-bad signoff signoff-run reset-x picture equivalence equivalence-final check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die bench bench-lanes unit-fit cases test clean FORCE
 
 all: place
 
@@ -288,6 +288,24 @@ check-floorplan-bad-die:
 # testbench through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(FLOW)/signoff_bench
+
+# The twelve runs on RTL built with another lane count, in a copy of the tracked files
+# whose design.json sets GDC_LANES to BENCH_LANES. The copy has no lock to compare with.
+BENCH_LANES ?= 2
+LANES_COPY = $(FLOW)/lanes_$(BENCH_LANES)
+bench-lanes:
+	@case "$(BENCH_LANES)" in 1|2|3) ;; *) echo "bench-lanes: BENCH_LANES must be 1, 2 or 3"; exit 1;; esac
+	@rm -rf $(LANES_COPY)
+	@mkdir -p $(LANES_COPY)
+	git ls-files -z | xargs -0 cp --parents -t $(LANES_COPY)
+	python3 -c "import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  design['defines']['GDC_LANES'] = int(sys.argv[2]); json.dump(design, open(path, 'w'), indent=2)" \
+	  $(LANES_COPY)/design.json $(BENCH_LANES)
+	@echo "bench-lanes: $$(git ls-files | wc -l) files copied to $(LANES_COPY), GDC_LANES $(BENCH_LANES)"
+	@{ cd $(LANES_COPY) && signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(NUM_CORES) --out $(abspath $(LANES_COPY))/build/signoff_bench; \
+	  echo $$? > $(abspath $(LANES_COPY))/signoff.status; } 2>&1 | tee $(LANES_COPY)/signoff.log
+	@grep -h '^FIGURE' $(LANES_COPY)/build/signoff_bench/bench/run.test=workload.log $(LANES_COPY)/build/signoff_bench/bench/run.test=mirror.log || true
+	@exit $$(cat $(LANES_COPY)/signoff.status)
 
 # test cases and the fit engine's unit vectors, from the reference model
 cases:

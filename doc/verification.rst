@@ -5,7 +5,14 @@ The top-level testbench ``mythen_gdc_tb`` is written from *Mythen-GDC interface*
 alone. It sends a case's packet stream into the design, serves the source image from
 a memory model on the AXI port, and compares every pixel beat with the beats that the
 reference model wrote for the case. It sees only the ports of ``mythen_gdc``, which
-stands once as ``dut`` with its built ``LANES`` of 1, and it overrides no parameter.
+stands once as ``dut`` and whose parameters it never overrides.
+
+The lane count has one setting, ``GDC_LANES`` in the ``defines`` of ``design.json``,
+which is 1 in this build. Sign-off passes the design's defines to every read of the RTL
+and to the bench build, and synthesis and the equivalence step take them as well. The
+design's ``LANES`` and the bench's own ``LANES`` both come from that define, so the
+bench always checks the lane count that was built. Every check below holds at 1, 2 and
+3 lanes, and run r35 ran all twelve runs at each.
 
 Structure
 ---------
@@ -40,7 +47,7 @@ Cases
 
 Every case folder in ``tests/cases/`` is written by the reference model's generator,
 in the formats of that folder's README. The bench reads the meta file of its
-``LANES`` (``meta_l1.memh``) first, then as many packet words and expected beats as
+``LANES`` (``meta_lN.memh`` for N lanes) first, then as many packet words and expected beats as
 it gives, and loads ``source.memh`` into the memory model over zeros. A missing file
 or a value out of range fails the run.
 
@@ -54,8 +61,9 @@ Running the bench
 -----------------
 
 Build the bench with Verilator (``--binary --timing``) from the RTL, the macro
-models in ``tb/models/`` and the four bench files, and run it from the project's
-root. Each run is one set of plusargs:
+models in ``tb/models/`` and the four bench files, with ``-DGDC_LANES=N``, and run it
+from the project's root. ``make bench`` builds and runs it through sign-off, with
+coverage and mutants. Each run is one set of plusargs:
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +96,12 @@ Runs
    * - ``+test=workload``
      - workload
      - The reference warp (A), with the next mesh fitted during it and a second
-       warp. Prints the lane rate of warp A and fails below 0.8
+       warp. Prints the lane rate and the samples per cycle of warp A, and fails
+       below a lane rate of 0.8
    * - ``+test=mirror``
      - mirror
      - The reference warp with the rotation's other sense. Prints its lane rate
-       and fails below 0.8
+       and samples per cycle, and fails below a lane rate of 0.8
    * - ``+test=fit_only``
      - fit_only
      - One mesh fitted with no warp. Prints the cycles from the first packet word to
@@ -141,18 +150,26 @@ Runs
        be high while beats requested before it are still outstanding
    * - ``+test=fabric_reset +seed=3``
      - small
-     - In the middle of warp A the packet stream is held after the word on offer,
-       and ``fabric_rst_n`` falls at a random ``fabric_clk`` cycle for 4 to 12
-       cycles. The stream resumes in the first ``core_clk`` cycle after the reset,
-       and the warps that follow must match the model exactly, with their own read
-       beats and no more
+     - The second warp packet is held back. In the middle of warp A the packet
+       stream is held after the word on offer, and ``fabric_rst_n`` falls at a
+       random ``fabric_clk`` cycle for 4 to 12 cycles. The stream resumes in the
+       first ``core_clk`` cycle after the reset, up to the second warp packet, and
+       ``status_busy`` must then fall. The warps that follow must match the model
+       exactly, with their own read beats and no more
    * - ``+test=axi_error +seed=5``
      - small
      - The stream is sent five times, with a core reset of 4 to 7 cycles between
        passes. In each pass one read beat carries SLVERR, as described under
        Error response
 
-Sign-off runs all twelve. Their run time together must stay under 40 seconds.
+Sign-off runs all twelve. Their run time together must stay under 40 seconds. They
+take about 6 seconds of simulation at each lane count.
+
+To run the twelve runs on the RTL built with another lane count, use
+``make bench-lanes BENCH_LANES=N FLOW=DIR``. It copies the tracked files to
+``DIR/lanes_N``, sets ``GDC_LANES`` to N in the copy's ``design.json`` and runs
+sign-off's design and bench checks there, without the lock, which the copy does not
+have. The copy leaves your working tree and its lane setting alone.
 
 Checks in every run
 -------------------
@@ -218,8 +235,11 @@ Watchdogs
 
 A run fails when no packet word, pixel beat, AXI request or read beat has moved for
 100,000 ``core_clk`` cycles, and when it runs past a limit set from the case:
-50,000 cycles, plus 5,000 for each cell packet, 40 for each expected beat and each
-AXI beat, and 8 for each packet word, times the number of passes.
+50,000 cycles, plus 5,000 for each cell packet, 40 for each expected sample (beats
+times ``LANES``) and each AXI beat, and 8 for each packet word, times the number of
+passes. The limit counts samples rather than beats because the lanes of one beat that
+need different words of one cache bank read in turn, so a beat can take a cycle for
+each lane.
 
 Figures
 -------
@@ -233,13 +253,20 @@ Figures
    * - ``FIGURE lane_rate R``
      - workload
      - Samples of warp A over ``LANES`` times the cycles from its first beat to its
-       last, both counted. The specification's minimum is 0.8
+       last, both counted. The specification's minimum is 0.8. The samples are
+       counted from ``pix_keep``, so the partial beat at the end of a strip row
+       counts only the pixels that it carries
+   * - ``FIGURE samples_per_cycle R``
+     - workload
+     - Samples of warp A, all lanes together, over the same cycles as
+       ``lane_rate``, so it is ``LANES`` times ``lane_rate``
    * - ``FIGURE warp_start_ns T``, ``FIGURE warp_end_ns T``
      - workload
      - Times of warp A's first and last beat, the window of the full-load power
-   * - ``FIGURE mirror_lane_rate R``
+   * - ``FIGURE mirror_lane_rate R``, ``FIGURE mirror_samples_per_cycle R``
      - mirror
-     - As ``lane_rate``, for the other sense of rotation, with the same minimum
+     - As ``lane_rate`` and ``samples_per_cycle``, for the other sense of rotation,
+       with the same minimum
    * - ``FIGURE fit_cycles N``
      - fit_only
      - ``core_clk`` cycles from the first packet word to the fall of
@@ -265,6 +292,13 @@ before ``fabric_rst_n`` falls must not exceed the case's count for the first war
 (the seventh meta value). No beat of the aborted warp may be requested after the
 reset, so the beats requested from the fall to the end of the run must equal the
 case's total less that count.
+
+The bench holds the second warp packet back until the abort is over, so that no warp
+waits behind the aborted one. After the reset it sends the packet words before that
+packet, and ``status_busy`` must then fall within 100,000 cycles, because the only
+work left is the fit of the cells already sent. A unit that keeps any state of the
+aborted warp would hold ``status_busy`` high here. Once it has fallen, the bench sends
+the rest of the stream.
 
 Error response
 --------------
@@ -335,7 +369,8 @@ Design review coverage
      - ``pix_keep`` and data checked on every beat of every run. The largest run
        and warp B of small start at an odd column with an odd width, so cell
        boundaries and strip ends fall at odd columns. At the built ``LANES`` of 1
-       no beat is partial and none spans two cells (see Known gaps)
+       no beat is partial and none spans two cells. Run r35 met both at 2 and 3
+       lanes, on the RTL only (see Known gaps)
    * - R9 queued beats after a fabric reset
      - fabric_reset run
    * - R12 cache fill rate
@@ -367,54 +402,119 @@ Mutants
 -------
 
 Sign-off draws 30 mutants of the RTL for its main score and 20 for its control score,
-and runs the twelve runs on each until one fails. On the current RTL the bench
-catches 28 of the 30 (the bar is 85%) and 18 of the 20 control mutants, 2 of which
-sign-off proves equivalent. The four survivors change nothing at the ports in any run,
-and every run gives the same cycle counts with and without them.
+and runs the twelve runs on each until one fails. Assertions are left out of the
+mutated RTL, so only the bench's own checks count. On the current RTL at ``LANES`` = 1,
+``make bench`` on the working tree gives the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Score
+     - Caught
+     - Bar
+   * - Main draw
+     - 28 of 30 (93.3%)
+     - 26 of 30
+   * - Control draw
+     - 19 of 20 (95.0%)
+     - 14 of 20
+   * - Line coverage, branch coverage
+     - 99.2%, 98.2%
+     - 90%, 90%
+
+The same run proves two control mutants equivalent and replaces them (97 and 109
+below). Every survivor and every mutant whose proof can run out of time is listed
+here, with the test that now catches it or the reason that it cannot be caught.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Reason it survives
-   * - ``planner_room`` in ``gdc_cg_mesh`` sees ``footprint_count`` bit 0 stuck at 1
-     - Performance only. At the first column of a strip it holds back the planner
-       pass for a few cycles when one read is in flight and no footprint waits. The
-       planner runs ahead of the walk, so the delay never reaches the pixel port,
-       and no check that the specification supports can see it
-   * - ``round_row_last`` in ``gdc_cg_planner`` is not cleared by ``core_rst_n``
-     - Equivalent. The flop is loaded in every cycle from ``point_second``, which the
-       reset clears at its first edge, so from the second edge of the 4-cycle reset
-       it holds 0 either way. Every warp also starts with ``clear``
-   * - The root gate enable of ``gdc_beat_delay`` loses ``|stage_valid``
-     - Equivalent. A beat in the delay line holds one of the cache's output credits,
-       and the cache reports busy, which is the gate's wake input, until every
-       credit has returned
-   * - ``record_push`` in ``gdc_cg_planner`` ignores ``record_full``
-     - Not reached. Whenever the record queue is full, the planner waits in its
-       release state with the release queue, also four entries deep, full. A count
-       of such cycles in the planner stayed at 0 in the workload run, in the
-       backpressure run with seeds 7 to 10, and with a 400-cycle output stall after
-       every 67th beat, which stops the walk at every position of a row. This is
-       not proven
+     - State
+     - Reason or test
+   * - 90: the root gate enable of ``gdc_beat_delay`` loses ``|stage_valid``
+     - Caught by fabric_reset
+     - The abort resets the cache's credits, so the cache can report idle while
+       the delay line still holds the valid bits of the last windows. With the
+       mutant the gate then closes, the last stage keeps its valid bit, and
+       ``status_busy`` stays high. The fabric_reset run now holds the second warp
+       packet back until ``status_busy`` has fallen after the abort, as described
+       under Fabric reset abort
+   * - 25: ``round_row_last`` in ``gdc_cg_planner`` is not cleared by ``core_rst_n``
+     - Equivalent, survives
+     - ``round_row_last`` is read only together with ``round_valid``, in
+       ``accumulate_open`` and ``extreme_valid``. Both flops load at every edge,
+       and at an edge where ``core_rst_n`` is low ``round_valid`` loads 0. So in
+       every cycle in which ``round_valid`` is 1, both flops were loaded at an edge
+       with ``core_rst_n`` high, where the mutant loads the same value as the
+       design. The proof needs only this one edge, but sign-off's proof runs out of
+       time on the whole design
+   * - 1: ``planner_room`` in ``gdc_cg_mesh`` sees ``footprint_count`` bit 0 stuck at 1
+     - Survives
+     - The mutant lets the planner pass start a row only when no footprint waits
+       and none is in flight, so the footprint queue holds one row instead of two.
+       It changes when the planner pass starts a row and never a value. Every unit
+       behind it takes its input by valid and ready, so the beats, the AXI
+       requests and ``status_busy`` follow in the same order with the same values,
+       only later, which the backpressure run shows for the design's own stalls.
+       At 1 lane every one of the twelve runs ends in the same cycle with and
+       without it. At 3 lanes the outside run ends 70 cycles later. The bench
+       judges timing only by the lane rate of the reference warp, which the
+       mutant does not change, and the specification gives no other latency to
+       test, so no test can catch it
+   * - 102: ``record_push`` in ``gdc_cg_planner`` ignores ``record_full``
+     - Survives, argued unreachable
+     - The mutant acts only in ``PLAN_RECORD`` with four records waiting. Each row
+       after a warp's first puts one entry into the release queue before its
+       record, and the entry leaves only after the walk has taken the row and the
+       cache has issued its last beat. With four records waiting and the release
+       queue at most four deep, every row that the walk has taken must then have
+       been issued and released, while the walk has not taken the next row
+       although its record waits. With the pipeline empty, the walk can only be
+       waiting for the first segment of that row from the lane pass of the mesh.
+       The lane pass goes first whenever it has room, so the planner pass gains
+       on it only while four lane segments wait for the walk, and the walk takes
+       those, with the rows that they start, before it can wait again. For rows of
+       one segment this keeps the waiting records at three or fewer. For wider
+       rows it rests on the walk being slower than the lane pass. Instrumented
+       copies of the RTL (outside the repository) never saw more than three
+       records waiting in ``PLAN_RECORD``, in the twelve runs at 1 and 3 lanes and
+       in warps of 1 to 4 columns and last strips of 1 to 5 columns under
+       back-pressure. This is not a proof
+   * - 109: ``stage3_active`` dropped from the load of ``weighted_a7y`` in ``gdc_fit``
+     - Equivalent, proved by sign-off
+     - ``weighted_a7y`` loads from a stage-3 operation of ``D_DESIGN`` (flags 3, full
+       weight) or ``D_WEIGHTED`` (address 7). While stage 3 is empty its fields and
+       the product keep the values of the last operation that passed it, so the
+       mutant writes again what that operation wrote. A stage-3 low half has another
+       destination. The one difference, ``weight_full`` rising between two
+       correspondences, is overwritten by the next ``D_DESIGN`` operation before
+       any read. Sign-off's proof of this mutant can run out of time, and it then
+       counts as a survivor
+   * - 97: the branch of ``gdc_tc_fill`` that issues a second burst is dropped
+       from the logic of ``second_burst``
+     - Equivalent, proved by sign-off
+     - Replaced in the draw
 
-The earlier survivors are now caught as follows. An error response whose beat the
-fill holds back was lost when the refill's error flag did not hold its value, which
-the four error beats of the axi_error run now meet. A duplicate of cell 127 went
-unnoticed with one bit of the map of received cells stuck, which the empty copies in
-largest now meet for every bit. A source height that was never loaded went unnoticed
-because no tap row reached the bottom of a source, which small now does. A walk
-mutant on the last column of a segment was equivalent at 2 lanes, because lane 0
-only ever held even columns, and the odd left column of largest now meets it at 1
-lane.
+The earlier survivors are caught as follows. An error response whose beat the fill
+holds back was lost when the refill's error flag did not hold its value, which the
+four error beats of the axi_error run meet. A duplicate of cell 127 went unnoticed
+with one bit of the map of received cells stuck, which the empty copies in largest
+meet for every bit. A source height that was never loaded went unnoticed because no
+tap row reached the bottom of a source, which small now does. A walk mutant on the
+last column of a segment was equivalent at 2 lanes, because lane 0 only ever held
+even columns, and the odd left column of largest meets it at 1 lane.
 
 Known gaps
 ----------
 
 * At the built ``LANES`` of 1 every beat carries one pixel, so ``pix_keep`` is always
-  1 and no beat spans two cells. The cases hold the expected beats at 2 and 3 lanes,
-  with partial beats at the end of odd strips, but the bench runs only the built
-  ``LANES``.
+  1 and no beat spans two cells. Run r35 ran the twelve runs on the RTL built with 2
+  and with 3 lanes, where partial beats end the odd strips and beats span two cells.
+  Every check passed at 2 lanes. At 3 lanes every beat matched, and the workload and
+  mirror runs failed only the lane rate bar, which is the RTL's throughput at that
+  count. Coverage and mutants were not run at 2 or 3 lanes, and no netlist of those
+  counts exists for the gate-level runs.
 * Each reset run resets once in mid-traffic, at one random phase given by its seed,
   and never for less than the specification's 4 cycles. The axi_error run adds four
   core resets while the design is idle.

@@ -188,6 +188,7 @@ module mythen_gdc_tb;
   int          expected_error;
   bit          measure_rate;
   string       rate_figure;
+  string       throughput_figure;
   int          pix_ready_percent;
   int          pkt_gap_percent;
   bit          long_holds;
@@ -550,11 +551,14 @@ module mythen_gdc_tb;
 
   task automatic report_rate();
     real rate;
+    real samples_per_cycle;
     longint cycles;
     cycles = warp_last_cycle - warp_first_cycle + 1;
-    rate = real'(warp_samples) / (real'(LANES) * real'(cycles));
-    $display("bench: first warp %0d samples in %0d cycles", warp_samples, cycles);
+    samples_per_cycle = real'(warp_samples) / real'(cycles);
+    rate = samples_per_cycle / real'(LANES);
+    $display("bench: first warp %0d samples in %0d beats and %0d cycles, LANES %0d", warp_samples, warp_a_beats, cycles, LANES);
     $display("FIGURE %s %0.4f", rate_figure, rate);
+    $display("FIGURE %s %0.4f", throughput_figure, samples_per_cycle);
     if (measure_rate && rate < LANE_RATE_MIN) begin
       fail($sformatf("lane rate %0.4f below %0.2f", rate, LANE_RATE_MIN));
     end
@@ -708,17 +712,44 @@ module mythen_gdc_tb;
   // Reset the AXI port alone in the first warp, then finish the stream
   task automatic run_fabric_reset();
     int     trigger;
+    int     second_warp_word;
+    int     warps_seen;
+    bit     header;
+    longint settle_cycles;
     longint axi_base;
 
     if (warp_total < 2 || beat_total <= warp_a_beats) begin
       stop_run($sformatf("case %s has no second warp to follow the fabric reset", case_name));
       return;
     end
+
+    // hold back the second warp packet, so that no warp waits behind the aborted one
+    second_warp_word = -1;
+    warps_seen = 0;
+    header = 1;
+    for (int index = 0; index < packet_total && second_warp_word < 0; index++) begin
+      if (header && packet_words[index][63:60] == 4'd3) begin
+        warps_seen = warps_seen + 1;
+        if (warps_seen == 2) begin
+          second_warp_word = index;
+        end
+      end
+      header = packet_words[index][64];
+    end
+    if (second_warp_word < 0) begin
+      stop_run($sformatf("case %s has no second warp packet", case_name));
+      return;
+    end
+    packet_limit = second_warp_word;
+    $display("bench: packet words held before the second warp packet, word %0d", second_warp_word);
+
     trigger = 1 + warp_a_beats / 4 + random_below(warp_a_beats / 2 + 1);
     wait (beat_index >= trigger);
 
     // hold the packet stream after the word on offer until the reset ends
-    packet_limit = packet_index;
+    if (packet_index < packet_limit) begin
+      packet_limit = packet_index;
+    end
     $display("bench: packet stream held at word %0d of %0d", packet_index, packet_total);
     repeat (random_below(8)) begin
       @(posedge fabric_clk);
@@ -743,15 +774,29 @@ module mythen_gdc_tb;
     fabric_rst_n <= 1'b1;
     @(posedge fabric_clk);
 
-    // resume packets in the first core cycle after the reset
+    // resume packets in the first core cycle after the reset, up to the second warp packet
     @(posedge core_clk);
     abort_quiet = 0;
-    packet_limit = packet_total;
+    packet_limit = second_warp_word;
     $display("bench: fabric_rst_n high at %0.3f ns, packets resume at word %0d", $realtime, packet_index);
     repeat (4) begin
       @(posedge core_clk);
     end
     abort_window = 1'b0;
+
+    // With no warp queued, nothing is left to do once the fit of the cells sent so far ends,
+    // so status_busy must fall. A unit that keeps a flag of the aborted warp holds it high.
+    settle_cycles = 0;
+    while (!(packet_index >= packet_limit && status_busy === 1'b0) && settle_cycles <= longint'(STALL_LIMIT)) begin
+      @(posedge core_clk);
+      settle_cycles = settle_cycles + 1;
+    end
+    if (status_busy !== 1'b0) begin
+      fail($sformatf("status_busy still high %0d cycles after the aborted warp, with no warp queued", settle_cycles));
+    end else begin
+      $display("bench: status_busy low %0d cycles after the fabric reset, second warp packet sent now", settle_cycles);
+    end
+    packet_limit = packet_total;
 
     // the aborted warp requests nothing more, and every later warp reads its own rows once
     finish_stream(axi_base, longint'(axi_beats_expected - warp_a_axi_beats), 0);
@@ -855,6 +900,7 @@ module mythen_gdc_tb;
     warp_a_axi_beats = 0;
     measure_rate = 0;
     rate_figure = "lane_rate";
+    throughput_figure = "samples_per_cycle";
 
     // choose the run
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -885,6 +931,7 @@ module mythen_gdc_tb;
       "mirror": begin
         measure_rate = 1;
         rate_figure = "mirror_lane_rate";
+        throughput_figure = "mirror_samples_per_cycle";
       end
       "backpressure": begin
         latency_min = 20;
@@ -912,8 +959,11 @@ module mythen_gdc_tb;
       expected_error = 1;
     end
     packet_limit = packet_total;
-    watchdog_cycles = (50000 + 5000 * longint'(cell_packets) + 40 * longint'(beat_total)
+    // A beat of several lanes can take a cycle per lane when its lanes meet in one cache bank,
+    // so the watchdog counts samples rather than beats.
+    watchdog_cycles = (50000 + 5000 * longint'(cell_packets) + 40 * longint'(LANES) * longint'(beat_total)
                        + 40 * longint'(axi_beats_expected) + 8 * longint'(packet_total)) * longint'(error_passes);
+    $display("bench: watchdog at %0d cycles", watchdog_cycles);
 
     if (!stopped) begin
       power_on_reset();
