@@ -69,7 +69,10 @@ of the plan and were settled the same way.
        cell parameters; three lanes only if the workload run still reaches 0.8
      - ``pix_keep`` and data checked on every beat of every run. The largest and
        small cases have regions with an odd left column and width. At the built
-       ``LANES`` of 1 no beat is partial or spans two cells
+       ``LANES`` of 1 no beat is partial or spans two cells. Run r35 ran the
+       twelve runs on the RTL at 2 and 3 lanes, where such beats occur, and every
+       beat matched. At 3 lanes the workload run reaches a lane rate of 0.7088,
+       below 0.8
    * - R7
      - The first C1 stall path (subtract, divide by 6, select, compare, OR tree and
        fan-out) is about 29 gate stages, about -157 ps at SS

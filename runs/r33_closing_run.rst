@@ -24,15 +24,18 @@ exactly at its 8 threads.
    views check: all 7 sessions passed
    signoff: every step passed
 
-The two open checks stop on the specification's limit ``macro_mw.fakeregfile_64x64 =
-0.0``, which sign-off 1.6d refuses ("must be a macro of the layout, with a power above
-zero"). The limit states the specification correctly, since the two-port macro's
-Liberty view already gives about 6 mW against the specification's 2.0 mW, so the rows
-in ``signoff/pending`` start with ``tool:`` and nothing was changed to get round it.
-The whole sign-offs r27, r32 and r33 all
-stop there, and a run-time copy of the limits that gives that macro 0.001 mW lets
-sign-off's own checks run (r27: 71.76 mW, VDD 2.02%, VSS 1.71%). The own drop check
-stands in and passes with sign-off's resistance for M8 and M9.
+The two open checks stop on the limits' entry ``macro_mw.fakeregfile_64x64 = 0.0``
+("must be a macro of the layout, with a power above zero"). At the time the rows in
+``signoff/pending`` put this down to the command, with reasons starting ``tool:``. That
+was wrong. Sign-off documents ``macro_mw`` as a power added to each instance of a macro
+(``signoff help layout``, power), so a zero there has no meaning, and the limits should
+have held no entry for the two-port macro, whose Liberty view already gives about 6 mW
+against the specification's 2.0 mW. The corrected limits leave it out, and release
+1.0.1 is signed off on them (runs r37 and r38). Nothing in the design was changed to get round
+the stop. The whole sign-offs r27, r32 and r33 all stop there, and a run-time copy of
+the limits that gives that macro 0.001 mW lets sign-off's own checks run (r27:
+71.76 mW, VDD 2.02%, VSS 1.71%). The own drop check, since removed, stood in and passed
+with sign-off's resistance for M8 and M9.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +45,7 @@ stands in and passes with sign-off's resistance for M8 and M9.
      - r33
    * - Verdict
      - ``SIGNOFF FAIL`` (VDD drop 2.45%, record)
-     - ``SIGNOFF OPEN`` (power and ir, tool)
+     - ``SIGNOFF OPEN`` (power and ir, on the limits' zero)
    * - Setup SS / hold FF, functional
      - +15.0 / +12.1 ps
      - +14.1 / +7.0 ps

@@ -34,3 +34,4 @@ r32,049e058,sign-off,5.0,0.0,7.4,0,0,17525,60738,chains cut at the scan output's
 r33,63b5edc,sign-off,5.0,0.0,7.4,0,0,17525,60738,closing run: make signoff from a clean checkout with build empty; layout identical to r32; SIGNOFF OPEN (27 passed; power and ir open on the limits' zero for the two-port macro); every own check passes: own drop VDD 2.31% VSS 1.80%; idle/full 0.035; fit-only/full 0.224; SLVT 0.42%; gated flops 99.36%; scan 8 chains 11669 bits; reset-x; views read back; tagged v1.0
 r34,63b5edc,release,5.0,0.0,7.4,0,0,17525,60738,signoff run --release on the r33 layout: SIGNOFF FAIL (27 passed; power and ir fail since the release bars allow nothing open)
 r35,c091d5a,bench,,,,,,,,testbench at GDC_LANES 2 and 3 on the RTL (make bench-lanes): all twelve runs pass at 2 lanes (lane rate 0.8063; 1.6126 samples per cycle); at 3 lanes every beat matches and workload and mirror miss the 0.8 lane rate (0.7088 and 0.7986) on the RTL's bank conflicts
+r36,ea427a8,sign-off,5.0,0.0,7.4,0,0,17525,60738,signoff run --only bench,power,ir --record on the corrected limits (the two-port macro without a macro_mw entry) on the layout of r32/r33 rebuilt byte for byte: power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% at an ingress clock buffer near (111.8, 156.3); bench_samples_per_cycle 0.9539 and power_mw recorded in runs/signoff.csv

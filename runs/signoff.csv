@@ -6,6 +6,8 @@ mythen_gdc,bench_idle_end_ns,3658.27
 mythen_gdc,bench_idle_start_ns,22.27
 mythen_gdc,bench_lane_rate,0.9539
 mythen_gdc,bench_mirror_lane_rate,0.9602
+mythen_gdc,bench_mirror_samples_per_cycle,0.9602
+mythen_gdc,bench_samples_per_cycle,0.9539
 mythen_gdc,bench_warp_end_ns,105408
 mythen_gdc,bench_warp_start_ns,74183
 mythen_gdc,cell_area_um2,9655.74
@@ -16,6 +18,7 @@ mythen_gdc,exceptions,10
 mythen_gdc,hold_slack_ns,0.00702
 mythen_gdc,max_delays_ns,0.909
 mythen_gdc,period_ns,0.909
+mythen_gdc,power_mw,71.6668
 mythen_gdc,setup_slack_ns,0.014095
 mythen_gdc,synth_cells,54217
 mythen_gdc,timed_endpoints,47578

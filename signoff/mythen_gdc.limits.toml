@@ -15,9 +15,9 @@ ir_drop_pct = 2.4
 # Liberty view, which with its clock running at 1.1 GHz is already 3.09 mW for a bank
 # (2.69 pJ a cycle on the clock pin and 0.13 mW leakage), so a bank gets the remaining
 # 0.41 mW. The two-port macro's view gives about 6 mW from its two clock pins, above
-# the specification's 2.0 mW, so it gets nothing and its figure stays pessimistic.
+# the specification's 2.0 mW, so it has no entry (nothing is added) and its figure
+# stays pessimistic.
 macro_mw.fakeram_256x64 = 0.41
-macro_mw.fakeregfile_64x64 = 0.0
 
 [routing]
 top_layer = "M7"
