@@ -588,6 +588,7 @@ def main():
         with open(os.path.join(work, "files.f"), "w") as handle:
             handle.write(f"--top {args.bench_top}\n--timescale 1ns/1ps\n")
             handle.write("".join(f"-I{os.path.join(ROOT, d)}\n" for d in args.bench_inc))
+            handle.write("".join(f"+define+{name}={value}\n" for name, value in args.defines.items()))
             handle.write("\n".join(sources) + "\n")
         with open(os.path.join(work, "runs.txt"), "w") as handle:
             for name, plusargs, _ in runs:
