@@ -238,13 +238,12 @@ clock buffer of the fit engine near the arm's north edge (62.7, 156.3), between 
 bumps at x = 25 and x = 125 um. Those runs counted each macro at its Liberty view's power plus the specification's
 whole figure (3.5 mW for a bank, 2.0 mW for a two-port macro), which took the macro
 power to 90.2 mW against the specification's 41 mW. The specification's limits now add
-only what the view lacks: 0.41 mW to each bank and nothing to a two-port macro (*Mythen-GDC
-plan*, Budgets). Sign-off refuses a figure of 0.0, so its power
-and drop checks stop there. On a run-time copy of the limits that gives each two-port
-macro 0.001 mW, sign-off's own drop analysis of r24's layout read 2.02% on VDD and 1.71%
-on VSS (run r27). The own drop check (*Mythen-GDC own checks*) stands in for sign-off's on
-the final layout. The figures are estimates, since they rest on the stated macro power
-and typical-only macro views.
+only what the view lacks: 0.41 mW to each bank and nothing to a two-port macro, which
+has no entry (*Mythen-GDC plan*, Budgets). On the final layout, which is that of r32,
+sign-off reads 2.02% (14.1 mV) on VDD and 1.71% (12.0 mV) on VSS, both at a clock
+buffer of the ingress unit near (111.8, 156.3) on the arm's north edge (closing run
+r38). The figures are estimates, since they rest on the stated macro power and
+typical-only macro views.
 
 Vias above M6 use cut pitches of 0.078 um (M6 to M7) and 0.114 um (M7 to M9), which the
 kit's via spacing rules need. M8 and M9 have no resistance

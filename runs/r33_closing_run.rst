@@ -31,7 +31,7 @@ was wrong. Sign-off documents ``macro_mw`` as a power added to each instance of 
 (``signoff help layout``, power), so a zero there has no meaning, and the limits should
 have held no entry for the two-port macro, whose Liberty view already gives about 6 mW
 against the specification's 2.0 mW. The corrected limits leave it out, and release
-1.0.1 is signed off on them (runs r37 and r38). Nothing in the design was changed to get round
+1.0.1 is signed off on them (runs r38 and r39). Nothing in the design was changed to get round
 the stop. The whole sign-offs r27, r32 and r33 all stop there, and a run-time copy of
 the limits that gives that macro 0.001 mW lets sign-off's own checks run (r27:
 71.76 mW, VDD 2.02%, VSS 1.71%). The own drop check, since removed, stood in and passed

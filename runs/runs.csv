@@ -35,3 +35,6 @@ r33,63b5edc,sign-off,5.0,0.0,7.4,0,0,17525,60738,closing run: make signoff from 
 r34,63b5edc,release,5.0,0.0,7.4,0,0,17525,60738,signoff run --release on the r33 layout: SIGNOFF FAIL (27 passed; power and ir fail since the release bars allow nothing open)
 r35,c091d5a,bench,,,,,,,,testbench at GDC_LANES 2 and 3 on the RTL (make bench-lanes): all twelve runs pass at 2 lanes (lane rate 0.8063; 1.6126 samples per cycle); at 3 lanes every beat matches and workload and mirror miss the 0.8 lane rate (0.7088 and 0.7986) on the RTL's bank conflicts
 r36,ea427a8,sign-off,5.0,0.0,7.4,0,0,17525,60738,signoff run --only bench,power,ir --record on the corrected limits (the two-port macro without a macro_mw entry) on the layout of r32/r33 rebuilt byte for byte: power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% at an ingress clock buffer near (111.8, 156.3); bench_samples_per_cycle 0.9539 and power_mw recorded in runs/signoff.csv
+r37,2a60788,sign-off,5.0,0.0,7.4,0,0,17525,60738,make signoff from a clean clone on the corrected limits: SIGNOFF PASS (29 passed; pending empty; layout identical to r33); the own power check failed because its four-state netlist simulation did not get the GDC_LANES define (fixed in 5b44b2d); every other own check passed
+r38,5b44b2d,sign-off,5.0,0.0,7.4,0,0,17525,60738,closing run of 1.0.1: make signoff from a clean clone with build empty on the corrected limits; layout identical to r33; SIGNOFF PASS (29 passed; pending empty); power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% (12.0 mV); every own check and bad input passes: idle/full 0.035; fit-only/full 0.224; SLVT 0.42%; gated flops 99.36%; scan 8 chains 11669 bits; reset-x; views read back; 76 min; tagged v1.0.1
+r39,5b44b2d,release,5.0,0.0,7.4,0,0,17525,60738,signoff run --release on the r38 layout: SIGNOFF PASS (29 passed)
