@@ -86,6 +86,12 @@ load_ff = 5.0
 figure = "bench_lane_rate"
 min = 0.8
 
+# two lanes at 0.8 each: 1.76 Gsample/s at 1.1 GHz, above the 1.49 Gsample/s that
+# 4K 4:2:0 video at 120 frames/s needs
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 1.6
+
 # outline fixed at RTL freeze: the bounding box of the 257.04 x 160.92 um L that 54%
 # starting utilization gives
 [[goal]]
