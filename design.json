@@ -52,7 +52,7 @@
     }
   ],
   "defines": {
-    "GDC_LANES": 1
+    "GDC_LANES": 2
   },
   "bench": {
     "top": "mythen_gdc_tb",
