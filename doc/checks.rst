@@ -80,7 +80,7 @@ Verilog netlist as well. The scripts share the netlist, DEF and LEF readers of
 ``scripts/netlist_reader.py``. They need Python 3, Verilator and OpenSTA (``sta``),
 and read the kit's LEF, Liberty and cell models from ``$FLOW_HOME/platforms/asap7``.
 Run them from the project's root. A check that misses its bar stands in
-``signoff/pending`` under its key, which has no colon, with its figure::
+``tb/pending`` under its key, which has no colon, with its figure::
 
     power_idle_ratio      0.19 against 0.15 at TT, routed netlist of the first full pass
 

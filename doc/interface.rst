@@ -489,8 +489,10 @@ Contention
    * - Requests that meet
      - Outcome
    * - Two lanes on different words of one cache bank
-     - The lower lane reads first and the higher waits one cycle. Lanes on the same
-       word share one read
+     - The lanes may run up to one beat apart. A lane of the older beat reads first,
+       and of two lanes of one beat the lower reads first. The other waits one cycle.
+       Lanes on the same word share one read. A lane whose ``pix_keep`` bit will be 0
+       reads nothing and meets no other lane. Beats still leave whole and in order
    * - A fill write and a lane read on one bank
      - The lane reads. The fill writes that word in a later cycle, except in a forced
        cycle (four beats waiting), which writes the oldest waiting word of every bank
