@@ -307,6 +307,28 @@ bench-lanes:
 	@grep -h '^FIGURE' $(LANES_COPY)/build/signoff_bench/bench/run.test=workload.log $(LANES_COPY)/build/signoff_bench/bench/run.test=mirror.log || true
 	@exit $$(cat $(LANES_COPY)/signoff.status)
 
+# Lost cycles of the reference warp by cause, from a probe bound into the design beside the
+# locked testbench, at the design.json lane count. LOSS_LEVEL=1 reads the tile cache of 1.0.1.
+LOSS_DIR = $(FLOW)/loss_count
+LOSS_LEVEL ?= 0
+LOSS_LANES := $(shell python3 -c "import json; print(json.load(open('design.json'))['defines']['GDC_LANES'])")
+.PHONY: loss-count
+loss-count:
+	@mkdir -p $(LOSS_DIR)
+	@echo "loss-count: building the testbench and the probe at $(LOSS_LANES) lanes"
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DGDC_LANES=$(LOSS_LANES) \
+	  $(if $(filter 1,$(LOSS_LEVEL)),-DGDC_LOSS_LEVEL) \
+	  --top-module mythen_gdc_tb --Mdir $(LOSS_DIR)/obj $(RTL_FILES) tb/models/fakeram_256x64.sv \
+	  tb/models/fakeregfile_64x64.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
+	  tests/perf/gdc_loss_probe.sv -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(LOSS_DIR)/build.log 2>&1 || (tail -20 $(LOSS_DIR)/build.log; exit 1)
+	@for run in workload mirror; do \
+	  echo "loss-count: run $$run"; \
+	  $(LOSS_DIR)/obj/Vmythen_gdc_tb +test=$$run +period_ns=0.909 > $(LOSS_DIR)/$$run.log 2>&1; \
+	  grep -q '^BENCH PASS' $(LOSS_DIR)/$$run.log || { tail -5 $(LOSS_DIR)/$$run.log; echo "loss-count: $$run did not pass"; exit 1; }; \
+	  grep -q '^LOSS test' $(LOSS_DIR)/$$run.log || { echo "loss-count: no table from $$run"; exit 1; }; \
+	  grep -h '^FIGURE .*lane_rate\|^bench: first warp\|^LOSS' $(LOSS_DIR)/$$run.log; \
+	done
+
 # test cases and the fit engine's unit vectors, from the reference model
 cases:
 	python3 model/gen_cases.py
