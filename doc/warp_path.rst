@@ -74,11 +74,11 @@ cache, which depends on registers only.
      - Span check, bank address and use bit of every bank, slots that must be valid
    * - C0
      - tile cache
-     - Two-entry beat queue, row miss flag of each entry
+     - Three-entry beat queue, row miss flag of each entry and lane
    * - C1
      - tile cache
-     - Lane conflict, miss, credit and forced fill check, issue of the lanes that go,
-       fill word selection, bank address multiplexer
+     - Lane order, conflict, miss, credit and forced fill check, issue of the lanes
+       that go, fill word selection, bank address multiplexer
    * - C2
      - tile cache
      - Bank enable, write and address registers drive the macros
@@ -90,31 +90,34 @@ cache, which depends on registers only.
      - Filter, as planned
 
 C1 is the stage that sets the clock. Its inputs are the registered bank addresses
-and use bits of the queue head, the registered miss flag, the registered forced
-flag and the credit count. The path, counted in gate stages, is:
+and use bits of the queue entries, each lane's one-hot entry pointer, the registered
+miss flags, the registered forced flag and the credit count. The pointer is kept in
+three equal copies (one for each half of the banks and one for the miss flags and C2
+fields), so that each copy drives few loads. The path, counted in gate stages, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Stages
-   * - Head entry multiplexer (two entries)
+   * - Entry multiplexer of each lane (three entries, one-hot select from a register)
      - 1
    * - Address compare, XOR and 8-bit OR
      - 3
-   * - AND with both use bits
-     - 1
-   * - OR over the eight banks
+   * - AND with both use bits, OR over the eight banks
      - 2
-   * - OR over the lower lanes, AND with ``pending``
+   * - OR over the lanes that go first, AND with the lane's own ready bit
      - 2
-   * - Beat done and hold
-     - 2
-   * - Fan-out to the queue pointer, pending bits, credit count, bank enables and
+   * - Bank read enable, or beat done and the queue pointer
+     - 1 to 2
+   * - Fan-out to the queue pointer, lane pointers, credit count, bank enables and
        read flags
-     - 2 to 3
+     - 1 to 2
 
-That is 11 gate stages of logic and the fan-out. The stall does not hold the
+That is about 11 gate stages of logic and the fan-out. The queue count and the credit
+count are both formed ahead of the C1 result for either outcome, which then only
+selects one, so no adder follows the OR tree. The bank address registers take their
+select from registers only. The stall does not hold the
 W stages: they stop only on ``request_ready``, which is taken from the queue count
 register, so the C1 result reaches a few dozen flops instead of every C0 register.
 No stall signal drives a clock gate.
@@ -241,34 +244,92 @@ Tile cache
 Issue
 ~~~~~
 
-The tile cache keeps two beats in its C0 queue. The miss flag of each entry is
-recomputed every cycle from the registered row valid bits, so a row that becomes
-valid is seen one cycle later. In C1 the head beat is held when it misses, when no
-credit is left, or in a forced fill cycle. Otherwise every pending lane that has no
-bank in common with a lower pending lane at another address reads its eight banks.
-Lanes that read one word share the read. The beat leaves C1 when all its lanes have
-read. The lanes that went are remembered, so a conflicting lane reads in a later
-cycle (the lowest lane goes first) and the window of every lane reaches C3 before
-``window_valid`` rises for the beat.
+The tile cache keeps up to three beats in its C0 queue. ``request_ready`` is taken
+from the queue count register, so a beat is accepted only while fewer than three are
+held. The miss flag of each entry and lane is recomputed every cycle from the
+registered row valid bits, so a row that becomes valid is seen one cycle later.
 
-A bank's address register takes the lowest pending lane's address while the head
-beat may read, and the fill address otherwise. The enable of a bank is set only for
-the lanes that read it and the fill word written to it in that cycle. An assertion
-checks the enable of every bank against these users, and another checks that no bank
-is read and written in one cycle.
+The lanes read their windows independently, up to one beat apart. Each lane has a
+registered pointer to the entry that it reads next, which is the oldest beat (the
+head) or the beat behind it. A lane may read in C1 when its entry is held, none of
+its own rows misses, the cycle is not a forced fill cycle, and either its beat has
+already taken its credit or a credit is left. The lanes that may read are ordered
+by age: every lane of the head beat comes before every lane of the second beat, and
+within a beat the lower lane comes first. A lane reads unless an earlier lane that
+may read uses one of its banks at another address. Lanes that read one word share
+the read. A lane on the second beat may read only while every lane of the head beat
+can, so a lane never runs two beats ahead and never passes its own earlier window.
+While it waits for the head beat, its banks are not reserved, because the fill may
+need them to complete a row that the head beat misses.
+
+A beat leaves C1 in the cycle in which its last lane reads. The queue then moves on,
+a lane that read the second beat in that cycle points at the new second beat, and
+every other lane points at the new head. A miss or a missing credit of the second
+beat holds only the lane that reads it. Holding the head beat's lanes as well could
+deadlock, because the head beat's ``row_done`` may be what frees the slot of the
+row that the second beat misses.
+
+A lane with ``keep = 0`` has no use bits and no needed rows, as the window address
+stage leaves them. It reads no bank, takes no part in the conflict check and moves
+on as soon as its entry is held. It still delivers a window of zeros with its beat,
+so every lane delivers exactly one window for every beat.
+
+A bank's address register takes the address of the earliest lane that may read the
+bank, and the fill address otherwise. The enable of a bank is set only for the lanes
+that read it and the fill word written to it in that cycle. An assertion checks the
+enable of every bank against these users, and another checks that no bank is read
+and written in one cycle.
 
 The window registers are loaded per lane in C3. Word ``2d + c`` of the bank data,
 rotated by ``(2*q0 + w0) mod 8``, is word ``c`` of slot ``q0 + d``. Each window row
 takes its two words from the rotated set, picks the four samples from ``s0`` on, and
-repeats the clamped taps by ``d_t``. ``beat_keep``, ``beat_last``, ``phase_h`` and
-``phase_v`` come from registers. ``window_valid`` is a register masked by ``abort``
-and ``refill_down``, so that no beat reaches the lanes in the cycle an abort arrives.
+repeats the clamped taps by ``d_t``.
 
-The C2 copies of the select fields are loaded in every cycle from the queue head, and
-the bank address registers are loaded under an enable taken from registers only. No
-register group therefore has an enable that depends on the C1 result, and synthesis
-cannot turn the stall into a clock gate enable. The queue pointer, the pending bits
-and the credit count are the only flops that the C1 result holds.
+The C2 copies of the select fields are loaded in every cycle from each lane's entry,
+and the bank address registers are loaded under an enable taken from registers only.
+No register group therefore has an enable that depends on the C1 result, and
+synthesis cannot turn the stall into a clock gate enable. The queue pointer, the lane
+pointers, the C2 read flags and the credit count are the only flops that the C1
+result holds.
+
+Tile cache outputs
+~~~~~~~~~~~~~~~~~~
+
+Every output below is a register, except that ``window_valid`` is masked by
+``abort`` and ``refill_down``, so that no window reaches the lanes in the cycle in
+which an abort arrives. Lane ``l`` reads in C1 in cycle ``n`` and its window is valid
+in cycle ``n + 3``. The lanes of one beat can be valid in different cycles, but each
+lane delivers its windows in beat order, one window for every beat, and a lane is
+never more than one beat ahead of another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Width
+     - Function
+   * - ``window_valid``
+     - LANES
+     - Bit ``l``: the window of lane ``l`` for its next beat, valid in this cycle only
+   * - ``window``
+     - 160 x LANES
+     - ``S[r][t]`` of lane ``l`` in bits ``160l + 10(4r+t)`` up, held until the lane's
+       next window. All zero for a lane with ``keep = 0``
+   * - ``phase_h``, ``phase_v``
+     - 6 x LANES each
+     - Filter phases of each lane's window, held likewise. Arbitrary for a lane with
+       ``keep = 0``
+   * - ``beat_keep``
+     - LANES
+     - Bit ``l``: lane ``l`` of this beat carries a pixel (``pix_keep``)
+   * - ``beat_last``
+     - LANES
+     - Bit ``l``: this beat is the last of its strip row (``pix_last``). Every lane of
+       one beat carries the same value
+
+The pixel output must therefore collect the samples of each beat from all lanes
+before the beat enters its FIFO. It holds one sample per lane for this, since a lane
+is at most one beat ahead.
 
 Fill
 ~~~~
@@ -280,9 +341,10 @@ beats go into a staging buffer of four beats, in order, where each beat's words 
 destined for banks ``(2q + 2*base + 2j) mod 8`` and the next one, at address
 ``4q + (j >> 2)`` for beat ``j`` of the row.
 
-In every cycle, each bank that the head beat cannot read in that cycle takes the
-oldest waiting word destined for it. The banks that the head beat may read are
-known from registers, and they are free for the fill while the head beat misses,
+In every cycle, each bank that no lane may read in that cycle takes the oldest
+waiting word destined for it. The banks that the lanes may read are known from
+registers. The banks of a lane whose rows miss are free for the fill, and
+so are those of a lane on the second beat while a lane of the head beat cannot read,
 so a missing row can always be completed. When each of the four entries holds a
 waiting word, the next cycle is a forced cycle: the lanes are held and every bank
 writes its oldest waiting word. A bank is never written twice in one cycle. An entry is freed
@@ -552,18 +614,20 @@ Credits and abort
 -----------------
 
 The tile cache counts credits for the output FIFO. The count starts at
-``OUT_DEPTH``, falls by one when a beat leaves C1 and rises by one with each
-``credit`` pulse. A beat is held in C1 while the count is zero. Because a beat takes
-its credit only when it issues, the beats in the W stages and the C0 queue hold no
-credit.
+``OUT_DEPTH``, falls by one when the first lane of a beat reads and rises by one
+with each ``credit`` pulse. A lane that would be the first of its beat to read waits
+in C1 while the count is zero, and the other lanes of a beat that has its credit
+never wait for one. Because a beat takes its credit only when it starts, the beats in
+the W stages and the C0 queue hold no credit, and a sample held in the pixel output
+for a slower lane belongs to a beat that has one.
 
 An abort (``abort`` or ``refill_down`` while a warp runs) raises one error pulse and
-clears, in the same cycle, the W stages, the passes, the planner, the C0 queue,
-C2, C3, ``window_valid`` and all fill state. While ``abort`` or ``refill_down`` is
+clears, in the same cycle, the W stages, the passes, the planner, the C0 queue with
+its third entry and the lane pointers, C2, C3, ``window_valid`` and all fill state. While ``abort`` or ``refill_down`` is
 high the credit count is held at ``OUT_DEPTH`` and ``credit`` pulses are ignored. So
 that no credit is lost or counted twice, the pixel output must flush its FIFO on
-abort, must drop every lane result that arrives while ``abort`` or ``refill_down`` is
-high, and must send a ``credit`` pulse only for a beat that left through ``pix_valid``
+abort together with any sample that it holds for a beat not yet complete, must drop
+every lane result that arrives while ``abort`` or ``refill_down`` is high, and must send a ``credit`` pulse only for a beat that left through ``pix_valid``
 and ``pix_ready``. Once both are low again the FIFO is empty, no beat is in flight,
 and the count equals the FIFO's free entries. The coordinate generator returns to
 idle when ``refill_down`` and ``abort`` are low, and a queued command can start in
@@ -657,5 +721,4 @@ the coordinate generator is the 48-bit arithmetic that exact positions need for 
 32-bit vertex (the multipliers, the per-lane accumulators and the segment queue), the
 64-entry base table with its read ports, and about 5,200 flops, each with the
 inverter that the kit's flop needs. The C1 and C3 paths meet the clock by the
-synthesis estimate only. A beat that waits for a conflicting lane holds the next beat,
-which is the largest loss of lane rate.
+synthesis estimate only.

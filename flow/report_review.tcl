@@ -9,7 +9,7 @@ set out $::env(RESULTS_DIR)
 file mkdir $out
 
 # report the C1 issue logic into the bank enable and address registers and the lane state
-set c1_ends [get_pins -hierarchical {u_tile_cache.bank_enable*/D u_tile_cache.bank_address*/D u_tile_cache.pending*/D}]
+set c1_ends [get_pins -hierarchical {u_tile_cache.bank_enable*/D u_tile_cache.bank_address*/D u_tile_cache.lane_ahead*/D u_tile_cache.compare_pick*/D u_tile_cache.credits*/D u_tile_cache.queue_count*/D}]
 report_checks -path_delay max -format full_clock_expanded -fields {fanout} -digits 1 -to $c1_ends > $out/review_stall.rpt
 
 # report the C3 read from a bank clock pin to the window registers

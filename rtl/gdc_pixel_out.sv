@@ -8,10 +8,10 @@ module gdc_pixel_out #(
   input  logic                scan_en,
   input  logic                wake,
   output logic                busy,
-  input  logic                in_valid,
+  input  logic [LANES-1:0]    in_valid,
   input  logic [10*LANES-1:0] in_data,
   input  logic [LANES-1:0]    in_keep,
-  input  logic                in_last,
+  input  logic [LANES-1:0]    in_last,
   input  logic                abort,
   output logic                credit,
   output logic                pix_valid,
@@ -39,6 +39,14 @@ module gdc_pixel_out #(
   logic                    pop;
   logic                    bypass;
   logic                    push;
+  logic [LANES-1:0]        held_valid;
+  logic [10*LANES-1:0]     held_data;
+  logic [LANES-1:0]        held_keep;
+  logic [LANES-1:0]        held_last;
+  logic                    beat_valid;
+  logic [10*LANES-1:0]     beat_data;
+  logic [LANES-1:0]        beat_keep;
+  logic                    beat_last;
   logic [10*LANES-1:0]     kept_data;
   logic [BEAT_BITS-1:0]    in_beat;
   logic [BEAT_BITS-1:0]    head_beat;
@@ -48,7 +56,7 @@ module gdc_pixel_out #(
   // The enable leaves out pix_ready so that the late port input does not reach the
   // enable flop. The gate therefore stays open one cycle longer than needed.
   always_ff @(posedge clk) begin
-    gate_enable <= ~rst_n | wake | in_valid | pix_valid | holding;
+    gate_enable <= ~rst_n | wake | (|in_valid) | (|held_valid) | pix_valid | holding;
   end
 
   gdc_clock_gate u_root_gate (
@@ -59,20 +67,47 @@ module gdc_pixel_out #(
   );
 
   assign holding = stored != '0;
-  assign busy = pix_valid | holding;
+  assign busy = pix_valid | holding | (|held_valid);
 
-  // Blank the lanes that carry no pixel
+  // Put the lane samples back into beats
+  // A lane may deliver its sample of the next beat before a slower lane completes this
+  // one, so each lane holds one sample until the beat is complete.
+  assign beat_valid = &(held_valid | in_valid);
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign kept_data[10*l +: 10] = in_keep[l] ? in_data[10*l +: 10] : 10'd0;
+    assign beat_data[10*l +: 10] = held_valid[l] ? held_data[10*l +: 10] : in_data[10*l +: 10];
+    assign beat_keep[l] = held_valid[l] ? held_keep[l] : in_keep[l];
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n || abort) begin
+        held_valid[l] <= 1'b0;
+      end else if (beat_valid) begin
+        held_valid[l] <= held_valid[l] & in_valid[l];
+      end else begin
+        held_valid[l] <= held_valid[l] | in_valid[l];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (in_valid[l] && (beat_valid || !held_valid[l])) begin
+        held_data[10*l +: 10] <= in_data[10*l +: 10];
+        held_keep[l] <= in_keep[l];
+        held_last[l] <= in_last[l];
+      end
+    end
+
+    // blank the lanes that carry no pixel
+    assign kept_data[10*l +: 10] = beat_keep[l] ? beat_data[10*l +: 10] : 10'd0;
   end
 
-  assign in_beat = {in_last, in_keep, kept_data};
+  assign beat_last = held_valid[0] ? held_last[0] : in_last[0];
+  assign in_beat = {beat_last, beat_keep, kept_data};
 
   // Choose the next output beat
   assign out_free = ~pix_valid | pix_ready;
   assign pop = out_free & holding;
-  assign bypass = out_free & ~holding & in_valid;
-  assign push = in_valid & ~bypass;
+  assign bypass = out_free & ~holding & beat_valid;
+  assign push = beat_valid & ~bypass;
   assign next_beat = holding ? head_beat : in_beat;
 
   // Read the head of the store
@@ -90,7 +125,7 @@ module gdc_pixel_out #(
     if (!rst_n || abort) begin
       pix_valid <= 1'b0;
     end else if (out_free) begin
-      pix_valid <= holding | in_valid;
+      pix_valid <= holding | beat_valid;
     end
   end
 
@@ -151,8 +186,13 @@ module gdc_pixel_out #(
     if (rst_n && !abort) begin
       assert (!(push && !pop && stored == COUNT_BITS'(STORE_DEPTH))) else $error("gdc_pixel_out: FIFO overflow");
     end
-    if (rst_n && in_valid) begin
+    if (rst_n && in_valid != '0) begin
       assert (gate_enable) else $error("gdc_pixel_out: in_valid while the root clock gate is closed");
+    end
+    if (rst_n && !abort) begin
+      assert ((in_valid & held_valid) == '0 || beat_valid) else $error("gdc_pixel_out: a lane ran two beats ahead");
+      assert (!beat_valid || (held_valid[0] ? held_last[0] : in_last[0]) == (held_valid[LANES-1] ? held_last[LANES-1] : in_last[LANES-1]))
+        else $error("gdc_pixel_out: lanes of one beat disagree on the last flag");
     end
   end
 

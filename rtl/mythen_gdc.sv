@@ -129,18 +129,18 @@ module mythen_gdc #(
   logic                          abort;
 
   // Lanes and pixel output
-  logic                          window_valid;
+  logic [LANES-1:0]              window_valid;
   logic [160*LANES-1:0]          window;
   logic [6*LANES-1:0]            phase_h;
   logic [6*LANES-1:0]            phase_v;
   logic [LANES-1:0]              beat_keep;
-  logic                          beat_last;
+  logic [LANES-1:0]              beat_last;
   logic [LANES-1:0]              lane_valid;
   logic [10*LANES-1:0]           lane_sample;
   logic [LANES-1:0]              lane_busy;
-  logic                          flags_valid;
+  logic [LANES-1:0]              flags_valid;
   logic [LANES-1:0]              flags_keep;
-  logic                          flags_last;
+  logic [LANES-1:0]              flags_last;
   logic                          credit;
 
   // Busy and error of every unit
@@ -391,39 +391,39 @@ module mythen_gdc #(
 
   // Lanes
   // The window is registered one cycle after the cache turns busy, so the cache
-  // busy opens the lane gates in time for the first window.
+  // busy opens the lane gates in time for the first window. Each lane runs on its own
+  // window valid and carries its beat flags beside it.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     gdc_bicubic_lane u_lane (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
       .scan_en     (scan_en),
-      .wake        (cache_busy | window_valid),
+      .wake        (cache_busy | window_valid[l]),
       .busy        (lane_busy[l]),
-      .window_valid(window_valid),
+      .window_valid(window_valid[l]),
       .window      (window[160*l +: 160]),
       .phase_h     (phase_h[6*l +: 6]),
       .phase_v     (phase_v[6*l +: 6]),
       .lane_valid  (lane_valid[l]),
       .lane_sample (lane_sample[10*l +: 10])
     );
+
+    gdc_beat_delay #(
+      .WIDTH(2),
+      .DEPTH(LANE_LATENCY)
+    ) u_beat_delay (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .scan_en  (scan_en),
+      .wake     (cache_busy),
+      .in_valid (window_valid[l]),
+      .in_data  ({beat_last[l], beat_keep[l]}),
+      .out_valid(flags_valid[l]),
+      .out_data ({flags_last[l], flags_keep[l]})
+    );
   end
 
-  // Delay the beat flags by the lane latency
-  gdc_beat_delay #(
-    .WIDTH(LANES + 1),
-    .DEPTH(LANE_LATENCY)
-  ) u_beat_delay (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
-    .wake     (cache_busy),
-    .in_valid (window_valid),
-    .in_data  ({beat_last, beat_keep}),
-    .out_valid(flags_valid),
-    .out_data ({flags_last, flags_keep})
-  );
-
-  assign beat_busy = flags_valid;
+  assign beat_busy = |flags_valid;
 
   gdc_pixel_out #(
     .LANES    (LANES),
@@ -434,7 +434,7 @@ module mythen_gdc #(
     .scan_en  (scan_en),
     .wake     (|lane_busy),
     .busy     (pixel_busy),
-    .in_valid (lane_valid[0]),
+    .in_valid (lane_valid),
     .in_data  (lane_sample),
     .in_keep  (flags_keep),
     .in_last  (flags_last),
@@ -450,8 +450,7 @@ module mythen_gdc #(
   // Check that the flags stay aligned with the lanes
   always_ff @(posedge core_clk) begin
     if (core_rst_n && !scan_en) begin
-      assert (flags_valid == lane_valid[0]) else $error("beat flags out of step with the lanes");
-      assert (lane_valid == {LANES{lane_valid[0]}}) else $error("lanes out of step");
+      assert (flags_valid == lane_valid) else $error("beat flags out of step with the lanes");
     end
   end
 
