@@ -344,6 +344,54 @@ unit-fit:
 	  || (tail -20 $(FLOW)/unit_fit/build.log; exit 1)
 	$(FLOW)/unit_fit/Vgdc_fit_tb
 
+# unit testbench of the warp path at one, two and three lanes, in the simulator and in
+# four states, failing if any run fails
+UNIT_WARP_RTL := $(RTL_FILES)
+UNIT_WARP_LANES := 1 2 3
+UNIT_WARP_DIR = $(FLOW)/unit_warp
+UNIT_WARP_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv \
+	-v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: unit-warp
+unit-warp:
+	@mkdir -p $(UNIT_WARP_DIR)
+	@failed=""; \
+	for lanes in $(UNIT_WARP_LANES); do \
+	  echo "unit-warp: building at $$lanes lanes"; \
+	  if ! verilator --binary --timing --assert -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -DGDC_LANES=$$lanes \
+	      --top-module gdc_warp_tb --Mdir $(UNIT_WARP_DIR)/lanes_$$lanes tests/unit/gdc_warp_tb.sv $(UNIT_WARP_RTL) \
+	      $(UNIT_WARP_MODELS) > $(UNIT_WARP_DIR)/build_$$lanes.log 2>&1; then \
+	    tail -20 $(UNIT_WARP_DIR)/build_$$lanes.log; failed="$$failed build_$$lanes"; continue; \
+	  fi; \
+	  $(UNIT_WARP_DIR)/lanes_$$lanes/Vgdc_warp_tb > $(UNIT_WARP_DIR)/run_$$lanes.log 2>&1; \
+	  grep -E '^(gdc_warp_tb|UNIT)|%Error' $(UNIT_WARP_DIR)/run_$$lanes.log; \
+	  if grep -q '%Error' $(UNIT_WARP_DIR)/run_$$lanes.log \
+	      || ! grep -E '^UNIT (PASS|FAIL)' $(UNIT_WARP_DIR)/run_$$lanes.log | tail -1 | grep -q '^UNIT PASS'; then \
+	    echo "unit-warp: FAIL at $$lanes lanes, see $(UNIT_WARP_DIR)/run_$$lanes.log"; failed="$$failed lanes_$$lanes"; \
+	  else echo "unit-warp: PASS at $$lanes lanes"; fi; \
+	done; \
+	for lanes in $(UNIT_WARP_LANES); do \
+	  tools/checks/unit_warp_four_state.sh $$lanes $(UNIT_WARP_DIR)/four_state_$$lanes $(UNIT_WARP_RTL) \
+	    || failed="$$failed four_state_$$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-warp: failed:$$failed"; exit 1; fi; \
+	echo "unit-warp: every run passed"
+
+# the unit testbench must fail on a tile cache whose abort keeps the lane pointers
+UNIT_WARP_BAD = $(FLOW)/unit_warp_bad
+.PHONY: unit-warp-bad
+unit-warp-bad:
+	@rm -rf $(UNIT_WARP_BAD)
+	@mkdir -p $(UNIT_WARP_BAD)
+	cp -r rtl $(UNIT_WARP_BAD)/rtl
+	patch -s -p1 -d $(UNIT_WARP_BAD) < tests/cases/unit_warp_bad/abort_keeps_pointer.patch
+	@if $(MAKE) --no-print-directory unit-warp UNIT_WARP_LANES=2 UNIT_WARP_DIR=$(UNIT_WARP_BAD)/run \
+	    UNIT_WARP_RTL="$(addprefix $(UNIT_WARP_BAD)/,$(RTL_FILES))" > $(UNIT_WARP_BAD)/log.txt 2>&1; then \
+	  cat $(UNIT_WARP_BAD)/log.txt; echo "unit-warp-bad: the unit testbench passed a tile cache whose abort keeps the lane pointers"; exit 1; fi
+	@grep -q "FAIL case abort_apart" $(UNIT_WARP_BAD)/run/run_2.log || { tail -20 $(UNIT_WARP_BAD)/log.txt; \
+	  echo "unit-warp-bad: no failure of case abort_apart"; exit 1; }
+	@grep -m1 "FAIL case abort_apart" $(UNIT_WARP_BAD)/run/run_2.log
+	@echo "unit-warp-bad: the unit testbench failed the bad tile cache in case abort_apart, as it must"
+
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
 FINAL_NETLIST := $(FLOW)/final/mythen_gdc.v
@@ -376,7 +424,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench unit-fit place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
+TEST_STEPS := bench unit-fit unit-warp unit-warp-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \

@@ -524,3 +524,259 @@ Known gaps
 * The bench does not count taps clamped to the edges of the source, which set no
   status bit. *Mythen-GDC reference model* lists the warps that reach each edge.
 * The error responses rest on the fill's timing, as described under Error response.
+
+Warp path unit testbench
+------------------------
+
+The top-level testbench cannot see in which order the lanes read the cache, so the
+rules that let the lanes run a beat apart are checked by a unit testbench,
+``gdc_warp_tb`` in ``tests/unit/``. It is written from *Mythen-GDC warp path*
+(sections "Window address", "Tile cache" and "Interface between the units") and
+*Mythen-GDC lanes and pixel output*, and takes ``LANES`` from the ``GDC_LANES``
+define, as the design does.
+
+The bench holds one tile cache with ``OUT_DEPTH`` = 16 and, behind it, one lane and
+one beat flag delay line per lane and the pixel output, wired as at the top level.
+It plays the other units itself:
+
+* The window address stage. The bench drives the request ports directly. A case
+  gives each lane's first tap row and column, and the bench clamps the taps, checks
+  each window row against the base column span of its row and forms the bank
+  addresses, use bits, needed slots and select fields by the bank mapping of
+  *Mythen-GDC plan*, section "Tile cache organization". Filter phases are random. A
+  lane with ``keep`` = 0 has no use bits, no needed rows and every row zero, and
+  random values in all other fields.
+* The row planner. Allocations go out in order, each once the run has seen a given
+  number of ``row_done`` pulses, and a beat is offered only after the allocation of
+  every row that it reads has been taken. Each run starts with a ``ring_clear``
+  pulse.
+* The refill unit. A memory model returns each burst after a latency, with the gaps
+  and the fetch ready rate that the case sets. Each source sample is a hash of its
+  row and column, and bits 63:60 of every word carry other bits, which the cache
+  must ignore. A case can hold back a row, or its later beats, until a given number
+  of ``row_done`` pulses. An abort or a core reset drops every burst in flight.
+* The pixel sink, ready at the rate that the case sets, with stalls long enough to
+  use up every credit.
+
+Checks
+~~~~~~
+
+Each failure prints a line that begins with ``gdc_warp_tb: FAIL`` and gives the case,
+the cycle, the lane and the beat. The bench checks the following in every case:
+
+* Each lane delivers one window for every beat, in beat order. The window of a kept
+  lane equals the source samples at its clamped taps, with zeros for rows outside
+  their span, and its phases are those sent. A lane with ``keep`` = 0 delivers a
+  window of zeros. ``beat_keep`` and ``beat_last`` are those of the beat.
+* No lane delivers the window of a beat before every lane has delivered the beat
+  before it, so no lane runs two beats ahead.
+* Where every row is present before the first beat and no credit runs out, two
+  lanes that need different words of one bank read in the documented order: within
+  a beat the lower lane first, and every lane of the older beat before any lane of
+  the newer one. Elsewhere a lane that misses may let a later lane go first.
+* Every pixel beat is compared in order with the expected beat: the interface's
+  filter of the expected window, computed in integers, for each kept lane, zero for
+  the others, and ``pix_keep`` and ``pix_last``.
+* No more than ``OUT_DEPTH`` beats lie between the window registers and the pixel
+  port.
+* At the end of each run, the ``row_done`` pulses equal the last beats, the cache
+  reports ``cache_idle``, no unit is busy, and no window or pixel beat follows in
+  40 cycles.
+* No control output is unknown outside reset. From the third edge of a core reset no
+  window, pixel beat, fetch or ``row_done`` is offered. While ``abort`` is high no
+  window is valid, and ``pix_valid`` is low from the cycle after the abort cycle.
+* A run fails when no window, pixel beat, allocation or fill beat has moved for
+  3,000 cycles, or when it runs past 20,000 cycles and 200 for each beat.
+* Each case fails unless it reached the state it is named for, such as the lanes
+  a beat apart.
+
+The lanes count as a beat apart in a beat when one lane reads it in the same cycle
+as another lane reads the beat before. The assertions in the RTL stay on. In the
+simulator the first one that fires ends the run without a verdict, and the four-state
+simulator reports each one and goes on. Either way the run fails.
+
+Cases
+~~~~~
+
+Cases that need two lanes are skipped at one lane, with a line that says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 20
+
+   * - Case
+     - Lanes
+     - What it does
+     - Review finding
+   * - staircase
+     - 2, 3
+     - 48 beats (24 at three lanes), each with a one-row step between neighbouring
+       lanes, and each next beat on the rows of the upper lane, so the lanes stay a
+       beat apart. At two lanes the windows of the 48 beats must span no more than
+       52 cycles
+     - T1
+   * - conflict_pair
+     - 2, 3
+     - 12 beats in which the lower lane needs other words of the banks of the upper
+       lane of the beat before, two rows higher, and also steps one row to its own
+       upper lane. At least two of these conflicts must meet the lanes a beat apart
+     - T1, T6b
+   * - rows_apart_2, rows_apart_3
+     - 2, 3
+     - First tap rows of neighbouring lanes 2 or 3 apart, so that one beat's windows
+       span six or seven slots. Such a beat must occur both with the lanes level and
+       with the lanes a beat apart
+     - T2
+   * - row_done_miss
+     - 1, 2, 3
+     - The first beat of a strip row needs rows 60 to 63, whose data the memory
+       returns only after the ``row_done`` of the previous row's last beat. That last
+       beat must be read with the lanes a beat apart, so its upper lane is still to
+       read when the next beat misses
+     - T6d
+   * - head_row_miss
+     - 2, 3
+     - The upper lane of the head beat needs row 20, whose last ten beats arrive
+       after the ``row_done`` of the beat before, while the lower lanes wait on the
+       next beat. Those lanes are clamped to the release line and hold four banks,
+       which take seven of the last ten beats, so no forced fill cycle comes for the
+       last three. The fill must still complete the row, because the banks of a head
+       beat that misses are free for it (*Mythen-GDC warp path*, section "Fill")
+     - T6d
+   * - abort_apart
+     - 1, 2, 3
+     - 60 beats with the lanes a beat apart. Once the lanes have run apart and lane 0
+       has delivered 8 windows, ``abort`` is high for 8 cycles. A ``ring_clear`` then
+       starts a run of 24 beats with other base columns, whose first beat is offered
+       at once and must not pair with a sample of the aborted run
+     - T6e
+   * - reset_apart
+     - 1, 2, 3
+     - As abort_apart, with a core reset of 5 cycles in place of the abort. The new
+       run's first allocation and first beat are offered in the first cycle after
+       the reset
+     - T6e
+   * - partial_beats
+     - 2, 3
+     - 8 strip rows of 5 beats with the lanes a beat apart. The last beat of each row
+       carries fewer lanes, with random fields in the others. One such beat must be
+       read with the lanes apart
+     - T6c
+   * - backpressure_apart
+     - 1, 2, 3
+     - 150 beats with the lanes a beat apart. The sink is ready in 70% of cycles and
+       stalls for 70 of every 160, so the credits run out. An output stall must hold
+       the cache for 20 cycles
+     - T6d
+   * - mixed
+     - 1, 2, 3
+     - 30 strip rows of 10 beats with random rows per lane, columns that leave taps
+       outside the span or clamp them at the source's left and top edges, partial
+       last beats, gaps between beats, and 96 source rows through the 64 slots, each
+       reused after the ``row_done`` of the last row that reads it. Memory latency
+       of 5 to 60 cycles, fetch ready in 70% of cycles, gaps in 25% of fill beats,
+       sink ready in 75% of cycles with stalls
+     -
+
+Running the bench
+~~~~~~~~~~~~~~~~~
+
+``make unit-warp FLOW=DIR NUM_CORES=N`` builds and runs the bench with Verilator at 1,
+2 and 3 lanes, and then in the four-state simulator at each count through
+``tools/checks/unit_warp_four_state.sh``, where every register starts unknown. Each
+run prints a line per case and ends with ``UNIT PASS`` or ``UNIT FAIL``. The target
+fails when a run fails, when a build fails and when a run ends without a verdict.
+The logs are in ``DIR/unit_warp``. ``UNIT_WARP_LANES`` limits the lane counts, and
+``UNIT_WARP_RTL`` replaces the list of RTL files, for example with a copy. Each build
+takes about 20 seconds and each run less than a second.
+
+The bench draws its positions, phases and timing from fixed seeds. Give the binary
+``+seed=N`` for another draw.
+
+Results
+~~~~~~~
+
+The table gives ``make unit-warp`` on the tile cache of run r41 (the three-entry queue
+with its bank reservation fix). Both simulators gave the same verdict in every case,
+and the whole target took about 63 seconds on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 1 lane
+     - 2 lanes
+     - 3 lanes
+   * - staircase
+     - skipped
+     - pass, 48 beats in 49 cycles
+     - pass, 24 beats in 49 cycles
+   * - conflict_pair
+     - skipped
+     - pass, 11 conflicts while apart
+     - pass, 33 conflicts while apart
+   * - rows_apart_2, rows_apart_3
+     - skipped
+     - pass, 2 beats level and 6 apart
+     - pass, 1 beat level and 4 apart
+   * - row_done_miss
+     - pass
+     - pass
+     - pass
+   * - head_row_miss
+     - skipped
+     - pass
+     - pass
+   * - abort_apart, reset_apart
+     - pass
+     - pass
+     - pass
+   * - partial_beats
+     - skipped
+     - pass, 8 partial beats apart
+     - pass, 8 partial beats apart
+   * - backpressure_apart
+     - pass
+     - pass
+     - pass
+   * - mixed
+     - pass
+     - pass
+     - pass
+   * - Verdict
+     - ``UNIT PASS``
+     - ``UNIT PASS``
+     - ``UNIT PASS``
+
+The simulator's runs also pass with ``+seed=1`` to ``20`` at each lane count.
+
+The first version of the three-entry queue failed head_row_miss at two and three
+lanes on the watchdog. The upper lane waited on beat 1 for row 20 and the lower lanes
+waited on beat 2, but those lanes, which could not read, still kept their banks from
+the fill, and three beats of row 20 stayed in the staging buffer with no forced cycle
+to come. mixed ended the same way with some seeds (1, 3, 6 and 9 of 1 to 12 at two
+lanes, 8 and 10 at three), when the last row fetched was the one missing. The fix
+lets a lane on the second beat claim banks only while every lane of the head beat
+can read.
+
+The bench fails on deliberately broken copies of the tile cache. The first is kept as
+``tests/cases/unit_warp_bad/abort_keeps_pointer.patch``, and ``make unit-warp-bad``,
+which CI runs, applies it to a copy of the RTL and fails unless abort_apart fails at
+two lanes. With the abort no longer clearing the lane pointers, abort_apart alone
+fails at every lane count in both simulators: the first windows of the new run are
+those of the beat after, and at two and three lanes the pixel output's assertions
+fire as well. With the newer beat's lanes placed before the older beat's in the lane
+order, conflict_pair, rows_apart_2 and 3, head_row_miss, backpressure_apart and mixed
+failed at two lanes, with lanes two beats ahead, and every case failed at three. That
+copy was not kept.
+
+The bench leaves these unchecked:
+
+* ``refill_down`` stays low and ``fill_error`` is never set, so the abort through the
+  refill unit and the error pulse are left to the top-level testbench.
+* ``request_ready`` and ``alloc_ready`` during a core reset are not judged, because
+  the coordinate generator is in reset too and offers nothing.
+* A lane with ``keep`` = 0 is driven as the window address stage leaves it, with no
+  use bits and no needed rows. Use bits on such a lane are outside the contract.
+* Forced fill cycles, conflicts and misses are not counted, since the bench sees
+  only their effect on the order and timing of the windows.
