@@ -275,7 +275,7 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else echo "check-floorplan-bad: the check failed the bad layout, as it must"; fi
 
-BAD_DIE_LINE := die corner 2 is (259200, 81000), the frozen one (257040, 80460)
+BAD_DIE_LINE := die corner 2 is (276480, 86400), the frozen one (275400, 85860)
 check-floorplan-bad-die:
 	@mkdir -p $(FLOW)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_die/place.def --config flow/config.mk \

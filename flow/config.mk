@@ -13,8 +13,9 @@ export SYNTH_VT = RVT LVT
 
 # floorplan
 # The outline is frozen with the RTL. Each polygon lists its corners as x y pairs in um.
-export DIE_AREA = 0 0 257.04 0 257.04 80.46 128.52 80.46 128.52 160.92 0 160.92
-export CORE_AREA = 2.16 2.16 254.88 2.16 254.88 78.30 126.36 78.30 126.36 158.76 2.16 158.76
+# DIE_AREA, CORE_AREA and the bump offsets are written by scripts/outline.py size.
+export DIE_AREA = 0 0 275.4 0 275.4 85.86 137.7 85.86 137.7 171.72 0 171.72
+export CORE_AREA = 2.16 2.16 273.24 2.16 273.24 83.7 135.54 83.7 135.54 169.56 2.16 169.56
 export CORE_MARGIN = 2.16
 export MACRO_CHANNEL = 16.2
 export MACRO_STACK_GAP = 5.4
@@ -24,6 +25,8 @@ export MACRO_PIN_STRIP = 2.16
 export MACRO_PIN_STRIP_DENSITY = 40
 export TAP_DISTANCE = 25
 export BUMP_PITCH = 50
+export BUMP_OFFSET_X = 18
+export BUMP_OFFSET_Y = 11.5
 export BUMP_STRAP_PITCH = 5
 export BUMP_STRAP_OFFSET = 6.25
 

@@ -95,10 +95,10 @@ puts $outline "core_area $core_area"
 puts $outline "utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]"
 close $outline
 
-# list the bumps of the checkerboard whose centres lie inside the L as supply sources
+# list the bumps of the checkerboard whose centres lie inside the core as supply sources
 # A bump feeds the M9 straps of its own net that its 16 um pad covers, so each one is
 # given as five points 4 um apart along each of those straps, leaving out points that
-# fall outside the core. A pad may overhang the notch edge, since the bumps follow the
+# fall outside the core. A pad may overhang a core edge, since the bumps follow the
 # chip's grid.
 proc in_core {x y} {
   global width height half_width half_height margin
@@ -111,14 +111,16 @@ set strap_offset $::env(BUMP_STRAP_OFFSET)
 set pad 16.0
 set sources [dict create VDD {} VSS {}]
 set bump_count [dict create VDD 0 VSS 0]
-for {set i 0} {($i + 0.5) * $pitch < $width} {incr i} {
-  for {set j 0} {($j + 0.5) * $pitch < $height} {incr j} {
-    set x [expr {($i + 0.5) * $pitch}]
-    set y [expr {($j + 0.5) * $pitch}]
-    if {$x > $half_width && $y > $half_height} continue
+set bump_centres {}
+for {set i 0} {$::env(BUMP_OFFSET_X) + $i * $pitch < $width} {incr i} {
+  for {set j 0} {$::env(BUMP_OFFSET_Y) + $j * $pitch < $height} {incr j} {
+    set x [expr {$::env(BUMP_OFFSET_X) + $i * $pitch}]
+    set y [expr {$::env(BUMP_OFFSET_Y) + $j * $pitch}]
+    if {![in_core $x $y]} continue
     set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
     set first [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
     dict incr bump_count $net
+    lappend bump_centres $x $y $net
     foreach strap {-2 -1 0 1 2} {
       set strap_x [expr {$first + $strap * $strap_pitch}]
       if {abs($strap_x - $x) > $pad / 2} continue
@@ -136,6 +138,19 @@ dict for {net points} $sources {
 }
 close $bumps
 puts "bumps: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS"
+
+# report how far each macro lies from the nearest bump of each net
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set reach [dict create VDD 1e9 VSS 1e9]
+  foreach {x y net} $bump_centres {
+    set dx [expr {max(0.0, max([$box xMin] / double($dbu) - $x, $x - [$box xMax] / double($dbu)))}]
+    set dy [expr {max(0.0, max([$box yMin] / double($dbu) - $y, $y - [$box yMax] / double($dbu)))}]
+    dict set reach $net [expr {min([dict get $reach $net], hypot($dx, $dy))}]
+  }
+  puts [format "bumps: %s %.1f um from VDD, %.1f um from VSS" [$inst getName] [dict get $reach VDD] [dict get $reach VSS]]
+}
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def

@@ -16,15 +16,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.624 -spacing 0.224 -pitch 5.4 -offset 1.0
 
 # bump straps on M8 and M9
-# Bumps sit at 25 + 50i um from the die origin. The straps repeat every 5 um, a tenth of
-# the bump pitch, with VDD 6.25 um west or south of each bump centre and VSS 6.25 um east
-# or north. VDD and VSS then alternate 2.5 um apart, and each 16 um pad covers three
-# straps of its own net. M9 has 0.4 ohm a square and at most 2 um of width, so only such
-# a dense mesh spreads a bump's current (one pair a bump row gave 19% of drop, run r14).
-# Offsets count from the core origin to the first strap's centre.
-set bump_offset [expr {fmod($::env(BUMP_PITCH) / 2.0 - $::env(BUMP_STRAP_OFFSET) - $::env(CORE_MARGIN), $::env(BUMP_STRAP_PITCH))}]
-add_pdn_stripe -grid core -layer M8 -width 1.44 -spacing 1.06 -pitch $::env(BUMP_STRAP_PITCH) -offset $bump_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.44 -spacing 1.06 -pitch $::env(BUMP_STRAP_PITCH) -offset $bump_offset -starts_with POWER
+# Bumps sit at (BUMP_OFFSET_X + 50i, BUMP_OFFSET_Y + 50j) um from the die origin. The
+# straps repeat every 5 um, a tenth of the bump pitch, with VDD 6.25 um west or south of
+# each bump centre and VSS 6.25 um east or north. VDD and VSS then alternate 2.5 um apart,
+# and each 16 um pad covers three straps of its own net. M9 has 0.4 ohm a square and at
+# most 2 um of width, so only such a dense mesh spreads a bump's current (one pair a bump
+# row gave 19% of drop, run r14). Offsets count from the core origin to the first strap's centre.
+set strap_pitch $::env(BUMP_STRAP_PITCH)
+set strap_x [expr {fmod($::env(BUMP_OFFSET_X) - $::env(BUMP_STRAP_OFFSET) - $::env(CORE_MARGIN) + 10 * $strap_pitch, $strap_pitch)}]
+set strap_y [expr {fmod($::env(BUMP_OFFSET_Y) - $::env(BUMP_STRAP_OFFSET) - $::env(CORE_MARGIN) + 10 * $strap_pitch, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.44 -spacing 1.06 -pitch $strap_pitch -offset $strap_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.44 -spacing 1.06 -pitch $strap_pitch -offset $strap_x -starts_with POWER
 
 # vias, with the cut pitches that the via spacing rules need above M6
 add_pdn_connect -grid core -layers {M1 M2}

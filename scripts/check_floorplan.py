@@ -8,11 +8,14 @@ import os
 import re
 import sys
 
+from outline import read_bump_sources, toml_sources
+
 UTILIZATION_PCT = 54.0
 FROZEN = {
-    "DIE_AREA": [(0, 0), (257.04, 0), (257.04, 80.46), (128.52, 80.46), (128.52, 160.92), (0, 160.92)],
-    "CORE_AREA": [(2.16, 2.16), (254.88, 2.16), (254.88, 78.30), (126.36, 78.30), (126.36, 158.76), (2.16, 158.76)],
+    "DIE_AREA": [(0, 0), (275.4, 0), (275.4, 85.86), (137.7, 85.86), (137.7, 171.72), (0, 171.72)],
+    "CORE_AREA": [(2.16, 2.16), (273.24, 2.16), (273.24, 83.7), (135.54, 83.7), (135.54, 169.56), (2.16, 169.56)],
 }
+SIGNOFF_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "mythen_gdc.toml")
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MIN_ROW_PIECE = 14.0
 PIN_SIDES = [
@@ -334,6 +337,24 @@ def check_layers(report, design):
     report.check("routing layers: signals on M1 to M7", faults)
 
 
+def check_bumps(report, outline_path, signoff_config):
+    faults = []
+    bumps = os.path.join(os.path.dirname(outline_path), "bumps.toml")
+    try:
+        wanted = read_bump_sources(bumps)
+        given = toml_sources(signoff_config)
+    except (OSError, ValueError) as error:
+        faults.append(str(error))
+    else:
+        for net in ("VDD", "VSS"):
+            if given[net] != wanted[net]:
+                extra = sorted(set(given[net]) - set(wanted[net]))
+                faults.append(f"{net}: {len(given[net])} sign-off points against the floorplan's {len(wanted[net])}"
+                              + (f", such as {extra[0]}" if extra else ""))
+        print(f"     {len(wanted['VDD'])} VDD and {len(wanted['VSS'])} VSS feed points in {os.path.relpath(bumps)}")
+    report.check("bumps: the sign-off supply sources are the floorplan's", faults)
+
+
 def check_scan(report, design, masters):
     faults = []
     components = design["components"]
@@ -433,6 +454,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--signoff", default=os.path.relpath(SIGNOFF_CONFIG), help="sign-off configuration with the [power] sources")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -460,6 +482,7 @@ def main():
     check_pins(report, design, width, height, notch)
     check_layers(report, design)
     check_scan(report, design, masters)
+    check_bumps(report, arguments.outline, arguments.signoff)
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -30,48 +30,66 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 mode = "func"
 from_ns = "warp_start_ns"
 to_ns = "warp_end_ns"
-# The bumps of the 50 um checkerboard whose centres lie inside the L, each fed at five
-# points along each M9 strap of its own net that its 16 um pad covers, as the floorplan
-# lists them.
+# The bumps of the 50 um checkerboard whose centres lie inside the core, each fed at five
+# points along each M9 strap of its own net that its 16 um pad covers. The lists are
+# written from the floorplan's bumps.toml by scripts/outline.py sources --write, and the
+# floorplan check fails when they differ from it.
 sources.VDD = [
-  ["M9", 18.75, 17.0], ["M9", 18.75, 21.0], ["M9", 18.75, 25.0], ["M9", 18.75, 29.0], ["M9", 18.75, 33.0],
-  ["M9", 23.75, 17.0], ["M9", 23.75, 21.0], ["M9", 23.75, 25.0], ["M9", 23.75, 29.0], ["M9", 23.75, 33.0],
-  ["M9", 28.75, 17.0], ["M9", 28.75, 21.0], ["M9", 28.75, 25.0], ["M9", 28.75, 29.0], ["M9", 28.75, 33.0],
-  ["M9", 18.75, 117.0], ["M9", 18.75, 121.0], ["M9", 18.75, 125.0], ["M9", 18.75, 129.0], ["M9", 18.75, 133.0],
-  ["M9", 23.75, 117.0], ["M9", 23.75, 121.0], ["M9", 23.75, 125.0], ["M9", 23.75, 129.0], ["M9", 23.75, 133.0],
-  ["M9", 28.75, 117.0], ["M9", 28.75, 121.0], ["M9", 28.75, 125.0], ["M9", 28.75, 129.0], ["M9", 28.75, 133.0],
-  ["M9", 68.75, 67.0], ["M9", 68.75, 71.0], ["M9", 68.75, 75.0], ["M9", 68.75, 79.0], ["M9", 68.75, 83.0],
-  ["M9", 73.75, 67.0], ["M9", 73.75, 71.0], ["M9", 73.75, 75.0], ["M9", 73.75, 79.0], ["M9", 73.75, 83.0],
-  ["M9", 78.75, 67.0], ["M9", 78.75, 71.0], ["M9", 78.75, 75.0], ["M9", 78.75, 79.0], ["M9", 78.75, 83.0],
-  ["M9", 118.75, 17.0], ["M9", 118.75, 21.0], ["M9", 118.75, 25.0], ["M9", 118.75, 29.0], ["M9", 118.75, 33.0],
-  ["M9", 123.75, 17.0], ["M9", 123.75, 21.0], ["M9", 123.75, 25.0], ["M9", 123.75, 29.0], ["M9", 123.75, 33.0],
-  ["M9", 128.75, 17.0], ["M9", 128.75, 21.0], ["M9", 128.75, 25.0], ["M9", 128.75, 29.0], ["M9", 128.75, 33.0],
-  ["M9", 118.75, 117.0], ["M9", 118.75, 121.0], ["M9", 118.75, 125.0], ["M9", 118.75, 129.0], ["M9", 118.75, 133.0],
-  ["M9", 123.75, 117.0], ["M9", 123.75, 121.0], ["M9", 123.75, 125.0], ["M9", 123.75, 129.0], ["M9", 123.75, 133.0],
-  ["M9", 168.75, 67.0], ["M9", 168.75, 71.0], ["M9", 168.75, 75.0], ["M9", 173.75, 67.0], ["M9", 173.75, 71.0],
-  ["M9", 173.75, 75.0], ["M9", 178.75, 67.0], ["M9", 178.75, 71.0], ["M9", 178.75, 75.0], ["M9", 218.75, 17.0],
-  ["M9", 218.75, 21.0], ["M9", 218.75, 25.0], ["M9", 218.75, 29.0], ["M9", 218.75, 33.0], ["M9", 223.75, 17.0],
-  ["M9", 223.75, 21.0], ["M9", 223.75, 25.0], ["M9", 223.75, 29.0], ["M9", 223.75, 33.0], ["M9", 228.75, 17.0],
-  ["M9", 228.75, 21.0], ["M9", 228.75, 25.0], ["M9", 228.75, 29.0], ["M9", 228.75, 33.0],
+  ["M9", 11.75, 3.5], ["M9", 11.75, 7.5], ["M9", 11.75, 11.5], ["M9", 11.75, 15.5], ["M9", 11.75, 19.5],
+  ["M9", 16.75, 3.5], ["M9", 16.75, 7.5], ["M9", 16.75, 11.5], ["M9", 16.75, 15.5], ["M9", 16.75, 19.5],
+  ["M9", 21.75, 3.5], ["M9", 21.75, 7.5], ["M9", 21.75, 11.5], ["M9", 21.75, 15.5], ["M9", 21.75, 19.5],
+  ["M9", 11.75, 103.5], ["M9", 11.75, 107.5], ["M9", 11.75, 111.5], ["M9", 11.75, 115.5], ["M9", 11.75, 119.5],
+  ["M9", 16.75, 103.5], ["M9", 16.75, 107.5], ["M9", 16.75, 111.5], ["M9", 16.75, 115.5], ["M9", 16.75, 119.5],
+  ["M9", 21.75, 103.5], ["M9", 21.75, 107.5], ["M9", 21.75, 111.5], ["M9", 21.75, 115.5], ["M9", 21.75, 119.5],
+  ["M9", 61.75, 53.5], ["M9", 61.75, 57.5], ["M9", 61.75, 61.5], ["M9", 61.75, 65.5], ["M9", 61.75, 69.5],
+  ["M9", 66.75, 53.5], ["M9", 66.75, 57.5], ["M9", 66.75, 61.5], ["M9", 66.75, 65.5], ["M9", 66.75, 69.5],
+  ["M9", 71.75, 53.5], ["M9", 71.75, 57.5], ["M9", 71.75, 61.5], ["M9", 71.75, 65.5], ["M9", 71.75, 69.5],
+  ["M9", 61.75, 153.5], ["M9", 61.75, 157.5], ["M9", 61.75, 161.5], ["M9", 61.75, 165.5], ["M9", 61.75, 169.5],
+  ["M9", 66.75, 153.5], ["M9", 66.75, 157.5], ["M9", 66.75, 161.5], ["M9", 66.75, 165.5], ["M9", 66.75, 169.5],
+  ["M9", 71.75, 153.5], ["M9", 71.75, 157.5], ["M9", 71.75, 161.5], ["M9", 71.75, 165.5], ["M9", 71.75, 169.5],
+  ["M9", 111.75, 3.5], ["M9", 111.75, 7.5], ["M9", 111.75, 11.5], ["M9", 111.75, 15.5], ["M9", 111.75, 19.5],
+  ["M9", 116.75, 3.5], ["M9", 116.75, 7.5], ["M9", 116.75, 11.5], ["M9", 116.75, 15.5], ["M9", 116.75, 19.5],
+  ["M9", 121.75, 3.5], ["M9", 121.75, 7.5], ["M9", 121.75, 11.5], ["M9", 121.75, 15.5], ["M9", 121.75, 19.5],
+  ["M9", 111.75, 103.5], ["M9", 111.75, 107.5], ["M9", 111.75, 111.5], ["M9", 111.75, 115.5], ["M9", 111.75, 119.5],
+  ["M9", 116.75, 103.5], ["M9", 116.75, 107.5], ["M9", 116.75, 111.5], ["M9", 116.75, 115.5], ["M9", 116.75, 119.5],
+  ["M9", 121.75, 103.5], ["M9", 121.75, 107.5], ["M9", 121.75, 111.5], ["M9", 121.75, 115.5], ["M9", 121.75, 119.5],
+  ["M9", 161.75, 53.5], ["M9", 161.75, 57.5], ["M9", 161.75, 61.5], ["M9", 161.75, 65.5], ["M9", 161.75, 69.5],
+  ["M9", 166.75, 53.5], ["M9", 166.75, 57.5], ["M9", 166.75, 61.5], ["M9", 166.75, 65.5], ["M9", 166.75, 69.5],
+  ["M9", 171.75, 53.5], ["M9", 171.75, 57.5], ["M9", 171.75, 61.5], ["M9", 171.75, 65.5], ["M9", 171.75, 69.5],
+  ["M9", 211.75, 3.5], ["M9", 211.75, 7.5], ["M9", 211.75, 11.5], ["M9", 211.75, 15.5], ["M9", 211.75, 19.5],
+  ["M9", 216.75, 3.5], ["M9", 216.75, 7.5], ["M9", 216.75, 11.5], ["M9", 216.75, 15.5], ["M9", 216.75, 19.5],
+  ["M9", 221.75, 3.5], ["M9", 221.75, 7.5], ["M9", 221.75, 11.5], ["M9", 221.75, 15.5], ["M9", 221.75, 19.5],
+  ["M9", 261.75, 53.5], ["M9", 261.75, 57.5], ["M9", 261.75, 61.5], ["M9", 261.75, 65.5], ["M9", 261.75, 69.5],
+  ["M9", 266.75, 53.5], ["M9", 266.75, 57.5], ["M9", 266.75, 61.5], ["M9", 266.75, 65.5], ["M9", 266.75, 69.5],
+  ["M9", 271.75, 53.5], ["M9", 271.75, 57.5], ["M9", 271.75, 61.5], ["M9", 271.75, 65.5], ["M9", 271.75, 69.5],
 ]
 sources.VSS = [
-  ["M9", 21.25, 67.0], ["M9", 21.25, 71.0], ["M9", 21.25, 75.0], ["M9", 21.25, 79.0], ["M9", 21.25, 83.0],
-  ["M9", 26.25, 67.0], ["M9", 26.25, 71.0], ["M9", 26.25, 75.0], ["M9", 26.25, 79.0], ["M9", 26.25, 83.0],
-  ["M9", 31.25, 67.0], ["M9", 31.25, 71.0], ["M9", 31.25, 75.0], ["M9", 31.25, 79.0], ["M9", 31.25, 83.0],
-  ["M9", 71.25, 17.0], ["M9", 71.25, 21.0], ["M9", 71.25, 25.0], ["M9", 71.25, 29.0], ["M9", 71.25, 33.0],
-  ["M9", 76.25, 17.0], ["M9", 76.25, 21.0], ["M9", 76.25, 25.0], ["M9", 76.25, 29.0], ["M9", 76.25, 33.0],
-  ["M9", 81.25, 17.0], ["M9", 81.25, 21.0], ["M9", 81.25, 25.0], ["M9", 81.25, 29.0], ["M9", 81.25, 33.0],
-  ["M9", 71.25, 117.0], ["M9", 71.25, 121.0], ["M9", 71.25, 125.0], ["M9", 71.25, 129.0], ["M9", 71.25, 133.0],
-  ["M9", 76.25, 117.0], ["M9", 76.25, 121.0], ["M9", 76.25, 125.0], ["M9", 76.25, 129.0], ["M9", 76.25, 133.0],
-  ["M9", 81.25, 117.0], ["M9", 81.25, 121.0], ["M9", 81.25, 125.0], ["M9", 81.25, 129.0], ["M9", 81.25, 133.0],
-  ["M9", 121.25, 67.0], ["M9", 121.25, 71.0], ["M9", 121.25, 75.0], ["M9", 121.25, 79.0], ["M9", 121.25, 83.0],
-  ["M9", 126.25, 67.0], ["M9", 126.25, 71.0], ["M9", 126.25, 75.0], ["M9", 126.25, 79.0], ["M9", 126.25, 83.0],
-  ["M9", 131.25, 67.0], ["M9", 131.25, 71.0], ["M9", 131.25, 75.0], ["M9", 171.25, 17.0], ["M9", 171.25, 21.0],
-  ["M9", 171.25, 25.0], ["M9", 171.25, 29.0], ["M9", 171.25, 33.0], ["M9", 176.25, 17.0], ["M9", 176.25, 21.0],
-  ["M9", 176.25, 25.0], ["M9", 176.25, 29.0], ["M9", 176.25, 33.0], ["M9", 181.25, 17.0], ["M9", 181.25, 21.0],
-  ["M9", 181.25, 25.0], ["M9", 181.25, 29.0], ["M9", 181.25, 33.0], ["M9", 221.25, 67.0], ["M9", 221.25, 71.0],
-  ["M9", 221.25, 75.0], ["M9", 226.25, 67.0], ["M9", 226.25, 71.0], ["M9", 226.25, 75.0], ["M9", 231.25, 67.0],
-  ["M9", 231.25, 71.0], ["M9", 231.25, 75.0],
+  ["M9", 14.25, 53.5], ["M9", 14.25, 57.5], ["M9", 14.25, 61.5], ["M9", 14.25, 65.5], ["M9", 14.25, 69.5],
+  ["M9", 19.25, 53.5], ["M9", 19.25, 57.5], ["M9", 19.25, 61.5], ["M9", 19.25, 65.5], ["M9", 19.25, 69.5],
+  ["M9", 24.25, 53.5], ["M9", 24.25, 57.5], ["M9", 24.25, 61.5], ["M9", 24.25, 65.5], ["M9", 24.25, 69.5],
+  ["M9", 14.25, 153.5], ["M9", 14.25, 157.5], ["M9", 14.25, 161.5], ["M9", 14.25, 165.5], ["M9", 14.25, 169.5],
+  ["M9", 19.25, 153.5], ["M9", 19.25, 157.5], ["M9", 19.25, 161.5], ["M9", 19.25, 165.5], ["M9", 19.25, 169.5],
+  ["M9", 24.25, 153.5], ["M9", 24.25, 157.5], ["M9", 24.25, 161.5], ["M9", 24.25, 165.5], ["M9", 24.25, 169.5],
+  ["M9", 64.25, 3.5], ["M9", 64.25, 7.5], ["M9", 64.25, 11.5], ["M9", 64.25, 15.5], ["M9", 64.25, 19.5],
+  ["M9", 69.25, 3.5], ["M9", 69.25, 7.5], ["M9", 69.25, 11.5], ["M9", 69.25, 15.5], ["M9", 69.25, 19.5],
+  ["M9", 74.25, 3.5], ["M9", 74.25, 7.5], ["M9", 74.25, 11.5], ["M9", 74.25, 15.5], ["M9", 74.25, 19.5],
+  ["M9", 64.25, 103.5], ["M9", 64.25, 107.5], ["M9", 64.25, 111.5], ["M9", 64.25, 115.5], ["M9", 64.25, 119.5],
+  ["M9", 69.25, 103.5], ["M9", 69.25, 107.5], ["M9", 69.25, 111.5], ["M9", 69.25, 115.5], ["M9", 69.25, 119.5],
+  ["M9", 74.25, 103.5], ["M9", 74.25, 107.5], ["M9", 74.25, 111.5], ["M9", 74.25, 115.5], ["M9", 74.25, 119.5],
+  ["M9", 114.25, 53.5], ["M9", 114.25, 57.5], ["M9", 114.25, 61.5], ["M9", 114.25, 65.5], ["M9", 114.25, 69.5],
+  ["M9", 119.25, 53.5], ["M9", 119.25, 57.5], ["M9", 119.25, 61.5], ["M9", 119.25, 65.5], ["M9", 119.25, 69.5],
+  ["M9", 124.25, 53.5], ["M9", 124.25, 57.5], ["M9", 124.25, 61.5], ["M9", 124.25, 65.5], ["M9", 124.25, 69.5],
+  ["M9", 114.25, 153.5], ["M9", 114.25, 157.5], ["M9", 114.25, 161.5], ["M9", 114.25, 165.5], ["M9", 114.25, 169.5],
+  ["M9", 119.25, 153.5], ["M9", 119.25, 157.5], ["M9", 119.25, 161.5], ["M9", 119.25, 165.5], ["M9", 119.25, 169.5],
+  ["M9", 124.25, 153.5], ["M9", 124.25, 157.5], ["M9", 124.25, 161.5], ["M9", 124.25, 165.5], ["M9", 124.25, 169.5],
+  ["M9", 164.25, 3.5], ["M9", 164.25, 7.5], ["M9", 164.25, 11.5], ["M9", 164.25, 15.5], ["M9", 164.25, 19.5],
+  ["M9", 169.25, 3.5], ["M9", 169.25, 7.5], ["M9", 169.25, 11.5], ["M9", 169.25, 15.5], ["M9", 169.25, 19.5],
+  ["M9", 174.25, 3.5], ["M9", 174.25, 7.5], ["M9", 174.25, 11.5], ["M9", 174.25, 15.5], ["M9", 174.25, 19.5],
+  ["M9", 214.25, 53.5], ["M9", 214.25, 57.5], ["M9", 214.25, 61.5], ["M9", 214.25, 65.5], ["M9", 214.25, 69.5],
+  ["M9", 219.25, 53.5], ["M9", 219.25, 57.5], ["M9", 219.25, 61.5], ["M9", 219.25, 65.5], ["M9", 219.25, 69.5],
+  ["M9", 224.25, 53.5], ["M9", 224.25, 57.5], ["M9", 224.25, 61.5], ["M9", 224.25, 65.5], ["M9", 224.25, 69.5],
+  ["M9", 264.25, 3.5], ["M9", 264.25, 7.5], ["M9", 264.25, 11.5], ["M9", 264.25, 15.5], ["M9", 264.25, 19.5],
+  ["M9", 269.25, 3.5], ["M9", 269.25, 7.5], ["M9", 269.25, 11.5], ["M9", 269.25, 15.5], ["M9", 269.25, 19.5],
 ]
 
 [[inserted]]

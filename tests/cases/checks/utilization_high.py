@@ -2,14 +2,14 @@
 # Overfilled frozen core for the utilization check
 import os
 
-DIE = "( 0 0 ) ( 257040 0 ) ( 257040 80460 ) ( 128520 80460 ) ( 128520 160920 ) ( 0 160920 )"
+DIE = "( 0 0 ) ( 275400 0 ) ( 275400 85860 ) ( 137700 85860 ) ( 137700 171720 ) ( 0 171720 )"
 BANK_WIDTH = 42000
 BANK_HEIGHT = 16720
 
-# place 30 banks on their side, 24 in the south band and 6 in the arm
+# place 34 banks on their side, 24 in the south band and 10 in the arm
 banks = [(2160 + column * BANK_WIDTH, 2160 + row * BANK_HEIGHT) for row in range(4) for column in range(6)]
-banks += [(2160 + column * BANK_WIDTH, 78300 + row * BANK_HEIGHT) for row in range(3) for column in range(2)]
-flops = 148
+banks += [(2160 + column * BANK_WIDTH, 83700 + row * BANK_HEIGHT) for row in range(5) for column in range(2)]
+flops = 843
 
 lines = [
     "# Frozen L-shaped core filled to 72 percent, written by utilization_high.py",
@@ -19,8 +19,8 @@ lines = [
     "DESIGN utilization_high ;",
     "UNITS DISTANCE MICRONS 1000 ;",
     f"DIEAREA {DIE} ;",
-    "ROW ROW_SOUTH asap7sc7p5t 2160 2160 N DO 4680 BY 282 STEP 54 270 ;",
-    "ROW ROW_ARM asap7sc7p5t 2160 78300 N DO 2300 BY 298 STEP 54 270 ;",
+    "ROW ROW_SOUTH asap7sc7p5t 2160 2160 N DO 5020 BY 302 STEP 54 270 ;",
+    "ROW ROW_ARM asap7sc7p5t 2160 83700 N DO 2470 BY 318 STEP 54 270 ;",
     f"COMPONENTS {len(banks) + flops} ;",
 ]
 for index, (x, y) in enumerate(banks):
