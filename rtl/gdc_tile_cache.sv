@@ -428,6 +428,18 @@ module gdc_tile_cache #(
   logic [LANES-1:0]            keep3;
   logic [LANES-1:0]            last3;
 
+  // take the head beat's last flag by comparing every entry, since the pointer has four codes
+  logic head_last;
+
+  always_comb begin
+    head_last = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (queue_read == 2'(e)) begin
+        head_last = queue_last[e];
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
       read2 <= '0;
@@ -436,7 +448,7 @@ module gdc_tile_cache #(
     end else begin
       read2 <= go;
       read3 <= read2;
-      row_done <= beat_done && queue_last[queue_read];
+      row_done <= beat_done && head_last;
     end
   end
 
