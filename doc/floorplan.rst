@@ -15,15 +15,15 @@ Outline
 -------
 
 The die is the polygon (0, 0), (W, 0), (W, H/2), (W/2, H/2), (W/2, H), (0, H) with
-W = 257.04 um and H = 160.92 um. The core is the die inset by a margin m of 2.16 um
-(8 rows, 40 sites). Both polygons were fixed with the RTL (*Mythen-GDC plan*, RTL
+W = 275.40 um and H = 171.72 um. The core is the die inset by a margin m of 2.16 um
+(8 rows, 40 sites). Both polygons are fixed with the RTL (*Mythen-GDC plan*, RTL
 freeze) and stand in ``flow/config.mk`` as ``DIE_AREA`` and ``CORE_AREA``, each a list
 of x y corners in um. The floorplan script takes them as they are, so a change of the
 netlist moves no edge, macro, pin, strap or bump. The script stops if the core is not
 the die inset by ``CORE_MARGIN``, because the macro rows, the bump sources and the
 offsets of the grid's straps are counted from that margin.
 
-The outline was sized for the specification's starting utilization of 54%, which is the
+The outline is sized for the specification's starting utilization of 54%, which is the
 area of the standard cells and macros of the synthesized netlist over the L-shaped
 core. The core area is
 
@@ -31,11 +31,33 @@ core. The core area is
 
    A_{core} = (W - 2m)(H/2 - 2m) + (W/2 - 2m)\,H/2
 
-Until the freeze the floorplan script solved this formula for H with W = 1.6 H, and
-rounded W/2 and H/2 up to a multiple of 0.54 um, which is two rows and ten sites, so
-that both arms hold whole rows and the notch corner lies on the placement grid. The
-macros take 10 x 16.72 x 42.0 + 3 x 8.36 x 28.0 = 7,724.6 um2. The synthesis of run
-r10 gave the frozen outline.
+``scripts/outline.py size`` solves this formula for H with W = 1.6 H and rounds W/2
+and H/2 up to a multiple of 0.54 um, which is two rows and ten sites, so that both arms
+hold whole rows and the notch corner lies on the placement grid. Of that size and the
+sizes one grid step smaller in W/2, in H/2 or in both, it takes the smallest core that
+still holds the needed area, because rounding both halves up can overshoot by most of
+a step. The outline of 1.0.1 is the same by either rule. It reads the cell and
+macro areas from the ``outline.txt`` that the floorplan writes, and prints the polygons
+and the bump offsets (see Power grid) as lines for ``flow/config.mk``. You run it on a
+floorplan of the netlist that the outline is frozen with::
+
+   make floorplan
+   python3 scripts/outline.py size --allowance-cells 0
+
+The present outline was derived from the first two-lane synthesis (70,009 cells), with
+an allowance of 1,000 cells at the netlist's mean of 0.146 um2 for the RTL still to come
+before the freeze (the third C0 queue entry, the lanes' own pointers and valids and the
+output's reassembly). Growth of a few hundred to 2,000 cells then fills the core to
+53.5% to 54.3%, inside the floorplan check's 1.5 points. At the freeze the script is
+run again without the allowance, and its polygons and offsets become the frozen ones.
+It gives this outline for 890 to 1,380 added cells. The lane-skew RTL (run r41) adds
+1,206 cells (176.8 um2) and fills this core to 53.9%, and the script gives the same
+polygons and offsets from it without an allowance. The frozen RTL adds a one-line fix
+that the equivalence step asked for, and synthesis then gives another 986 cells
+(10,457.9 um2 in all), which fill the core to 54.2% (run r44). From that netlist the
+script would take the L one grid step taller, at 53.8%. The outline was kept, because
+both lie within one grid step of 54% and the layout and the drop had been judged on it.
+The macros take 10 x 16.72 x 42.0 + 3 x 8.36 x 28.0 = 7,724.6 um2.
 
 .. list-table::
    :header-rows: 1
@@ -43,21 +65,25 @@ r10 gave the frozen outline.
    * - Quantity
      - Value
    * - Standard cells of the synthesized netlist
-     - 8,029.5 um2
+     - 10,194.7 um2
+   * - Allowance
+     - 146.0 um2
    * - Macros
      - 7,724.6 um2
    * - Core area needed at 54%
-     - 29,174.3 um2
+     - 33,454.3 um2
    * - Die width x height (bounding box)
-     - 257.04 x 160.92 um, 41,363 um2
+     - 275.40 x 171.72 um, 47,292 um2
    * - Notch
-     - 128.52 x 80.46 um
+     - 137.70 x 85.86 um
    * - L-shaped core area
-     - 29,235.2 um2
-   * - Utilization at the floorplan
-     - 53.9%
+     - 33,555.9 um2
+   * - Utilization at the floorplan, first two-lane netlist (run r42)
+     - 53.4%
+   * - Utilization at the floorplan, frozen netlist (run r44)
+     - 54.2%
 
-Every run now measures its utilization against the fixed core. The floorplan prints
+Every run measures its utilization against the fixed core. The floorplan prints
 it and records it with the cell, macro and core areas in ``outline.txt`` beside the
 floorplan DEF. ``scripts/check_utilization.py`` measures it again from that DEF and the
 synthesized netlist, and fails if the rows of the DEF do not fill exactly the core of
@@ -124,15 +150,19 @@ get no tap.
        notch edge
      - MY, pins east towards the packet pins
    * - Fit buffer (``u_fit``)
-     - Under the arm's north edge, one channel west of the ingress buffers, about
-       25 um from a VSS bump
+     - Under the arm's north edge, one channel west of the ingress buffers
      - MY, pins east into the fit engine
 
-The bank row is 4 x (16.72 + 16.2 + 16.72) = 198.56 um long. With W = 257.04 um it
-starts at x = 56.32 um, so the west end of the south band keeps 54.2 um for the
-refill unit and the coordinate generator. Banks 0 to 2 lie under the arm. The bank row must leave at least one channel width at
-the west edge, and the arm must be tall enough for the vertex tables below the ingress
-buffers. The script stops with an error if either fails.
+The bank row is 4 x (16.72 + 16.2 + 16.72) = 198.56 um long. With W = 275.40 um it
+starts at x = 74.68 um, so the west end of the south band keeps 72.5 um for the
+refill unit and the coordinate generator. Banks 0 and 1 and the west part of bank 2
+lie under the arm, but every bank stands in the south band, so no select stage has to
+go into the arm. The bank row must leave at least one channel width at the west edge,
+and the arm must be tall enough for the vertex tables below the ingress buffers. The
+script stops with an error if either fails.
+
+Every macro lies within 6.7 um of a bump and within 30.2 um of a bump of each net. The
+floorplan prints both distances for each macro (lines ``bumps:`` of its log).
 
 The vertex tables stand a few rows above the banks rather than on them. The rails
 between the two rows of macros then reach the core straps wherever a bank channel ends,
@@ -214,36 +244,85 @@ The grid joins M1 rails to the bumps on M9.
      - 5 um
      - Bump straps, which are also the block's supply pins
 
-The bumps sit on a 50 um grid with centres at (25 + 50i, 25 + 50j) um, VDD where i + j
-is even and VSS where it is odd. The M8 and M9 straps repeat every 5 um, a tenth of the
-bump pitch, with VDD 6.25 um west (or south) of each column (or row) of bump centres and
-VSS 6.25 um east (or north). VDD and VSS then alternate 2.5 um apart, so that 1.44 um
-straps leave the 1.06 um of space that wide M8 and M9 need, and every 16 um pad covers
-three straps of its own net. The mesh is this dense because sign-off takes 0.4 ohm a
-square for M8 and M9, and the kit allows them at most 2 um of width. With one pair of
-1.6 um straps under each row and column of bumps the static drop was 19% (run r14).
+The bumps sit on a 50 um grid with centres at (x0 + 50i, y0 + 50j) um, VDD where i + j
+is even and VSS where it is odd. The offsets x0 = 18 um and y0 = 11.5 um
+(``BUMP_OFFSET_X`` and ``BUMP_OFFSET_Y``) are chosen with the outline. The M8 and M9
+straps repeat every 5 um, a tenth of the bump pitch, with VDD 6.25 um west (or south)
+of each column (or row) of bump centres and VSS 6.25 um east (or north). VDD and VSS
+then alternate 2.5 um apart, so that 1.44 um straps leave the 1.06 um of space that
+wide M8 and M9 need, and every 16 um pad covers three straps of its own net. The mesh
+is this dense because sign-off takes 0.4 ohm a square for M8 and M9, and the kit allows
+them at most 2 um of width. With one pair of 1.6 um straps under each row and column
+of bumps the static drop was 19% (run r14).
 
-Every bump whose centre lies inside the L feeds the grid, 7 VDD and 6 VSS, although the
-pads of four of them overhang the notch edge, since the bumps follow the chip's grid.
-The floorplan writes them to ``build/flow/floorplan/bumps.toml`` in the form of the
-sign-off configuration's ``[power]`` table, as five points 4 um apart along each strap of
-the bump's net that its pad covers, leaving out points outside the core. A single point
-per bump would overstate the drop on the thin M9.
+Lateral drop grows roughly with the square of the distance from a bump, so
+``scripts/outline.py size`` picks the offsets, in steps of 0.5 um, that bring every
+core edge within 35 um of a bump row (or column) holding bumps of both nets along that
+edge, and that then leave the farthest core point nearest to a bump of each net, with
+the fewest pads over a core edge. With the grid of 1.0.1, at (25, 25), the arm's north
+edge of this outline would lie 44.6 um beyond the last bump row and the east edge
+48.2 um beyond the last column.
 
-Run r22 measured 2.06% on VDD and 2.71% on VSS, against the specification's 2.4%, with
-the VSS figure at the fit engine's macro in the arm's north-west corner, 75 um from the
-nearest VSS bumps. Run r24 moved that macro into the row of the ingress buffers, about
-25 um from a VSS bump: the VSS drop fell to 2.17%, and the VDD drop rose to 2.45% at a
-clock buffer of the fit engine near the arm's north edge (62.7, 156.3), between the VDD
-bumps at x = 25 and x = 125 um. Those runs counted each macro at its Liberty view's power plus the specification's
-whole figure (3.5 mW for a bank, 2.0 mW for a two-port macro), which took the macro
-power to 90.2 mW against the specification's 41 mW. The specification's limits now add
-only what the view lacks: 0.41 mW to each bank and nothing to a two-port macro, which
-has no entry (*Mythen-GDC plan*, Budgets). On the final layout, which is that of r32,
-sign-off reads 2.02% (14.1 mV) on VDD and 1.71% (12.0 mV) on VSS, both at a clock
-buffer of the ingress unit near (111.8, 156.3) on the arm's north edge (closing run
-r38). The figures are estimates, since they rest on the stated macro power and
-typical-only macro views.
+.. list-table::
+   :header-rows: 1
+
+   * - Core edge
+     - Distance to the nearest bump row or column of both nets (um)
+   * - South
+     - 9.3
+   * - East
+     - 5.2
+   * - North edge of the band, under the notch
+     - 22.2
+   * - Arm's east edge (notch)
+     - 17.5
+   * - Arm's north edge
+     - 8.1
+   * - West
+     - 15.8
+
+Every bump whose centre lies inside the core feeds the grid, 9 VDD and 9 VSS. The pads
+of the east column (x = 268 um) overhang the east edge by 0.6 um, since the bumps
+follow the chip's grid. The floorplan writes the bumps to
+``build/flow/floorplan/bumps.toml`` in the form of the sign-off configuration's
+``[power]`` table, as five points 4 um apart along each strap of the bump's net that its
+pad covers, leaving out points outside the core: 135 points on VDD and 130 on VSS. A
+single point per bump would overstate the drop on the thin M9. ``python3
+scripts/outline.py sources --write`` copies them into ``signoff/mythen_gdc.toml``, and
+the floorplan check fails when the two lists differ, so that the bumps that sign-off
+feeds are always those of the floorplan.
+
+In release 1.0.1 the fit engine's macro first stood in the arm's north-west corner,
+75 um from the nearest VSS bumps, and its drop missed the bar (VSS 2.71%, run r22), so
+it stands in the row of the ingress buffers. Sign-off counts each macro at its Liberty
+view's power plus what the view lacks from the specification's figures: 0.41 mW for a
+bank and nothing for a two-port macro (*Mythen-GDC plan*, Budgets). The bar is 2.4% at
+full load, which is the specification's 3% at 1.25 times full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Power at full load
+     - Drop VDD
+     - Drop VSS
+     - Worst place
+   * - 1.0.1, one lane, bumps at (25, 25) (closing run r38)
+     - 71.67 mW
+     - 2.02% (14.1 mV)
+     - 1.71% (12.0 mV)
+     - Ingress clock buffer near (111.8, 156.3), 31 um beyond the last bump row
+   * - Two lanes, this outline, bumps at (18, 11.5) (run r42)
+     - 80.13 mW
+     - 1.76% (12.3 mV)
+     - 1.35% (9.4 mV)
+     - VDD at an ingress clock buffer near (96.5, 167.1) on the arm's north edge, VSS
+       at a clock buffer of the fit engine near (60.0, 145.8)
+
+The two-lane figures come from ``signoff run --only bench,power,ir`` on the first
+routed two-lane layout, with the workload of both lanes. At 1.25 times full load they
+are 2.20% on VDD and 1.68% on VSS. All drop figures are estimates, since they rest on
+the stated macro power and typical-only macro views.
 
 Vias above M6 use cut pitches of 0.078 um (M6 to M7) and 0.114 um (M7 to M9), which the
 kit's via spacing rules need. M8 and M9 have no resistance
@@ -305,8 +384,9 @@ Checks
 
 ``make check-floorplan`` holds the placed layout and these settings to the rules above:
 utilization at the floorplan, the frozen die and core, keep-outs, pin edges, macro
-orientation and rows, routing layers and the chains (every flop in one chain, each
-chain on one clock). The die of the DEF and both polygons of the settings must equal
+orientation and rows, routing layers, the chains (every flop in one chain, each
+chain on one clock) and the supply sources of the sign-off configuration, which must
+equal the floorplan's ``bumps.toml``. The die of the DEF and both polygons of the settings must equal
 the frozen ones corner by corner, in the DEF's database units.
 ``make check-floorplan-bad`` runs the same check on the faulty layout in
 ``tests/cases/floorplan_bad`` and passes only if the check fails there.

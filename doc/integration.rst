@@ -9,6 +9,13 @@ bumps, and carries full scan in eight chains. It is built with one lane. What is
 seen at the ports is specified in *Mythen-GDC interface*, and the outline, grid and
 clock tree are derived in *Mythen-GDC floorplan* and *Mythen-GDC clock tree*.
 
+These notes describe release 1.0.1, the signed-off release at tag ``v1.0.1``, and every
+figure in them comes from its closing run r38. The two-lane build of release 2.0 on the
+main line has a larger outline (275.40 x 171.72 um), a bump grid offset to (18 + 50i,
+11.5 + 50j) um and 20 bits of ``pix_data`` with 2 of ``pix_keep``. *Mythen-GDC plan*,
+section *Two-lane build*, gives its outline and bumps, and these notes follow it once
+release 2.0 is signed off.
+
 Outline and notch
 -----------------
 
