@@ -392,6 +392,88 @@ unit-warp-bad:
 	@grep -m1 "FAIL case abort_apart" $(UNIT_WARP_BAD)/run/run_2.log
 	@echo "unit-warp-bad: the unit testbench failed the bad tile cache in case abort_apart, as it must"
 
+# the warp path unit testbench with a probe that requires every root clock gate to be open
+# from the second edge of each core reset, in both simulators
+RESET_GATES_RTL := $(RTL_FILES)
+RESET_GATES_LANES := 1 2 3
+RESET_GATES_DIR = $(FLOW)/unit_reset_gates
+.PHONY: unit-reset-gates
+unit-reset-gates:
+	@rm -rf $(RESET_GATES_DIR)
+	@$(MAKE) --no-print-directory unit-warp UNIT_WARP_LANES="$(RESET_GATES_LANES)" UNIT_WARP_DIR=$(RESET_GATES_DIR) \
+	  UNIT_WARP_RTL="$(RESET_GATES_RTL) tests/unit/gdc_reset_gate_probe.sv"; \
+	status=$$?; failed=""; \
+	for log in $(foreach lanes,$(RESET_GATES_LANES),$(RESET_GATES_DIR)/run_$(lanes).log $(RESET_GATES_DIR)/four_state_$(lanes)/poppy.log); do \
+	  if [ -f $$log ] && grep -q '^gdc_reset_gate_probe: PASS' $$log; then \
+	    echo "unit-reset-gates: $$log: $$(grep -m1 '^gdc_reset_gate_probe: PASS' $$log)"; \
+	  else \
+	    grep -s -m5 '^gdc_reset_gate_probe: FAIL' $$log; \
+	    echo "unit-reset-gates: no passing probe verdict in $$log"; failed="$$failed $$log"; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "unit-reset-gates: FAIL"; exit 1; fi; \
+	echo "unit-reset-gates: every root gate stayed open through every core reset"
+
+# the probe must fail a beat flag delay line whose root gate enable has lost the reset term
+RESET_GATES_BAD = $(FLOW)/unit_reset_gates_bad
+.PHONY: unit-reset-gates-bad
+unit-reset-gates-bad:
+	@rm -rf $(RESET_GATES_BAD)
+	@mkdir -p $(RESET_GATES_BAD)
+	cp -r rtl $(RESET_GATES_BAD)/rtl
+	patch -s -p1 -d $(RESET_GATES_BAD) < tests/cases/reset_gate_bad/beat_delay_reset_term.patch
+	@if $(MAKE) --no-print-directory unit-reset-gates RESET_GATES_LANES=2 RESET_GATES_DIR=$(RESET_GATES_BAD)/run \
+	    RESET_GATES_RTL="$(addprefix $(RESET_GATES_BAD)/,$(RTL_FILES))" > $(RESET_GATES_BAD)/log.txt 2>&1; then \
+	  cat $(RESET_GATES_BAD)/log.txt; echo "unit-reset-gates-bad: the probe passed a delay line without the reset term"; exit 1; fi
+	@for log in $(RESET_GATES_BAD)/run/run_2.log $(RESET_GATES_BAD)/run/four_state_2/poppy.log; do \
+	  grep -m1 'gdc_reset_gate_probe: FAIL .*g_lane\[1\]\.u_beat_delay' $$log \
+	    || { tail -20 $(RESET_GATES_BAD)/log.txt; echo "unit-reset-gates-bad: no failure of lane 1's delay line in $$log"; exit 1; }; \
+	done
+	@echo "unit-reset-gates-bad: the probe failed the bad delay line in both simulators, as it must"
+
+# proof that lane 0 of the pixel walk only takes even pixels at two lanes
+WALK_PROOF_DIR = $(FLOW)/unit_walk_proof
+.PHONY: unit-walk-proof
+unit-walk-proof:
+	@rm -rf $(WALK_PROOF_DIR)
+	@mkdir -p $(dir $(WALK_PROOF_DIR))
+	@echo "unit-walk-proof: proving the lane parity of the pixel walk at two lanes"
+	@(cd tests/unit && sby -f -d $(abspath $(WALK_PROOF_DIR)) gdc_walk_parity.sby) > $(WALK_PROOF_DIR).log 2>&1; \
+	grep -E 'summary|DONE' $(WALK_PROOF_DIR).log | sed 's/^SBY [0-9:]* //'; \
+	grep -q 'DONE (PASS' $(WALK_PROOF_DIR).log && grep -q 'successful proof by k-induction' $(WALK_PROOF_DIR).log \
+	  || { echo "unit-walk-proof: FAIL, see $(WALK_PROOF_DIR).log"; exit 1; }
+	@echo "unit-walk-proof: proved"
+
+# the same proof at one lane, where lane 0 takes odd pixels too, must fail
+WALK_PROOF_BAD = $(FLOW)/unit_walk_proof_bad
+.PHONY: unit-walk-proof-bad
+unit-walk-proof-bad:
+	@rm -rf $(WALK_PROOF_BAD)
+	@mkdir -p $(dir $(WALK_PROOF_BAD))
+	@if (cd tests/cases/walk_parity_bad && sby -f -d $(abspath $(WALK_PROOF_BAD)) one_lane.sby) > $(WALK_PROOF_BAD).log 2>&1; then \
+	  echo "unit-walk-proof-bad: the proof passed at one lane"; exit 1; fi
+	@grep -q 'returned FAIL for basecase' $(WALK_PROOF_BAD).log \
+	  || { tail -20 $(WALK_PROOF_BAD).log; echo "unit-walk-proof-bad: no counterexample from reset in $(WALK_PROOF_BAD).log"; exit 1; }
+	@sed -n '/counterexample trace \[basecase\]/,/counterexample trace \[induction\]/p' $(WALK_PROOF_BAD).log \
+	  | grep 'failed assertion' | sed 's/^.*summary: *//'
+	@echo "unit-walk-proof-bad: the proof failed at one lane, as it must"
+
+# the reset check must fail a design whose lane 1 beat flag delay line never closes its root gate
+RESET_X_BAD = $(FLOW)/reset_x_bad
+.PHONY: reset-x-bad
+reset-x-bad:
+	@rm -rf $(RESET_X_BAD)
+	@mkdir -p $(RESET_X_BAD)
+	cp -r rtl $(RESET_X_BAD)/rtl
+	patch -s -p1 -d $(RESET_X_BAD) < tests/cases/reset_x_bad/beat_delay_gate_open.patch
+	@if python3 scripts/check_reset_x.py --work $(RESET_X_BAD)/run \
+	    --replace rtl/gdc_beat_delay.sv=$(RESET_X_BAD)/rtl/gdc_beat_delay.sv \
+	    --replace rtl/mythen_gdc.sv=$(RESET_X_BAD)/rtl/mythen_gdc.sv > $(RESET_X_BAD)/log.txt 2>&1; then \
+	  cat $(RESET_X_BAD)/log.txt; echo "reset-x-bad: the reset check passed a root gate that never closes"; exit 1; fi
+	@grep -m1 'a root clock gate stays open while the block is idle' $(RESET_X_BAD)/log.txt \
+	  || { tail -20 $(RESET_X_BAD)/log.txt; echo "reset-x-bad: no failure of the idle gate check"; exit 1; }
+	@echo "reset-x-bad: the reset check failed the open delay line gate, as it must"
+
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
 FINAL_NETLIST := $(FLOW)/final/mythen_gdc.v
@@ -424,7 +506,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench unit-fit unit-warp unit-warp-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
+TEST_STEPS := bench unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \

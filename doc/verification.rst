@@ -403,8 +403,8 @@ Mutants
 
 Sign-off draws 30 mutants of the RTL for its main score and 20 for its control score,
 and runs the twelve runs on each until one fails. Assertions are left out of the
-mutated RTL, so only the bench's own checks count. On the current RTL at ``LANES`` = 1,
-``make bench`` on the working tree gives the following:
+mutated RTL, so only the bench's own checks count. At ``LANES`` = 2, ``make bench`` on
+commit 08d9f73 gives the following:
 
 .. list-table::
    :header-rows: 1
@@ -413,18 +413,20 @@ mutated RTL, so only the bench's own checks count. On the current RTL at ``LANES
      - Caught
      - Bar
    * - Main draw
-     - 28 of 30 (93.3%)
+     - 26 of 30 (86.7%)
      - 26 of 30
    * - Control draw
      - 19 of 20 (95.0%)
      - 14 of 20
    * - Line coverage, branch coverage
-     - 99.2%, 98.2%
+     - 99.2%, 98.4%
      - 90%, 90%
 
-The same run proves two control mutants equivalent and replaces them (97 and 109
-below). Every survivor and every mutant whose proof can run out of time is listed
-here, with the test that now catches it or the reason that it cannot be caught.
+The same run proves three control mutants equivalent and replaces them (94, 96 and
+110 below). Every survivor and every mutant whose proof can run out of time is listed
+here, with the test that now catches it or the reason that it cannot be caught. The
+numbers are those of the two-lane draw. Mutants 1, 25 and 102 are the survivors of
+release 1.0.1, under the same numbers.
 
 .. list-table::
    :header-rows: 1
@@ -432,14 +434,34 @@ here, with the test that now catches it or the reason that it cannot be caught.
    * - Mutant
      - State
      - Reason or test
-   * - 90: the root gate enable of ``gdc_beat_delay`` loses ``|stage_valid``
-     - Caught by fabric_reset
-     - The abort resets the cache's credits, so the cache can report idle while
-       the delay line still holds the valid bits of the last windows. With the
-       mutant the gate then closes, the last stage keeps its valid bit, and
-       ``status_busy`` stays high. The fabric_reset run now holds the second warp
-       packet back until ``status_busy`` has fallen after the abort, as described
-       under Fabric reset abort
+   * - 9: in ``gdc_cg_walk``, lane 0 reads bit 0 of its segment's last pixel as 1
+       when it decides whether to stay in the segment
+     - Equivalent at 2 lanes, proved by ``make unit-walk-proof``
+     - The mutant would keep lane 0 in a segment for one pixel more when the
+       segment's last pixel is even. Lane 0 takes pixel ``x`` of the strip row, and
+       ``x`` starts at 0 in every row and steps by ``LANES``, so at 2 lanes lane 0
+       only ever takes even pixels, and the compare gives the same answer with bit 0
+       set. An odd region start or cell boundary does not change this, because pixels
+       and segment ends are both counted from the left edge of the strip. The proof
+       shows by induction, from the first core reset, that the pixel of lane 0 is even
+       and that the compare is the same with and without the mutant.
+       ``make unit-walk-proof-bad`` runs the same proof at 1 lane and requires a
+       counterexample from reset. At 1 and 3 lanes the mutant is not equivalent
+   * - 22: in lane 1's ``gdc_beat_delay``, the reset input of the root gate enable is
+       stuck at 0
+     - Caught by ``make reset-x``
+     - The enable is then always 1, so lane 1's delay line is clocked in every cycle.
+       That costs clock power but changes no value that a bench run compares. The
+       four-state reset check requires every root gate to close while the block is
+       idle, and fails with "a root clock gate stays open while the block is idle".
+       ``make reset-x-bad`` applies the mutant to a copy of the RTL and requires that
+       failure. The opposite change, in which the enable loses its ``~rst_n`` term,
+       leaves the gate closed through a reset of an empty delay line. No port shows
+       that either, so ``make unit-reset-gates`` binds a probe into the root gate of
+       every unit of the warp path unit testbench and requires each gate to be open
+       from the second edge of every core reset until the first edge after it, as
+       *Mythen-GDC interface*, section "Resets" states. ``make unit-reset-gates-bad``
+       requires the probe to fail on that change
    * - 25: ``round_row_last`` in ``gdc_cg_planner`` is not cleared by ``core_rst_n``
      - Equivalent, survives
      - ``round_row_last`` is read only together with ``round_valid``, in
@@ -461,7 +483,8 @@ here, with the test that now catches it or the reason that it cannot be caught.
        without it. At 3 lanes the outside run ends 70 cycles later. The bench
        judges timing only by the lane rate of the reference warp, which the
        mutant does not change, and the specification gives no other latency to
-       test, so no test can catch it
+       test, so no test can catch it. The end cycles were not compared again at
+       2 lanes
    * - 102: ``record_push`` in ``gdc_cg_planner`` ignores ``record_full``
      - Survives, argued unreachable
      - The mutant acts only in ``PLAN_RECORD`` with four records waiting. Each row
@@ -480,8 +503,9 @@ here, with the test that now catches it or the reason that it cannot be caught.
        copies of the RTL (outside the repository) never saw more than three
        records waiting in ``PLAN_RECORD``, in the twelve runs at 1 and 3 lanes and
        in warps of 1 to 4 columns and last strips of 1 to 5 columns under
-       back-pressure. This is not a proof
-   * - 109: ``stage3_active`` dropped from the load of ``weighted_a7y`` in ``gdc_fit``
+       back-pressure. This is not a proof, and the instrumented runs were not
+       repeated at 2 lanes
+   * - 110: ``stage3_active`` dropped from the load of ``weighted_a7y`` in ``gdc_fit``
      - Equivalent, proved by sign-off
      - ``weighted_a7y`` loads from a stage-3 operation of ``D_DESIGN`` (flags 3, full
        weight) or ``D_WEIGHTED`` (address 7). While stage 3 is empty its fields and
@@ -491,30 +515,36 @@ here, with the test that now catches it or the reason that it cannot be caught.
        correspondences, is overwritten by the next ``D_DESIGN`` operation before
        any read. Sign-off's proof of this mutant can run out of time, and it then
        counts as a survivor
-   * - 97: the branch of ``gdc_tc_fill`` that issues a second burst is dropped
+   * - 96: the branch of ``gdc_tc_fill`` that issues a second burst is dropped
        from the logic of ``second_burst``
      - Equivalent, proved by sign-off
      - Replaced in the draw
+   * - 94: the root gate enable of lane 1's ``gdc_bicubic_lane`` is stuck at 1
+     - Equivalent, proved by sign-off
+     - Replaced in the draw. The reset check fails it for the same reason as 22
 
 The earlier survivors are caught as follows. An error response whose beat the fill
 holds back was lost when the refill's error flag did not hold its value, which the
 four error beats of the axi_error run meet. A duplicate of cell 127 went unnoticed
 with one bit of the map of received cells stuck, which the empty copies in largest
 meet for every bit. A source height that was never loaded went unnoticed because no
-tap row reached the bottom of a source, which small now does. A walk mutant on the
-last column of a segment was equivalent at 2 lanes, because lane 0 only ever held
-even columns, and the odd left column of largest meets it at 1 lane.
+tap row reached the bottom of a source, which small now does. In the one-lane draw of
+release 1.0.1 (28 of 30 and 19 of 20 caught), a root gate enable of
+``gdc_beat_delay`` without ``|stage_valid`` left ``status_busy`` high after an abort,
+which the fabric_reset run meets now that it holds the second warp packet back until
+``status_busy`` has fallen, as described under Fabric reset abort. Mutant 9 above was
+drawn at 1 lane too, where lane 0 takes every pixel, and the odd left column of
+largest meets it there.
 
 Known gaps
 ----------
 
-* At the built ``LANES`` of 1 every beat carries one pixel, so ``pix_keep`` is always
-  1 and no beat spans two cells. Run r35 ran the twelve runs on the RTL built with 2
-  and with 3 lanes, where partial beats end the odd strips and beats span two cells.
-  Every check passed at 2 lanes. At 3 lanes every beat matched, and the workload and
-  mirror runs failed only the lane rate bar, which is the RTL's throughput at that
-  count. Coverage and mutants were not run at 2 or 3 lanes, and no netlist of those
-  counts exists for the gate-level runs.
+* The block is built with ``LANES`` = 2, where partial beats end the odd strips of the
+  largest and small cases and beats span two cells. At 1 lane every beat carries one
+  pixel. ``make bench-lanes`` runs the twelve runs at 1 and 3 lanes (run r41): every
+  check passes at 1 lane, and at 3 lanes every beat matches but the workload run fails
+  the lane rate bar (0.7586), which is the RTL's throughput at that count. Coverage,
+  mutants and the gate-level runs are judged at 2 lanes only.
 * Each reset run resets once in mid-traffic, at one random phase given by its seed,
   and never for less than the specification's 4 cycles. The axi_error run adds four
   core resets while the design is idle.
