@@ -30,20 +30,20 @@ done
 
 # Run in four states from unknown registers
 echo "running the warp path unit testbench at $lanes lanes in Poppy"
-poppy sim -f "$work/files.f" --top gdc_warp_tb --timescale 1ns/1ps --threads 1 --seed 1 > "$work/poppy.log" 2>&1
+poppy sim -f "$work/files.f" --top gdc_warp_tb --timescale 1ns/1ps --threads 1 --seed 1 > "$work/four_state.log" 2>&1
 status=$?
-grep -E "^(gdc_warp_tb|UNIT)" "$work/poppy.log"
+grep -E "^(gdc_warp_tb|UNIT)" "$work/four_state.log"
 
 # Judge the run by its exit, its errors and its last verdict
-verdict=$(grep -E "^UNIT (PASS|FAIL)" "$work/poppy.log" | tail -1)
-errors=$(grep -ciE "%error|^error" "$work/poppy.log")
+verdict=$(grep -E "^UNIT (PASS|FAIL)" "$work/four_state.log" | tail -1)
+errors=$(grep -ciE "%error|^error" "$work/four_state.log")
 case "$verdict" in
   "UNIT PASS"*) passed=1 ;;
   *) passed=0 ;;
 esac
 if [ $status -ne 0 ] || [ $passed -ne 1 ] || [ "$errors" -ne 0 ]; then
-  grep -m5 -E "^ERROR|%Error|Fatal" "$work/poppy.log"
-  echo "FAIL unit_warp_four_state lanes $lanes: exit $status, $errors errors, verdict '${verdict:-none}', see $work/poppy.log"
+  grep -m5 -E "^ERROR|%Error|Fatal" "$work/four_state.log"
+  echo "FAIL unit_warp_four_state lanes $lanes: exit $status, $errors errors, verdict '${verdict:-none}', see $work/four_state.log"
   exit 1
 fi
 echo "PASS unit_warp_four_state lanes $lanes: $verdict"
