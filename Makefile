@@ -403,7 +403,7 @@ unit-reset-gates:
 	@$(MAKE) --no-print-directory unit-warp UNIT_WARP_LANES="$(RESET_GATES_LANES)" UNIT_WARP_DIR=$(RESET_GATES_DIR) \
 	  UNIT_WARP_RTL="$(RESET_GATES_RTL) tests/unit/gdc_reset_gate_probe.sv"; \
 	status=$$?; failed=""; \
-	for log in $(foreach lanes,$(RESET_GATES_LANES),$(RESET_GATES_DIR)/run_$(lanes).log $(RESET_GATES_DIR)/four_state_$(lanes)/poppy.log); do \
+	for log in $(foreach lanes,$(RESET_GATES_LANES),$(RESET_GATES_DIR)/run_$(lanes).log $(RESET_GATES_DIR)/four_state_$(lanes)/four_state.log); do \
 	  if [ -f $$log ] && grep -q '^gdc_reset_gate_probe: PASS' $$log; then \
 	    echo "unit-reset-gates: $$log: $$(grep -m1 '^gdc_reset_gate_probe: PASS' $$log)"; \
 	  else \
@@ -425,7 +425,7 @@ unit-reset-gates-bad:
 	@if $(MAKE) --no-print-directory unit-reset-gates RESET_GATES_LANES=2 RESET_GATES_DIR=$(RESET_GATES_BAD)/run \
 	    RESET_GATES_RTL="$(addprefix $(RESET_GATES_BAD)/,$(RTL_FILES))" > $(RESET_GATES_BAD)/log.txt 2>&1; then \
 	  cat $(RESET_GATES_BAD)/log.txt; echo "unit-reset-gates-bad: the probe passed a delay line without the reset term"; exit 1; fi
-	@for log in $(RESET_GATES_BAD)/run/run_2.log $(RESET_GATES_BAD)/run/four_state_2/poppy.log; do \
+	@for log in $(RESET_GATES_BAD)/run/run_2.log $(RESET_GATES_BAD)/run/four_state_2/four_state.log; do \
 	  grep -m1 'gdc_reset_gate_probe: FAIL .*g_lane\[1\]\.u_beat_delay' $$log \
 	    || { tail -20 $(RESET_GATES_BAD)/log.txt; echo "unit-reset-gates-bad: no failure of lane 1's delay line in $$log"; exit 1; }; \
 	done

@@ -44,13 +44,13 @@ Units
      - Warp control, strip walk, row footprints, per-lane source positions, row
        allocation and fetch requests
      - none
-     - 2,500
+     - 31,000
    * - Tile cache
      - ``gdc_tile_cache``
      - Eight banks, conflict and miss stall, fill staging, bank and sample select,
        window registers
      - 8 x 256x64
-     - 12,000
+     - 16,700
    * - Refill
      - ``gdc_refill``
      - AXI4 read master on ``fabric_clk``, request and data FIFOs across the clock
@@ -61,34 +61,43 @@ Units
      - ``gdc_bicubic_lane``
      - Phase coefficient ROM, separable 4x4 bicubic filter, rounding and clamp
      - none
-     - 11,000 each
+     - 4,700 each
    * - Pixel output
      - ``gdc_pixel_out``
-     - Output FIFO, credits, valid/ready
+     - Beat reassembly, output FIFO, credits, valid/ready
      - none
-     - 500
+     - 850
    * - Buffers
      -
      - Hold, clock tree and repair buffers added by the layout flow
      -
      - 3,000
 
-The lane count ``LANES`` (1 to 3) was chosen after the first synthesis so that the
-placed cell count comes nearest 50,000. One lane gave about 61,000 placed cells and
-a lane rate of 0.954 on the reference warp, two lanes about 78,800, so the block is
-built with one lane (run r07, *Lane count*).
+The lane count ``LANES`` (1 to 3) comes from ``GDC_LANES`` in ``design.json``.
+Release 1.0.1 was built with one lane, whose placed count of about 61,000 cells came
+nearest the specification's 50,000 (run r07, *Lane count*). One lane sustains 0.954
+samples a cycle on the reference warp, about 1.05 Gsample/s, which is below the 1.49
+Gsample/s that 4K 4:2:0 video at 120 frames/s needs, so release 2.0 is built with two
+lanes (section *Two-lane build*).
+
+The planned cells of the coordinate generator, the tile cache, the lanes and the pixel
+output were corrected for release 2.0. The first estimates (2,500, 12,000, 11,000 a
+lane and 500) left out the coordinate generator's exact 48-bit positions and its table
+of 64 row bases, and the tile cache's per-lane queue fields, windows and select. The
+corrected figures are the synthesized counts of runs r06 (two lanes) and r10 (one lane)
+times 1.12, the ratio of placed to synthesized cells in release 1.0.1.
 
 Planned size
 ------------
 
-The estimate of about 50,000 placed cells holds the units above with two lanes. With
-the one lane that the block is built with, the same estimate gives 42,500. The final
-layout of run r32 has 60,738 placed standard cells, besides taps, fill and the 13
-macros, and about 61,000 cells is the corrected planned size. ``scripts/unit_counts.py``
-counts each unit's placed cells in the final DEF and writes the table below. It gives
-each clock, hold and repair buffer that the layout flow added to the unit of the cells
-that it drives, or else of those that drive it, and counts the rest in rows of their
-own.
+The specification's estimate of about 50,000 placed cells holds the units with two
+lanes at their first estimates. With the corrected figures of the unit table the plan
+comes to 74,450 placed cells at two lanes, and the final layout of run r44, the first
+full pass of release 2.0, has 79,390 placed standard cells besides taps, fill and the
+13 macros. ``scripts/unit_counts.py`` counts each unit's placed cells in the final DEF
+and writes the table below. It gives each clock, hold and repair buffer that the
+layout flow added to the unit of the cells that it drives, or else of those that drive
+it, and counts the rest in rows of their own.
 
 .. list-table::
    :header-rows: 1
@@ -98,68 +107,67 @@ own.
      - Placed cells
    * - Ingress
      - 2,000
-     - 2,826
+     - 2,827
    * - Fit engine
      - 8,000
-     - 11,986
+     - 12,118
    * - Vertex table
      - 1,000
-     - 925
+     - 929
    * - Coordinate generator
-     - 2,500
-     - 25,755
+     - 31,000
+     - 32,114
    * - Tile cache
-     - 12,000
-     - 10,091
+     - 16,700
+     - 16,609
    * - Refill
      - 2,500
-     - 3,200
+     - 3,187
    * - Lane 0
-     - 11,000
-     - 4,714
+     - 4,700
+     - 4,911
+   * - Lane 1
+     - 4,700
+     - 4,971
    * - Pixel output
-     - 500
-     - 532
-   * - Beat delay
-     -
-     - 40
+     - 850
+     - 988
    * - Top level
      -
-     - 320
+     - 337
    * - Clock tree of no single unit
      -
-     - 34
+     - 25
    * - Hold buffers of no single unit
      -
-     - 7
+     - 10
    * - Repair buffers of no single unit
      -
-     - 308
+     - 364
    * - Buffers (plan), all added cells, counted in the rows above
      - 3,000
-     - 8,437
+     - 9,824
    * - Total
-     - 42,500
-     - 60,738
+     - 74,450
+     - 79,390
 
 Runs r07 (*Lane count*), r25 (*Paths and counts named by the design review*) and r29
-(*Hold buffers by path class*) found the causes:
+(*Hold buffers by path class*) found the causes of the growth over the first estimates:
 
-* The coordinate generator keeps an exact 48-bit source position for the lane and a
-  table of 64 row bases, which its 2,500-cell estimate left out. It has 23,754 cells
-  after synthesis and 25,755 placed.
+* The coordinate generator keeps an exact 48-bit source position for each lane and a
+  table of 64 row bases. Nearly all of the second lane's 4,850 synthesized cells work
+  on that lane's own position, and its rounding, clamps, divide by 6, span checks and
+  bank addresses stay per lane, so the estimate was corrected rather than met. It has
+  29,648 cells after synthesis and 32,114 placed.
 * The kit's scan flops have only an inverted output, and synthesis keeps every
   register's polarity for the equivalence proof, so an inverter follows a flop's output
-  wherever the logic needs the true value. In the final netlist 4,241 inverters read a
-  flop output directly, against 10,539 flops.
-* The layout flow adds 8,437 cells against the 3,000 planned: 2,066 clock tree buffers,
-  840 hold buffers and about 5,530 repair cells. Before run r29 the hold buffers alone
-  were 4,169, most of them on scan shift paths and padding past the margin.
+  wherever the logic needs the true value.
+* The layout flow adds 9,824 cells against the 3,000 planned: clock tree buffers, hold
+  buffers, most of them on scan shift paths, and repair cells.
 
-The lane and the tile cache came out below their estimates, which offsets part of the
-growth. The design is neither padded nor cut to meet the old figure, because every
-counted cell serves a function and a narrower position or a smaller row table would
-change the exact arithmetic that *Mythen-GDC interface* specifies.
+The design is neither padded nor cut to meet the old figure, because every counted
+cell serves a function and a narrower position or a smaller row table would change the
+exact arithmetic that *Mythen-GDC interface* specifies.
 
 Wrappers stand around every macro (``gdc_sram_sp256x64``, ``gdc_sram_2p64x64``),
 every clock gate (``gdc_clock_gate``) and every synchronizer (``gdc_sync``).
@@ -352,8 +360,8 @@ Tile cache to lanes and pixel output
      - Function
    * - ``window_valid``
      - cache
-     - 1
-     - One beat: every lane's window is present
+     - LANES
+     - Bit ``l``: lane ``l``'s window for its next beat is present
    * - ``window``
      - cache
      - 160 per lane
@@ -364,8 +372,8 @@ Tile cache to lanes and pixel output
      - Filter phases
    * - ``beat_keep``, ``beat_last``
      - cache
-     - LANES, 1
-     - As ``pix_keep`` and ``pix_last``
+     - LANES, LANES
+     - Lane ``l``'s bit of ``pix_keep`` and its beat's ``pix_last``
    * - ``lane_valid``, ``lane_sample``
      - lane
      - 1, 10
@@ -380,7 +388,9 @@ Tile cache to lanes and pixel output
      - The synchronized fabric reset: the pixel FIFO and the warp pipeline drop
        their beats at once
 
-The coordinate generator starts a beat only with a credit in hand. The output FIFO
+The lanes of one beat can reach the pixel output in different cycles, up to one beat
+apart, and the pixel output rebuilds each beat before its FIFO. The coordinate
+generator starts a beat only with a credit in hand. The output FIFO
 holds ``OUT_DEPTH`` = 16 beats, more than the pipeline from C0 to the FIFO can hold,
 so ``pix_ready`` never reaches the pipeline.
 
@@ -503,9 +513,9 @@ flops, against the 35% bar.
 
 Static IR drop is linear in the load currents, so the specification's 3% at 1.25
 times full-load power is 2.4% at full load, which is the bar that sign-off applies.
-The specification states that target for the reference warp on two lanes. This block
-has one lane, so its full load is one lane's warp with the next mesh fitted
-concurrently, as the workload run measures it.
+The specification states that target for the reference warp on two lanes, which is
+the full load of release 2.0: both lanes' warp with the next mesh fitted concurrently,
+as the workload run measures it. Release 1.0.1 was judged on its one lane.
 
 Sign-off counts each macro as its Liberty view's power at 1.1 GHz plus an added part
 from the specification's limits. For a 256x64 bank the view gives 3.09 mW (2.69 pJ a
@@ -528,15 +538,174 @@ region's centre plus a vertical shift rising by 24 rows from the left edge to th
 right edge, with the next mesh fitted during the warp, the sink always ready and
 the memory answering 80 ``fabric_clk`` cycles after each request.
 
+Two-lane build
+--------------
+
+Release 2.0 is release 1.0.1 built with ``LANES`` = 2, so that ``pix_data`` is 20 bits
+and ``pix_keep`` 2 bits. Two lanes at the specification's 0.8 give 1.6 samples a cycle,
+1.76 Gsample/s at 1.1 GHz, which covers the 1.49 Gsample/s of 4K 4:2:0 video at 120
+frames/s. Nothing at the ports changes beyond the lane count. The testbench and its
+cases, as released in 1.0.1, are part of the specification and are run unchanged.
+
+Throughput
+~~~~~~~~~~
+
+The lanes take pixels x and x+1, so their windows span five source columns in at most
+two words of each row. When both windows start on the same source row, the lanes read
+the same eight words. When the upper lane's window starts one row lower, the union is
+ten words in eight banks and the lanes conflict, in about one beat in eight on the
+reference warp. Run r40 counted the cycles in which no beat leaves C1 at two lanes on
+the 1.0.1 RTL: bank conflicts took 11.1% of the reference warp, forced fill cycles
+5.0%, the strip change 2.1% and row misses 1.1%, for a lane rate of 0.8063 against the
+bar of 0.8.
+
+The first fix lets the lanes run up to one beat apart (run r41). When the upper lane of
+beat n loses a conflict, the lower lane of beat n+1 reads in the same cycle as its
+retry, and these two windows nearly always share their words. The C0 queue holds three
+beats, with ``request_ready`` still taken from the count register, and each lane has a
+registered pointer to the entry it reads next. The upper lane of the older beat reads
+before the lower lane of the newer one. A miss or a missing credit of the newer beat
+holds only the lane that reads it, because the older beat's ``row_done`` may be what
+frees the newer beat's slot, and a lane on the newer beat claims banks only while every
+lane of the older beat can read. A lane with ``keep`` at 0 reads nothing and meets no
+other lane. Each lane's window register and filter run on its own valid, and the pixel
+output rebuilds the beats in order before its FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (testbench, two lanes)
+     - 1.0.1 RTL (r40)
+     - Lanes a beat apart (r41)
+   * - ``lane_rate``, reference warp
+     - 0.8063
+     - 0.8768
+   * - ``mirror_lane_rate``
+     - 0.8720
+     - 0.8883
+   * - ``samples_per_cycle``, reference warp
+     - 1.6126
+     - 1.7536
+   * - Cycles lost to bank conflicts, reference warp
+     - 2,262
+     - 635
+   * - Synthesized cells
+     - 70,009
+     - 71,215
+   * - C1 slack at placement, SS
+     - 24.0 ps, 16 stages
+     - 45.8 ps, 11 stages
+
+Both warps cleared the aim of 0.84 with this fix alone, so the staging buffer's depth,
+the words that a forced cycle writes and the release of the finished strip's rows were
+left as they are. Forced fill cycles, now 5.4% of the reference warp, are the next fix
+if more margin is wanted. At three lanes every beat matches, but the reference warp
+still reaches only 0.7586, so three lanes remain outside the accepted range.
+
+Outline and bumps
+~~~~~~~~~~~~~~~~~
+
+The two-lane netlist without the lane-skew change (70,009 cells, 10,194.7 um2 of
+standard cells) fills the outline of 1.0.1 to 61.3% with the same 7,724.6 um2 of
+macros, outside the 52% to 56% in which that outline could have been kept. Release 2.0
+therefore has its own outline at 54%: the same 1.6:1 L with the north-east quarter cut
+out, with packets on the notch's inner vertical edge, pixels on the south edge and AXI
+on the west edge. ``scripts/outline.py size`` solves the core area for the height at
+a width of 1.6 times the height, rounds both halves up to the 0.54 um grid, and keeps
+the smallest of that L and its neighbours one grid step narrower or lower that still
+holds the cells and macros at 54%. From the netlist with the lanes a beat apart
+(commit a45cc8e, 10,371.5 um2 of cells) it gives a die of 275.40 x 171.72 um, whose
+core that netlist fills to 53.9%. The frozen RTL adds a one-line fix that the
+equivalence step asked for (commit 08d9f73), and synthesis then gives 986 more cells
+(10,457.9 um2), which fill the same core to 54.2%. The script would now take the L one
+grid step taller, at 53.8%. The outline was kept, because both lie within one grid
+step of 54% and the layout and drop had been judged on it.
+
+The bumps keep their 50 um checkerboard, VDD and VSS alternating, but their offset is
+chosen with the outline. On the grid of 1.0.1 the arm's north edge would lie 44.6 um
+beyond the last bump row, and lateral drop grows about with the square of that
+distance. ``scripts/outline.py`` tries every offset on a 0.5 um step, keeps those that
+leave no core edge more than 35 um from a bump row and a bump column of both nets, and
+takes the one whose farthest core point lies nearest a bump of each net. The bumps then
+sit at (18 + 50i, 11.5 + 50j) um, VDD where i + j is even. Eighteen of them feed the
+core, every core edge lies within 22.2 um of a bump row and column of both nets (the
+band's north edge under the notch), and every macro lies within 6.7 um of a bump. The
+M8 and M9 straps and sign-off's feed points follow the same offset, and the floorplan
+check compares the feed points with the floorplan's bump list.
+
+Floorplan and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The eight banks stay in one row along the top of the south band, flush with the east
+edge from x = 74.7 um, so no bank pair lies in the arm and no select stage is needed at
+its foot. The lanes are placed below the bank row. No placement guide or region is
+used: the placer puts lane 0's window register at about x = 200 um and lane 1's at
+233 um, east of the middle of the bank row at 174 um, and the C3 read still meets the
+clock with margin. The filters spread toward their own pixel pins on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS, extracted, final layout of run r44
+     - Slack
+     - Stages
+   * - C1: lane pointer copy through the entry multiplexer, compare, bank OR, conflict
+       and go to a bank enable register
+     - 105.5 ps
+     - 12
+   * - C3: bank clock through the read, bank and sample select to a window register
+     - 52.7 ps
+     - 11 after the macro
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, met the
+period with 5.6 ps to spare on this outline (run r44), within the 5% that the plan allows, so no
+long path needed an RTL change before the freeze.
+
 RTL freeze
 ----------
 
-The RTL is frozen as it stood for the first whole sign-off run (r20), with ``LANES`` = 1.
-Later RTL changes need a reason from a report, a review finding or a failing test.
-The outline that 54% starting utilization gives (standard cells of the synthesized
-netlist, 8,029.5 um2, and the 13 macros, 7,724.6 um2, over the L-shaped core, measured
-by ``scripts/check_utilization.py`` on the floorplan of run r10 as 53.89%) is fixed
-with it:
+Release 2.0
+~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen with ``LANES`` = 2 as it stands for its first full
+pass (run r44, commit 08d9f73). Later RTL changes need a reason from a report, a review
+finding or a failing test. The outline that 54% starting utilization gives (standard
+cells of the synthesized netlist, 10,457.9 um2, and the 13 macros, 7,724.6 um2, over
+the L-shaped core, measured by the floorplan of run r44 as 54.2%) is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Die polygon
+     - (0, 0), (275.4, 0), (275.4, 85.86), (137.7, 85.86), (137.7, 171.72),
+       (0, 171.72)
+   * - Core polygon
+     - (2.16, 2.16), (273.24, 2.16), (273.24, 83.7), (135.54, 83.7),
+       (135.54, 169.56), (2.16, 169.56)
+   * - Bounding box
+     - 275.4 x 171.72, 47,291.7 um2
+   * - Die area
+     - 35,468.8 um2
+   * - Core area
+     - 33,555.9 um2
+   * - Bump centres
+     - (18 + 50i, 11.5 + 50j), VDD where i + j is even
+
+The specification's outline goal (``die_area_um2``) still holds the bounding box of the
+one-lane outline, 41,363 um2, so it stands as an open item with the figure above until
+the limits follow the new outline.
+
+Release 1.0.1
+~~~~~~~~~~~~~
+
+The RTL of release 1.0.1 was frozen as it stood for the first whole sign-off run
+(r20), with ``LANES`` = 1, and its outline stays buildable from its tag. The outline
+that 54% starting utilization gave (standard cells of the synthesized netlist,
+8,029.5 um2, and the 13 macros, 7,724.6 um2, over the L-shaped core, measured by
+``scripts/check_utilization.py`` on the floorplan of run r10 as 53.89%) was fixed with
+it:
 
 .. list-table::
    :header-rows: 1
@@ -556,8 +725,8 @@ with it:
    * - Core area
      - 29,235.2 um2
 
-Both polygons are fixed settings of the floorplan (``DIE_AREA`` and ``CORE_AREA``), and
-the floorplan check fails on any other die.
+In each release both polygons are fixed settings of the floorplan (``DIE_AREA`` and
+``CORE_AREA``), and the floorplan check fails on any other die.
 
 A review finding after the freeze asked for the reads past the end of an array in the
 row planner and the window select to be removed, so that the equivalence proof could

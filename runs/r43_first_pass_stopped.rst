@@ -30,13 +30,9 @@ ended when the run was stopped all passed:
    PASS  sdc          23 of 23 items passed
 
 In the meantime ``make test`` on the same commit failed in one step. The project's
-strict equivalence step refuses RTL that reads past the end of an array, and it found
-one in the tile cache:
-
-.. code-block:: text
-
-   warning rtl/gdc_tile_cache.sv:439: this read of queue_last can pass the end of [2:0]
-   eqcheck: the RTL leaves the values above open
+strict equivalence step refuses RTL that reads past the end of an array, and it
+reported such a read at line 439 of ``rtl/gdc_tile_cache.sv``: ``queue_last[queue_read]``
+can pass the end of ``[2:0]``, where simulation gives x and a netlist any value.
 
 The three-entry queue's read pointer has two bits, and ``queue_last[queue_read]``
 reads a fourth entry that does not exist. The pointer never takes that code, but the
@@ -46,7 +42,8 @@ rule.
 
 The run was stopped 22 minutes in, while sign-off's power, ir, drc, gate-level and
 mutant checks were still running, so that the first full pass would run on the RTL
-that is frozen. Those checks, the goals, the record and the own checks were not run. Commit 08d9f73 takes the head beat's last
+that is frozen. Those checks, the goals, the record and the own checks were not run.
+Commit 08d9f73 takes the head beat's last
 flag by comparing the pointer with every entry. The testbench, the warp path unit
 testbench and the strict equivalence proof of the placed netlist then pass. The first
 full pass was run again on that commit as run r44.

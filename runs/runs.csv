@@ -38,3 +38,8 @@ r36,ea427a8,sign-off,5.0,0.0,7.4,0,0,17525,60738,signoff run --only bench,power,
 r37,2a60788,sign-off,5.0,0.0,7.4,0,0,17525,60738,make signoff from a clean clone on the corrected limits: SIGNOFF PASS (29 passed; pending empty; layout identical to r33); the own power check failed because its four-state netlist simulation did not get the GDC_LANES define (fixed in 5b44b2d); every other own check passed
 r38,5b44b2d,sign-off,5.0,0.0,7.4,0,0,17525,60738,closing run of 1.0.1: make signoff from a clean clone with build empty on the corrected limits; layout identical to r33; SIGNOFF PASS (29 passed; pending empty); power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% (12.0 mV); every own check and bad input passes: idle/full 0.035; fit-only/full 0.224; SLVT 0.42%; gated flops 99.36%; scan 8 chains 11669 bits; reset-x; views read back; 76 min; tagged v1.0.1
 r39,5b44b2d,release,5.0,0.0,7.4,0,0,17525,60738,signoff run --release on the r38 layout: SIGNOFF PASS (29 passed)
+r40,176a504,bench,,,,,,,,lost cycles by cause at two lanes on the 1.0.1 RTL (make loss-count LOSS_LEVEL=1): bank conflicts 2262 of 20320 cycles of the reference warp; forced fill 1018; strip change 433; row miss 223; lane rate 0.8063; mirror 0.8720
+r41,a45cc8e,place,7.8,,13.3,,,,79550,lanes up to one beat apart: lane rate 0.8768; mirror 0.8883; conflicts 2262 to 635 cycles; C1 slack at placement 24.0 to 45.8 ps in 11 stages; 71215 synthesized cells; placed in the 1.0.1 outline (61.9%); the warp path unit testbench found a bank reservation deadlock in the first version
+r42,176a504,sign-off,11.3,0.0,8.5,0,0,19794,77502,first two-lane layout on the new outline 275.40 x 171.72 um with bumps at (18 + 50i; 11.5 + 50j); RTL without lane skew; utilization 53.4%; signoff --only bench power ir slack electrical placement grid macros routing drc all pass; setup +16.6 ps; hold +8.3 ps; 80.13 mW; drop VDD 1.76% VSS 1.35%
+r43,b5e2a80,sign-off,1.2,0.0,7.2,0,0,,78901,first two-lane make signoff from a clean clone; stopped 22 minutes in with 19 sign-off checks passed because make test's strict equivalence step refused a read past the end of queue_last; fixed in 08d9f73
+r44,08d9f73,sign-off,11.9,0.0,7.6,0,0,20024,79390,first full pass of the two-lane build and its RTL freeze: make signoff from a clean clone; SIGNOFF OPEN (27 passed; open: goals (die_area 47292 against the one-lane 41363) and record (one-lane figures)); drop VDD 2.17% VSS 1.45%; 82.14 mW; lane rate 0.8768; samples per cycle 1.7536; every own check and bad input passes; 77 min
