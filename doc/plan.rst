@@ -596,6 +596,34 @@ output rebuilds the beats in order before its FIFO.
      - 24.0 ps, 16 stages
      - 45.8 ps, 11 stages
 
+Synthesized at two lanes, the frozen RTL comes close to the plan's table of runs r06
+and r10 in every unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, synthesized cells
+     - Plan (r06, two lanes)
+     - Frozen RTL (r44)
+   * - Coordinate generator
+     - 28,610
+     - 29,648
+   * - Tile cache
+     - 14,913
+     - 15,316
+   * - Lanes, with their flag delay lines
+     - 8,434
+     - 9,472
+   * - Pixel output
+     - 753
+     - 825
+   * - Every other unit
+     - 16,626
+     - 16,946
+   * - Total
+     - 69,336
+     - 72,207
+
 Both warps cleared the aim of 0.84 with this fix alone, so the staging buffer's depth,
 the words that a forced cycle writes and the release of the finished strip's rows were
 left as they are. Forced fill cycles, now 5.4% of the reference warp, are the next fix
@@ -646,16 +674,21 @@ clock with margin. The filters spread toward their own pixel pins on the south e
 .. list-table::
    :header-rows: 1
 
-   * - Path at SS, extracted, final layout of run r44
-     - Slack
-     - Stages
+   * - Path at SS, run r44
+     - Synthesis (no wires, ideal clock)
+     - Final layout (extracted, propagated clock)
    * - C1: lane pointer copy through the entry multiplexer, compare, bank OR, conflict
-       and go to a bank enable register
-     - 105.5 ps
-     - 12
+       and go to a register that the result holds
+     - 168.5 ps, 10 cells, to the credit count
+     - 105.5 ps, 12 cells, to a bank enable
    * - C3: bank clock through the read, bank and sample select to a window register
-     - 52.7 ps
-     - 11 after the macro
+     - 149.8 ps, 12 cells after the macro
+     - 52.7 ps, 11 cells after the macro
+
+The final figures come from ``flow/report_review.tcl`` on the final database and its
+SPEF. The synthesis figures come from a copy of that script, run by hand, without the
+SPEF and the propagated clocks and with paths from registers only, on the floorplan's
+database (the synthesized netlist with its scan flops, before placement).
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, met the
 period with 5.6 ps to spare on this outline (run r44), within the 5% that the plan allows, so no
