@@ -43,3 +43,4 @@ r41,a45cc8e,place,7.8,,13.3,,,,79550,lanes up to one beat apart: lane rate 0.876
 r42,176a504,sign-off,11.3,0.0,8.5,0,0,19794,77502,first two-lane layout on the new outline 275.40 x 171.72 um with bumps at (18 + 50i; 11.5 + 50j); RTL without lane skew; utilization 53.4%; signoff --only bench power ir slack electrical placement grid macros routing drc all pass; setup +16.6 ps; hold +8.3 ps; 80.13 mW; drop VDD 1.76% VSS 1.35%
 r43,b5e2a80,sign-off,1.2,0.0,7.2,0,0,,78901,first two-lane make signoff from a clean clone; stopped 22 minutes in with 19 sign-off checks passed because make test's strict equivalence step refused a read past the end of queue_last; fixed in 08d9f73
 r44,08d9f73,sign-off,11.9,0.0,7.6,0,0,20024,79390,first full pass of the two-lane build and its RTL freeze: make signoff from a clean clone; SIGNOFF OPEN (27 passed; open: goals (die_area 47292 against the one-lane 41363) and record (one-lane figures)); drop VDD 2.17% VSS 1.45%; 82.14 mW; lane rate 0.8768; samples per cycle 1.7536; every own check and bad input passes; 77 min
+r45,08d9f73,sign-off,11.9,0.0,7.6,0,0,20024,79390,signoff run --record on the layout of r44: the two-lane figures written to runs/signoff.csv; the same 27 checks pass; record then fails only on its pending row (nothing else fails under it); the row is removed; goals stays open on die_area

@@ -4,22 +4,22 @@ mythen_gdc,bench_fit_end_ns,70908.8
 mythen_gdc,bench_fit_start_ns,4.999
 mythen_gdc,bench_idle_end_ns,3658.27
 mythen_gdc,bench_idle_start_ns,22.27
-mythen_gdc,bench_lane_rate,0.9539
-mythen_gdc,bench_mirror_lane_rate,0.9602
-mythen_gdc,bench_mirror_samples_per_cycle,0.9602
-mythen_gdc,bench_samples_per_cycle,0.9539
-mythen_gdc,bench_warp_end_ns,105408
+mythen_gdc,bench_lane_rate,0.8768
+mythen_gdc,bench_mirror_lane_rate,0.8883
+mythen_gdc,bench_mirror_samples_per_cycle,1.7765
+mythen_gdc,bench_samples_per_cycle,1.7536
+mythen_gdc,bench_warp_end_ns,91167.7
 mythen_gdc,bench_warp_start_ns,74183
-mythen_gdc,cell_area_um2,9655.74
-mythen_gdc,core_area_um2,39576
-mythen_gdc,die_area_um2,41362.9
+mythen_gdc,cell_area_um2,12298.6
+mythen_gdc,core_area_um2,45378.8
+mythen_gdc,die_area_um2,47291.7
 mythen_gdc,excepted_endpoints,719
 mythen_gdc,exceptions,10
-mythen_gdc,hold_slack_ns,0.00702
+mythen_gdc,hold_slack_ns,0.007565
 mythen_gdc,max_delays_ns,0.909
 mythen_gdc,period_ns,0.909
-mythen_gdc,power_mw,71.6668
-mythen_gdc,setup_slack_ns,0.014095
-mythen_gdc,synth_cells,54217
-mythen_gdc,timed_endpoints,47578
-mythen_gdc,wire_length_um,426391
+mythen_gdc,power_mw,82.1378
+mythen_gdc,setup_slack_ns,0.011946
+mythen_gdc,synth_cells,72194
+mythen_gdc,timed_endpoints,56530
+mythen_gdc,wire_length_um,533343
