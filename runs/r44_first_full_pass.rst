@@ -120,6 +120,15 @@ from a lane pointer copy to a bank enable has 105.5 ps of slack in 12 cells, and
 read from bank 0's clock pin to a window register 52.7 ps with 11 cells after the
 macro.
 
+Record
+------
+
+Run r45 ran the whole sign-off again on this layout with ``--record`` (``-j 6``, 42
+minutes). The same 27 checks passed, the two-lane figures replaced those of release
+1.0.1 in ``runs/signoff.csv``, and the record check then failed only because its
+pending row had nothing left under it. The row was removed, so ``tb/pending`` holds
+the outline goal alone.
+
 Not run
 -------
 
