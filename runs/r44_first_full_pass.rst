@@ -123,7 +123,7 @@ macro.
 Record
 ------
 
-Run r45 ran the whole sign-off again on this layout with ``--record`` (``-j 6``, 42
+Run r45 ran the whole sign-off again on this layout with ``--record`` (``-j 6``, 63
 minutes). The same 27 checks passed, the two-lane figures replaced those of release
 1.0.1 in ``runs/signoff.csv``, and the record check then failed only because its
 pending row had nothing left under it. The row was removed, so ``tb/pending`` holds
