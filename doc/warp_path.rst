@@ -650,47 +650,47 @@ the leaf gates.
 Verification and figures
 ------------------------
 
-A unit testbench drives both units with a vertex table model, a memory model with
-random latency, request and fill back-pressure, and random credit return, and
-compares every window, phase, keep and last bit with a reference script written from
-*Mythen-GDC interface*. Cases cover the reference warp in both rotation senses,
-regions off the cell grid, strip rows inside one cell, three-pixel strips, source
-positions outside the image, windows clamped to the release line and to 60 rows,
-rows outside their base span, dropped commands, and a fabric reset or a core reset in
-mid-warp (also at the strip change) followed by another warp. All pass at LANES = 1,
-2 and 3 over three seeds, in the simulator and in the four-state simulator. The
-block's own testbench also passes every run with these units.
+The warp path unit testbench (*Mythen-GDC verification*, section "Warp path unit
+testbench") drives the tile cache, the lanes and the pixel output at LANES = 1, 2 and
+3, in the simulator and in the four-state simulator, with cases for the lanes a beat
+apart: conflicts in a row, tap rows 2 and 3 apart, a newer beat that misses until the
+older beat's ``row_done``, abort and core reset with the lanes apart, partial beats and
+back-pressure. The coordinate generator is exercised by the block's own testbench,
+which compares every output beat with the reference model.
 
-.. list-table:: Lane rate on the reference warp
+.. list-table:: Lane rate on the reference warp, block testbench
    :header-rows: 1
 
-   * - Bench
+   * - Run
      - LANES
      - Rotation
      - Rate
-   * - Block testbench, ``workload``
+   * - ``workload``
      - 2
      - +2 degrees
-     - 0.806
-   * - Block testbench, ``mirror``
+     - 0.8768
+   * - ``mirror``
      - 2
      - -2 degrees
-     - 0.872
-   * - Unit testbench, fills at 0.73 beats a cycle after 110 cycles
-     - 2
-     - +2 degrees
-     - 0.82
-   * - Unit testbench, as above
+     - 0.8883
+   * - ``workload``
      - 3
      - +2 degrees
-     - 0.70
+     - 0.7586
+   * - ``mirror``
+     - 3
+     - -2 degrees
+     - 0.8360
 
-In the ``workload`` run, the cycles in which no beat issues are lost, in order of
-size, to lane conflicts (11% of the cycles between the first and last beat), forced
-fill cycles (5%), the change of strip (3%, an empty beat queue and then row misses),
-and nothing else. The strip change costs about 650 cycles because the next strip's
-first rows share slots with the current strip's last rows and can be fetched only
-after these are released. The margin above 0.8 is small.
+The figures at two lanes are those of the frozen RTL (run r44), and those at three
+lanes come from ``make bench-lanes`` (run r41). In the ``workload`` run at two lanes,
+the cycles in which no beat leaves C1 are lost, in order of size, to forced fill cycles
+(5.4% of the cycles between the first and last beat of the warp), bank conflicts
+(3.4%), the change of strip (2.3%) and row misses (1.2%), as ``make loss-count``
+counts them (run r41). Before the lanes could run a beat apart, conflicts took 11.1%
+(run r40). The strip change costs about 430 cycles because the next strip's first rows
+share slots with the current strip's last rows and can be fetched only after these
+are released.
 
 .. list-table:: Synthesis of each unit alone (SS corner, 909 ps, inferred leaf gates)
    :header-rows: 1
