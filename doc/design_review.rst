@@ -199,9 +199,10 @@ are T6a to T6e.
      - Serious
      - Three C0 entries, ``request_ready`` still from the count register, and a
        registered pointer per lane to the entry it reads next
-     - Lost cycles by cause before and after the change, at two lanes; the warp-path
-       unit testbench's case of two conflicts in a row with the lanes a beat apart;
-       ``lane_rate`` and ``mirror_lane_rate`` of the testbench
+     - Lost cycles by cause before and after the change, at two lanes (runs r40 and
+       r41); the warp path unit testbench's case conflict_pair, two conflicts in a row
+       with the lanes a beat apart; ``lane_rate`` and ``mirror_lane_rate`` of the
+       testbench
    * - T2
      - In the ``outside`` case a steep mesh step puts the source row 2.5 rows a pixel
        higher, so the two lanes of one beat need six slots and a pair a beat apart
@@ -209,8 +210,9 @@ are T6a to T6e.
      - Serious
      - The slot base reads are not shared. Each lane keeps its own window address
        stage
-     - The ``outside`` run at two lanes; the unit testbench's cases with the lanes'
-       first tap rows 2 and 3 apart, level and a beat apart
+     - The ``outside`` run at two lanes; the unit testbench's cases rows_apart_2 and
+       rows_apart_3, with the lanes' first tap rows 2 and 3 apart, level and a beat
+       apart
    * - T3
      - The second lane adds about 4,850 synthesized cells to the coordinate
        generator, nearly all on the lane's own position, so its budget of 25,755
@@ -218,7 +220,8 @@ are T6a to T6e.
      - Serious
      - The exact 48-bit arithmetic stays, and the plan corrects the estimate to about
        31,000 placed cells at two lanes
-     - Cells by unit at the first two-lane synthesis and placement, in the plan
+     - Cells by unit at the two-lane synthesis and in the final layout of run r44, in
+       the plan
    * - T4
      - The size table left out the tile cache's growth with the second lane (8,990 to
        14,913 synthesized cells). The total is about 78,000 placed cells, and the
@@ -226,8 +229,8 @@ are T6a to T6e.
      - Serious
      - The table is rebuilt from runs r06 and r10, and the two-lane build gets its own
        outline at 54% starting utilization
-     - The utilization check on the two-lane netlist, in the 1.0.1 outline and in the
-       new one
+     - The utilization check on the two-lane netlist, in the 1.0.1 outline (61.3%,
+       run r42) and in the new one (54.2%, run r44)
    * - T5
      - On the same bump grid the larger outline moves the arm's north edge from 34 to
        45 um beyond the last bump row. Lateral drop grows about with the square of
@@ -236,15 +239,15 @@ are T6a to T6e.
      - Serious
      - The bump grid's offset is chosen with the outline, so that no core edge lies
        more than about 35 um from a bump row and column of each net
-     - Sign-off's drop check on the first two-lane layout and at the first whole
-       sign-off run, per rail, with both lanes working
+     - Sign-off's drop check on the first two-lane layout (run r42) and at the first
+       whole sign-off run (r44), per rail, with both lanes working
    * - T6a
      - C1 at two lanes adds the lane compare and the choice of entry per lane, 15 to
        17 cells where one lane had 15 with 62 ps of slack
      - Minor
      - The entry pointers are registers, and C1 is timed at synthesis before the
        change is taken
-     - The C1 path at synthesis and at the first placement
+     - The C1 path at synthesis, at placement (run r41) and on the final layout (r44)
    * - T6b
      - The interface's rule that the lower lane reads first no longer holds once the
        lanes run apart
@@ -259,19 +262,21 @@ are T6a to T6e.
      - Such a lane reads nothing and takes no part in the conflict check or any shared
        decision
      - The 224 partial beats of the locked cases at two lanes; the unit testbench's
-       partial beats
+       case partial_beats
    * - T6d
      - Holding the older beat's other lane on a miss of the newer entry deadlocks when
        the older beat's ``row_done`` is what frees the newer entry's slot
      - Minor
      - A miss or a missing credit of the newer entry holds only the lane that reads it
-     - The unit testbench's case of a first beat of a row that misses until the
-       previous row's last beat issues, with the lanes a beat apart
+     - The unit testbench's cases row_done_miss and head_row_miss, in which a beat
+       misses until an older beat's ``row_done``, with the lanes a beat apart. The
+       second found a deadlock of the bank reservation in the first lane-skew version
+       (run r41)
    * - T6e
      - An abort or a core reset with the lanes apart could leave a pointer, the third
        entry or half an output beat, so that a sample pairs with the next warp's first
      - Minor
      - Abort and core reset clear the pointers, the third entry and any half-assembled
        beat
-     - The fabric_reset and core_reset runs; the unit testbench's abort and reset with
-       the lanes a beat apart
+     - The fabric_reset and core_reset runs; the unit testbench's cases abort_apart and
+       reset_apart, and ``make unit-warp-bad``
