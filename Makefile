@@ -172,11 +172,13 @@ report-hold: $(FLOW)/final/mythen_gdc.gds
 
 # hand-off views: GDS, abstract, netlist, parasitics, and a timing view and the constraints
 # of each mode at each corner, then each read back in fresh sessions
-VIEWS := $(FLOW)/views
-VIEWS_WORK := $(FLOW)/views_work
+# Release 2.1 hands off the ECO layout.
+VIEW_LAYOUT = $(ECO)/final
+VIEWS = $(ECO)/views
+VIEWS_WORK = $(ECO)/views_work
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEW_SETTINGS = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) LOAD_DB=$(FLOW)/final/mythen_gdc.odb
+VIEW_SETTINGS = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) LOAD_DB=$(VIEW_LAYOUT)/mythen_gdc.odb
 
 # view_step LOG, SETTINGS: one session of the layout tool on the final layout
 define view_step
@@ -191,15 +193,15 @@ endef
 # abstract's obstructions are cut back to the L, since the layout tool blocks the whole
 # bounding box, notch included. The timing views take constraints without the input
 # driving cell, which would count the library's buffer into every arc of the view.
-views: $(FLOW)/final/mythen_gdc.gds
+views: $(VIEW_LAYOUT)/mythen_gdc.gds
 	@rm -rf $(VIEWS) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
-	cp $(FLOW)/final/mythen_gdc.gds $(FLOW)/final/mythen_gdc.v $(VIEWS)/
-	VIEW_STEP=parasitics VIEW_DEF=$(FLOW)/final/mythen_gdc.def $(VIEW_SETTINGS) \
+	cp $(VIEW_LAYOUT)/mythen_gdc.gds $(VIEW_LAYOUT)/mythen_gdc.v $(VIEWS)/
+	VIEW_STEP=parasitics VIEW_DEF=$(VIEW_LAYOUT)/mythen_gdc.def $(VIEW_SETTINGS) \
 	  openroad -no_splash -exit flow/views.tcl > $(VIEWS_WORK)/parasitics.log 2>&1 || (tail -20 $(VIEWS_WORK)/parasitics.log; exit 1)
 	$(call check_log,$(VIEWS_WORK)/parasitics.log)
 	$(call view_step,abstract,VIEW_STEP=abstract VIEW_CORNER=slow)
-	python3 scripts/views_lef.py --def $(FLOW)/final/mythen_gdc.def $(VIEWS)/mythen_gdc.lef
+	python3 scripts/views_lef.py --def $(VIEW_LAYOUT)/mythen_gdc.def $(VIEWS)/mythen_gdc.lef
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call view_step,$(mode)_$(corner),VIEW_STEP=constraints VIEW_CORNER=$(corner) VIEW_MODE=$(mode) VIEW_SDC=flow/constraints/$(mode).sdc)))
 	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	  python3 scripts/views_sdc.py --written $(VIEWS_WORK)/$${mode}_$$corner.sdc --arrival $(VIEWS_WORK)/$${mode}_$$corner.arrival \
@@ -216,7 +218,7 @@ views: $(FLOW)/final/mythen_gdc.gds
 
 # the read-back on a copy of the views with the bad ones of tests/cases/views_bad in place,
 # which must fail with each line that the case expects
-VIEWS_BAD := $(FLOW)/views_bad
+VIEWS_BAD = $(ECO)/views_bad
 views-check-bad:
 	@test -f $(VIEWS)/mythen_gdc_slow.lib || (echo "views-check-bad: run make views first"; exit 1)
 	@rm -rf $(VIEWS_BAD) $(VIEWS_BAD)_work
@@ -234,14 +236,14 @@ views-check-bad:
 	@echo "views-check-bad: the read-back failed the bad views, as it must"
 
 # picture of the routed layout
-doc/layout.png: $(FLOW)/final/mythen_gdc.gds flow/layout_picture.py
-	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(FLOW)/final/picture.log 2>&1
-	@tail -1 $(FLOW)/final/picture.log
+doc/layout.png: $(ECO)/final/mythen_gdc.gds flow/layout_picture.py
+	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(ECO)/final/picture.log 2>&1
+	@tail -1 $(ECO)/final/picture.log
 
 # picture of the lanes, their window registers, the pixel output and its pins on the routed layout
-doc/lanes.png: $(FLOW)/final/mythen_gdc.def flow/lane_picture.py
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(FLOW)/final/lanes.log 2>&1
-	@grep '^lanes:' $(FLOW)/final/lanes.log
+doc/lanes.png: $(ECO)/final/mythen_gdc.gds flow/lane_picture.py
+	PICTURE_DEF=$(abspath $(ECO)/final/mythen_gdc.def) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(ECO)/final/lanes.log 2>&1
+	@grep '^lanes:' $(ECO)/final/lanes.log
 
 # layout picture
 $(FLOW)/place/place.png: $(FLOW)/place/place.def flow/picture.py
@@ -509,6 +511,122 @@ reset-x-bad:
 	  || { tail -20 $(RESET_X_BAD)/log.txt; echo "reset-x-bad: no failure of the idle gate check"; exit 1; }
 	@echo "reset-x-bad: the reset check failed the open delay line gate, as it must"
 
+# release 2.1: the vertex table's macro clock gates as an ECO on the routed layout of release 2.0
+# The RTL of release 2.0 stays as it is. The patches under eco/ are applied to a copy of rtl/,
+# whose synthesis is the equivalence reference of the ECO layout, and the ECO's stages start
+# from the flow's routed layout before fill.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
+ECO_PATCHED_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
+ECO_SIGNOFF_CONFIG := signoff/mythen_gdc_eco.toml
+ECO_SETTINGS := $(ROUTE_SETTINGS)|GATE_ECO_[A-Z_]*
+
+# the patched copy of the RTL, and a design description that names it
+$(ECO)/src/inputs.sha: FORCE
+	$(call refresh_hash,$@,$(RTL_FILES) $(ECO_PATCHES) design.json,)
+
+$(ECO)/design.json: $(ECO)/src/inputs.sha
+	@rm -rf $(ECO)/src/rtl
+	@mkdir -p $(ECO)/src
+	cp -r rtl $(ECO)/src/rtl
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	python3 -c "import json, sys; design = json.load(open('design.json')); \
+	  design['files'] = [sys.argv[1] + '/' + name for name in design['files']]; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO)/src $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO)/src/rtl"
+
+eco-rtl: $(ECO)/design.json
+
+# synthesis of the patched copy, the reference of the ECO layout
+$(ECO)/synth/inputs.sha: FORCE $(ECO)/design.json
+	$(call refresh_hash,$@,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl,$(SYNTH_SETTINGS))
+
+$(ECO)/synth/mythen_gdc.v: $(ECO)/synth/inputs.sha
+	@echo "eco synth: $(words $(ECO_RTL_FILES)) RTL files from $(ECO)/src"
+	@rm -rf $(ECO)/synth/stages $(ECO)/synth/hints
+	$(SYNTHESIZE) $(ECO)/synth $(ECO_RTL_FILES) > $(ECO)/synth/log.txt 2>&1 || (tail -20 $(ECO)/synth/log.txt; exit 1)
+	$(call check_log,$(ECO)/synth/log.txt)
+
+eco-synth: $(ECO)/synth/mythen_gdc.v
+
+# the gates in place of the chains, legalized alone, and their nets routed
+ECO_GATE_INPUTS := $(FLOW)/eco/eco.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/markers.tcl \
+	flow/gate_eco/common.tcl flow/gate_eco/gate.tcl $(FUNC_SDC)
+$(ECO)/layout/gate.sha: FORCE $(FLOW)/eco/eco.def
+	$(call refresh_hash,$@,$(ECO_GATE_INPUTS),$(ECO_SETTINGS))
+
+$(ECO)/layout/2_route.def: $(ECO)/layout/gate.sha
+	@echo "eco gate: from $(FLOW)/eco/eco.odb"
+	LOAD_DB=$(FLOW)/eco/eco.odb RESULTS_DIR=$(ECO)/layout \
+	  $(LAYOUT) flow/gate_eco/gate.tcl > $(ECO)/layout/gate_log.txt 2>&1 || (tail -20 $(ECO)/layout/gate_log.txt; exit 1)
+	$(call check_log,$(ECO)/layout/gate_log.txt)
+	@grep '^gate_eco' $(ECO)/layout/gate_log.txt
+
+# repair on the extracted wires, by buffers and same-footprint cells only
+ECO_REPAIR_INPUTS := $(ECO)/layout/2_route.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/markers.tcl \
+	flow/gate_eco/common.tcl flow/gate_eco/repair.tcl $(FUNC_SDC)
+$(ECO)/layout/repair.sha: FORCE $(ECO)/layout/2_route.def
+	$(call refresh_hash,$@,$(ECO_REPAIR_INPUTS),$(ECO_SETTINGS))
+
+$(ECO)/layout/3_repair.def: $(ECO)/layout/repair.sha
+	@echo "eco repair: from $(ECO)/layout/2_route.odb"
+	LOAD_DB=$(ECO)/layout/2_route.odb RESULTS_DIR=$(ECO)/layout \
+	  $(LAYOUT) flow/gate_eco/repair.tcl > $(ECO)/layout/repair_log.txt 2>&1 || (tail -20 $(ECO)/layout/repair_log.txt; exit 1)
+	$(call check_log,$(ECO)/layout/repair_log.txt)
+	@grep '^gate_eco' $(ECO)/layout/repair_log.txt
+
+# fill, final views, extraction and the merged GDS, as the flow's own final stage makes them
+ECO_FINAL_INPUTS := $(ECO)/layout/3_repair.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/final.tcl flow/checks.tcl \
+	flow/report_timing.tcl flow/report_shift.tcl flow/markers.tcl flow/gds.py $(FUNC_SDC) $(SHIFT_SDC)
+$(ECO)/final/inputs.sha: FORCE $(ECO)/layout/3_repair.def
+	$(call refresh_hash,$@,$(ECO_FINAL_INPUTS),$(ECO_SETTINGS))
+
+$(ECO)/final/mythen_gdc.gds: $(ECO)/final/inputs.sha
+	@echo "eco final: from $(ECO)/layout/3_repair.odb"
+	LOAD_DB=$(ECO)/layout/3_repair.odb RESULTS_DIR=$(ECO)/final \
+	  $(LAYOUT) flow/final.tcl > $(ECO)/final/log.txt 2>&1 || (tail -20 $(ECO)/final/log.txt; exit 1)
+	$(call check_log,$(ECO)/final/log.txt)
+	@grep -E '^(check|final)' $(ECO)/final/log.txt
+	@cat $(ECO)/final/reports/summary.rpt
+	LOAD_DB=$(ECO)/final/mythen_gdc.odb RESULTS_DIR=$(ECO)/final \
+	  $(LAYOUT) flow/report_shift.tcl > $(ECO)/final/shift_log.txt 2>&1 || (tail -20 $(ECO)/final/shift_log.txt; exit 1)
+	$(call check_log,$(ECO)/final/shift_log.txt)
+	@cat $(ECO)/final/reports/shift.rpt
+	GDS_DEF=$(abspath $(ECO)/final/mythen_gdc.def) GDS_OUTPUT=$(abspath $@) GDS_ALLOW_EMPTY='fake.*' \
+	  klayout -zz -r flow/gds.py > $(ECO)/final/gds.log 2>&1 || (tail -20 $(ECO)/final/gds.log; exit 1)
+	@tail -1 $(ECO)/final/gds.log
+
+eco-final: $(ECO)/final/mythen_gdc.gds
+
+# clock arrival at the vertex table macros and the other sinks of each tap, at SS and FF,
+# on the layout of release 2.0 and on the ECO layout, each corner in a session of its own
+ECO_ARRIVALS := $(ECO)/arrivals
+# arrival_step NAME, LAYOUT, PARASITICS, CORNER
+define arrival_step
+	ARRIVAL_CORNER=$(4) ARRIVAL_SPEF=$(3) ARRIVAL_OUTPUT=$(ECO_ARRIVALS)/$(1)_$(4).txt LOAD_DB=$(2) \
+	  $(LAYOUT) flow/gate_eco/arrivals.tcl > $(ECO_ARRIVALS)/$(1)_$(4).log 2>&1 || (tail -20 $(ECO_ARRIVALS)/$(1)_$(4).log; exit 1)
+	$(call check_log,$(ECO_ARRIVALS)/$(1)_$(4).log)
+
+endef
+
+eco-arrivals: $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds
+	@rm -rf $(ECO_ARRIVALS)
+	@mkdir -p $(ECO_ARRIVALS)
+	$(foreach corner,slow fast,$(call arrival_step,before,$(FLOW)/final/mythen_gdc.odb,$(FLOW)/final/mythen_gdc.spef,$(corner)))
+	$(foreach corner,slow fast,$(call arrival_step,after,$(ECO)/final/mythen_gdc.odb,$(ECO)/final/mythen_gdc.spef,$(corner)))
+	python3 scripts/eco_arrivals.py $(ECO_ARRIVALS) > $(ECO_ARRIVALS)/table.txt; status=$$?; cat $(ECO_ARRIVALS)/table.txt; exit $$status
+
+# the arrival check on the tables of an ICGx4 build (run r56), which clocks both macros late at FF
+eco-arrivals-bad:
+	@mkdir -p $(ECO)
+	@if python3 scripts/eco_arrivals.py tests/cases/eco_arrivals_bad > $(ECO)/arrivals_bad.log 2>&1; then \
+	  cat $(ECO)/arrivals_bad.log; echo "eco-arrivals-bad: the arrival check passed a gate that clocks the macros late"; exit 1; fi
+	@grep 'FAIL eco_arrivals: .* later at FF' $(ECO)/arrivals_bad.log || { cat $(ECO)/arrivals_bad.log; exit 1; }
+	@echo "eco-arrivals-bad: the arrival check failed the late gate, as it must"
+
+.PHONY: eco-rtl eco-synth eco-final eco-arrivals eco-arrivals-bad signoff-run-eco reset-x-eco equivalence-eco checks-eco eco-bench
+
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
 FINAL_NETLIST := $(FLOW)/final/mythen_gdc.v
@@ -517,31 +635,75 @@ FLOORPLAN_DEF := $(FLOW)/floorplan/floorplan.def
 CHECKS_DIR := $(FLOW)/checks
 -include flow/checks.mk
 
-# whole sign-off of the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# whole sign-off of each layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 5
 signoff-run: $(FLOW)/final/mythen_gdc.gds
-	@{ signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff $(SIGNOFF_FLAGS); \
+	@{ signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(FLOW)/signoff.status; } 2>&1 | tee $(FLOW)/signoff.log
 	@exit $$(cat $(FLOW)/signoff.status)
 
-# no control output unknown after reset, in four states
+signoff-run-eco: $(ECO)/final/mythen_gdc.gds $(ECO)/synth/mythen_gdc.v
+	@{ signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW) -D eco=$(ECO) --out $(ECO)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(ECO)/signoff.status; } 2>&1 | tee $(ECO)/signoff.log
+	@exit $$(cat $(ECO)/signoff.status)
+
+# no control output unknown after reset, in four states, on the RTL and on its patched copy
 reset-x:
 	python3 scripts/check_reset_x.py --work $(FLOW)/reset_x
 
-# from a clean checkout to GDS, then sign-off and every own check, each going on past a failure
-SIGNOFF_STEPS := final equivalence-final doc/layout.png doc/lanes.png signoff-run checks checks-bad-inputs reset-x views views-check-bad
+reset-x-eco: $(ECO)/design.json
+	python3 scripts/check_reset_x.py --work $(ECO)/reset_x \
+	  $(foreach patched,$(ECO_PATCHED_FILES),--replace $(patched)=$(ECO)/src/$(patched))
+
+# equivalence of the ECO's final netlist with the patched RTL
+equivalence-eco: $(ECO)/final/mythen_gdc.gds $(ECO)/synth/mythen_gdc.v
+	$(EQUIVALENCE) $(ECO)/equivalence $(ECO)/synth/hints $(ECO)/final/mythen_gdc.v $(ECO_RTL_FILES)
+
+# the project's own checks on the ECO layout
+checks-eco: $(ECO)/final/mythen_gdc.gds
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO)/checks FINAL_DEF=$(ECO)/final/mythen_gdc.def \
+	  FINAL_NETLIST=$(ECO)/final/mythen_gdc.v SPEF=$(ECO)/final/mythen_gdc.spef
+
+# the ECO, on its patched copy of the RTL: the locked testbench's runs
+eco-bench: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only lock,design,bench -j $(NUM_CORES) --out $(ECO)/signoff_bench
+
+# From a clean checkout to both layouts, then in three lanes side by side: the sign-off of
+# release 2.0, the sign-off of the ECO, and every own check with its bad input, the ECO's
+# clock arrivals, pictures and hand-off views. Each lane goes on past a failure.
+SIGNOFF_FIRST := final eco-final eco-synth
+SIGNOFF_LANE_A := signoff-run
+SIGNOFF_LANE_B := signoff-run-eco
+SIGNOFF_LANE_C := equivalence-final checks checks-bad-inputs reset-x eco-arrivals eco-arrivals-bad equivalence-eco checks-eco \
+	reset-x-eco doc/layout.png doc/lanes.png views views-check-bad
+SIGNOFF_LANES := build/signoff_lanes
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_FIRST); do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	grep '^SIGNOFF ' $(FLOW)/signoff.log || echo "signoff: no verdict in $(FLOW)/signoff.log"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	rm -rf $(SIGNOFF_LANES); mkdir -p $(SIGNOFF_LANES); \
+	lane() { \
+	  name=$$1; shift; \
+	  for step in "$$@"; do \
+	    echo "signoff: make $$step"; \
+	    $(MAKE) --no-print-directory $$step || echo "signoff: failed: $$step"; \
+	  done > $(SIGNOFF_LANES)/$$name.log 2>&1; \
+	}; \
+	echo "signoff: lanes a ($(SIGNOFF_LANE_A)), b ($(SIGNOFF_LANE_B)) and c, logs in $(SIGNOFF_LANES)"; \
+	lane a $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_LANE_B) & lane c $(SIGNOFF_LANE_C) & wait; \
+	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log $(SIGNOFF_LANES)/c.log; \
+	failed=$$(sed -n 's/^signoff: failed: //p' $(SIGNOFF_LANES)/*.log | tr '\n' ' '); \
+	echo "release 2.0: $$(grep -h '^SIGNOFF ' $(FLOW)/signoff.log || echo no verdict in $(FLOW)/signoff.log)"; \
+	echo "release 2.1 ECO: $$(grep -h '^SIGNOFF ' $(ECO)/signoff.log || echo no verdict in $(ECO)/signoff.log)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
+TEST_STEPS := bench eco-bench unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
@@ -555,6 +717,6 @@ test:
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/grt $(FLOW)/route $(FLOW)/eco $(FLOW)/final \
-	  $(FLOW)/equivalence $(FLOW)/signoff $(FLOW)/reset_x
+	  $(FLOW)/equivalence $(FLOW)/signoff $(FLOW)/reset_x $(ECO)
 
 FORCE:

@@ -59,3 +59,10 @@ export SLEW_MARGIN = 10
 # routing
 # Detailed routing starts only if global routing leaves setup within 2% of the period.
 export ROUTE_SETUP_FLOOR = -18
+
+# release 2.1: the vertex table's macro clock gates, an ECO on the routed layout of release 2.0
+# The gate replaces the two buffers that clocked each macro alone, and takes its clock from
+# the net above them (the tap, two buffers up from the macro's clock pin). An ICGx4 drives
+# the macro's 25 fF clock pin in about 35 ps at FF, against about 39 ps for the chain.
+export GATE_ECO_CELL = ICGx6p67DC_ASAP7_75t_L
+export GATE_ECO_TAP_LEVEL = 2
