@@ -54,3 +54,4 @@ r52,d2ffedc,sign-off,36.1,0.0,6.0,0,0,12468,80202,signoff run --record on the sa
 r53,3ca679c,sign-off,36.1,0.0,6.0,0,0,12468,80202,closing run of release 2.0: make signoff from a clean clone; SIGNOFF PASS (29 passed); every own check and bad input; reset check; views read back; final DEF equal to r51; 105 min beside r54 and CI
 r54,3ca679c,sign-off,36.1,0.0,6.0,0,0,12468,80202,release run of 2.0: signoff run --release on the layout of r51 at commit 3ca679c; SIGNOFF PASS (29 passed); tag v2.0
 r55,3ca679c,views,,,,,,,,timing views of the shift mode: make views and make views-check-bad on the layout of r53; 7 read-back sessions pass; shift and functional mean arc delays fall from slow to fast; functional views equal those of the closing run
+r56,53ff863 + working tree,eco,27.8,0.0,6.4,0,0,,80200,ECO gate cell choice: four ECO builds from the release 2.0 database before fill (ICGx4; ICGx5; ICGx6p67DC; ICGx8DC); ICGx4 and ICGx5 clock the vertex table macros 0.8 to 1.8 ps later at FF and fail make eco-arrivals; ICGx6p67DC taken (5.9 and 6.2 ps earlier at FF)
