@@ -627,6 +627,9 @@ eco-arrivals-bad:
 
 .PHONY: eco-rtl eco-synth eco-final eco-arrivals eco-arrivals-bad signoff-run-eco reset-x-eco equivalence-eco checks-eco eco-bench
 
+# gate-level checks of the ECO: macro clock edges and the outputs against release 2.0
+-include flow/eco_checks.mk
+
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
 FINAL_NETLIST := $(FLOW)/final/mythen_gdc.v
@@ -637,7 +640,7 @@ CHECKS_DIR := $(FLOW)/checks
 
 # whole sign-off of each layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 8
 signoff-run: $(FLOW)/final/mythen_gdc.gds
 	@{ signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(FLOW)/signoff.status; } 2>&1 | tee $(FLOW)/signoff.log
@@ -669,15 +672,17 @@ checks-eco: $(ECO)/final/mythen_gdc.gds
 eco-bench: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only lock,design,bench -j $(NUM_CORES) --out $(ECO)/signoff_bench
 
-# From a clean checkout to both layouts, then in three lanes side by side: the sign-off of
-# release 2.0, the sign-off of the ECO, and every own check with its bad input, the ECO's
-# clock arrivals, pictures and hand-off views. Each lane goes on past a failure.
+# From a clean checkout to both layouts, then in two lanes side by side: the sign-off of
+# release 2.0 and then of the ECO, and every own check with its bad input, the ECO's clock
+# arrivals, pictures and hand-off views. The two sign-offs run one after the other, since
+# together they would need more memory than the machine has. Each lane goes on past a failure.
 SIGNOFF_FIRST := final eco-final eco-synth
-SIGNOFF_LANE_A := signoff-run
-SIGNOFF_LANE_B := signoff-run-eco
-SIGNOFF_LANE_C := equivalence-final checks checks-bad-inputs reset-x eco-arrivals eco-arrivals-bad equivalence-eco checks-eco \
+SIGNOFF_LANE_A := signoff-run signoff-run-eco
+SIGNOFF_LANE_B := equivalence-final checks checks-bad-inputs reset-x eco-arrivals eco-arrivals-bad equivalence-eco checks-eco \
+	check-macro-clock check-bad-macro-clock check-bad-macro-clock-case eco-bench-compare eco-bench-compare-bad \
 	reset-x-eco doc/layout.png doc/lanes.png views views-check-bad
 SIGNOFF_LANES := build/signoff_lanes
+SIGNOFF_CHECK_CORES ?= 4
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_FIRST); do \
@@ -687,15 +692,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	rm -rf $(SIGNOFF_LANES); mkdir -p $(SIGNOFF_LANES); \
 	lane() { \
-	  name=$$1; shift; \
+	  name=$$1; cores=$$2; shift 2; \
 	  for step in "$$@"; do \
 	    echo "signoff: make $$step"; \
-	    $(MAKE) --no-print-directory $$step || echo "signoff: failed: $$step"; \
+	    $(MAKE) --no-print-directory NUM_CORES=$$cores $$step || echo "signoff: failed: $$step"; \
 	  done > $(SIGNOFF_LANES)/$$name.log 2>&1; \
 	}; \
-	echo "signoff: lanes a ($(SIGNOFF_LANE_A)), b ($(SIGNOFF_LANE_B)) and c, logs in $(SIGNOFF_LANES)"; \
-	lane a $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_LANE_B) & lane c $(SIGNOFF_LANE_C) & wait; \
-	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log $(SIGNOFF_LANES)/c.log; \
+	echo "signoff: lanes a ($(SIGNOFF_LANE_A)) and b (own checks), logs in $(SIGNOFF_LANES)"; \
+	lane a $(NUM_CORES) $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_B) & wait; \
+	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log; \
 	failed=$$(sed -n 's/^signoff: failed: //p' $(SIGNOFF_LANES)/*.log | tr '\n' ' '); \
 	echo "release 2.0: $$(grep -h '^SIGNOFF ' $(FLOW)/signoff.log || echo no verdict in $(FLOW)/signoff.log)"; \
 	echo "release 2.1 ECO: $$(grep -h '^SIGNOFF ' $(ECO)/signoff.log || echo no verdict in $(ECO)/signoff.log)"; \
