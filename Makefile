@@ -665,8 +665,8 @@ equivalence-eco: $(ECO)/final/mythen_gdc.gds $(ECO)/synth/mythen_gdc.v
 
 # the project's own checks on the ECO layout
 checks-eco: $(ECO)/final/mythen_gdc.gds
-	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO)/checks FINAL_DEF=$(ECO)/final/mythen_gdc.def \
-	  FINAL_NETLIST=$(ECO)/final/mythen_gdc.v SPEF=$(ECO)/final/mythen_gdc.spef
+	$(MAKE) --no-print-directory checks CHECK_TARGETS='$(ECO_CHECK_TARGETS)' CHECKS_DIR=$(ECO)/checks \
+	  FINAL_DEF=$(ECO)/final/mythen_gdc.def FINAL_NETLIST=$(ECO)/final/mythen_gdc.v SPEF=$(ECO)/final/mythen_gdc.spef
 
 # the ECO, on its patched copy of the RTL: the locked testbench's runs
 eco-bench: $(ECO)/design.json

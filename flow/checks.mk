@@ -9,12 +9,21 @@ FINAL_DEF ?= build/flow/final/mythen_gdc.def
 FINAL_NETLIST ?= build/flow/final/mythen_gdc.v
 SPEF ?= build/flow/final/mythen_gdc.spef
 POWER_SDC ?= flow/constraints/func.sdc
+ECO ?= build/eco
+ECO_NETLIST ?= $(ECO)/final/mythen_gdc.v
+ECO_SPEF ?= $(ECO)/final/mythen_gdc.spef
+ECO_SIGNOFF_CONFIG ?= signoff/mythen_gdc_eco.toml
+
+# The vertex table pair may draw its leakage of 0.26 mW and the clear after reset at idle
+VERTEX_TABLE_IDLE_MW ?= 0.45
 
 CHECK_TARGETS = check-power check-slvt check-clock-gating check-scan-four-state check-utilization
+ECO_CHECK_TARGETS = $(subst check-power,check-power-eco,$(CHECK_TARGETS))
 CHECK_BAD_TARGETS = check-bad-power check-bad-power-verilator check-bad-slvt check-bad-clock-gating check-bad-scan-shift \
-	check-bad-scan-macro check-bad-scan-four-state check-bad-utilization check-bad-utilization-core
+	check-bad-scan-macro check-bad-scan-four-state check-bad-utilization check-bad-utilization-core \
+	check-bad-power-macro-pair
 
-.PHONY: checks checks-bad-inputs check-power-verilator $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
+.PHONY: checks checks-bad-inputs check-power-verilator check-power-eco $(CHECK_TARGETS) $(CHECK_BAD_TARGETS)
 
 # Run every check, and fail at the end if any failed
 checks:
@@ -28,6 +37,11 @@ checks:
 check-power:
 	tools/checks/power_activity.sh $(CHECKS_DIR)/power --netlist $(FINAL_NETLIST) --spef $(SPEF) \
 	  --sdc $(POWER_SDC) $(if $(NUM_CORES),--threads $(NUM_CORES))
+
+check-power-eco:
+	tools/checks/power_activity.sh $(CHECKS_DIR)/power_eco --netlist $(ECO_NETLIST) --spef $(ECO_SPEF) \
+	  --sdc $(POWER_SDC) --signoff-config $(ECO_SIGNOFF_CONFIG) --unit-macros u_vertex_table \
+	  --unit-macros-idle-mw $(VERTEX_TABLE_IDLE_MW) $(if $(NUM_CORES),--threads $(NUM_CORES))
 
 check-power-verilator:
 	$(CHECKS_PYTHON) scripts/power_ratios.py --netlist $(FINAL_NETLIST) --spef $(SPEF) \
@@ -74,6 +88,19 @@ check-bad-power: $(POWER_BAD_SPEF)
 check-bad-power-verilator: $(POWER_BAD_SPEF)
 	$(call expect_failure,FAIL power_ratios idle/full 0.5,$(CHECKS_PYTHON) scripts/power_ratios.py \
 	  $(POWER_BAD_CASE) --work $(CHECKS_DIR)/bad_power_verilator)
+
+# Loosen the ratio limits so that only the vertex table pair at idle can fail the case
+comma := ,
+POWER_PAIR_LINE = FAIL power_ratios idle/full [0-9.]* (at most 1)$(comma) fit-only/full [0-9.]* (at most 1)$(comma) \
+	u_vertex_table macros at idle 6.1[0-9]* mW (at most 0.45)
+
+check-bad-power-macro-pair:
+	$(call expect_failure,$(POWER_PAIR_LINE),tools/checks/power_activity.sh \
+	  $(CHECKS_DIR)/bad_power_macro_pair --netlist $(CHECK_CASES)/power_macro_pair.v \
+	  --spef $(CHECK_CASES)/power_macro_pair.spef --sdc $(CHECK_CASES)/power_ungated.sdc --top power_macro_pair \
+	  --rtl $(CHECK_CASES)/power_macro_pair.v --bench $(CHECK_CASES)/power_macro_pair_tb.sv \
+	  --bench-top power_macro_pair_tb --bench-inc --macros fakeram_256x64 --period-ns 0.909 \
+	  --idle-limit 1 --fit-limit 1 --unit-macros u_vertex_table --unit-macros-idle-mw $(VERTEX_TABLE_IDLE_MW))
 
 check-bad-slvt:
 	$(call expect_failure,FAIL slvt_share 50.00%,$(CHECKS_PYTHON) scripts/check_slvt.py $(CHECK_CASES)/slvt_heavy.v)

@@ -15,6 +15,7 @@ from netlist_reader import ReadError, default_lefs, read_lefs, write_cell_models
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 IDLE_LIMIT = 0.15
 FIT_LIMIT = 0.35
+UNIT_MACROS = "u_vertex_table"
 GROUPS = ["Clock", "Sequential", "Combinational", "Macro", "Pad"]
 NUMBER = r"-?[0-9]+(?:\.[0-9]*)?(?:e[-+]?[0-9]+)?"
 ROLES = ["Full load", "Fit-only", "Idle"]
@@ -187,7 +188,12 @@ def vcd_to_saif(vcd, saif, scope, start_ns, end_ns, pins):
     path = []
     scale = None
     statement = []
-    handle = open(vcd)
+    reader = None
+    if vcd.endswith(".zst"):
+        reader = subprocess.Popen(["zstd", "-dc", vcd], stdout=subprocess.PIPE, text=True, bufsize=1 << 20)
+        handle = reader.stdout
+    else:
+        handle = open(vcd)
     for line in handle:
         statement += line.split()
         if not statement or statement[-1] != "$end":
@@ -279,6 +285,9 @@ def vcd_to_saif(vcd, saif, scope, start_ns, end_ns, pins):
             if now > end:
                 break
     handle.close()
+    if reader:
+        reader.kill()
+        reader.wait()
     if now < end:
         raise ValueError(f"the VCD ends at {now * scale:.1f} ns, before the window ends")
     for code, state in fast.items():
@@ -321,6 +330,8 @@ def read_activity(run, args, work):
     name, _, window = run
     log = os.path.join(args.activity_dir, f"{name}.log")
     vcd = os.path.join(args.activity_dir, f"{name}.vcd")
+    if not os.path.isfile(vcd) and os.path.isfile(vcd + ".zst"):
+        vcd += ".zst"
     for path in (log, vcd):
         if not os.path.isfile(path):
             return f"{name}: {path}: no such file"
@@ -503,6 +514,9 @@ def main():
                         help="sign-off configuration, whose [power] gives the corner and the added macro power")
     parser.add_argument("--idle-limit", type=float, default=IDLE_LIMIT)
     parser.add_argument("--fit-limit", type=float, default=FIT_LIMIT)
+    parser.add_argument("--unit-macros", default=UNIT_MACROS, help="hierarchy whose macros get rows of their own")
+    parser.add_argument("--unit-macros-idle-mw", type=float,
+                        help="limit on the Liberty power of those macros in the idle run")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="percent of pins")
     parser.add_argument("--cell-models", default=os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
@@ -637,18 +651,32 @@ def main():
     idle_ok = idle_ratio <= args.idle_limit
     fit_ok = fit_ratio <= args.fit_limit
     bench = [w["bench"] for w in windows.values() if w["bench"]]
-    verdict = "PASS" if idle_ok and fit_ok and not bench else "FAIL"
     lines = [f"power_idle_ratio {idle_ratio:.3f} against {args.idle_limit:g} {'met' if idle_ok else 'missed'}",
-             f"power_fit_only_ratio {fit_ratio:.3f} against {args.fit_limit:g} {'met' if fit_ok else 'missed'}",
-             *[f"not counted: {note}" for note in bench],
-             f"{verdict} power_ratios idle/full {idle_ratio:.3f} (at most {args.idle_limit:g}), "
-             f"fit-only/full {fit_ratio:.3f} (at most {args.fit_limit:g}), "
-             f"full load {full * 1e3:.3f} mW of standard cells at {args.corner}"
-             f"{', bench failed' if bench else ''}"]
+             f"power_fit_only_ratio {fit_ratio:.3f} against {args.fit_limit:g} {'met' if fit_ok else 'missed'}"]
+
+    # Liberty power of the unit's macros at idle
+    unit_ok = True
+    unit_part = ""
+    unit_limit = args.unit_macros_idle_mw
+    if unit_limit is not None:
+        unit = unit_instances(results[runs[2][0]], args.unit_macros)
+        if not unit:
+            fail(f"no macro under {args.unit_macros}, so its idle limit can't be checked")
+        unit_idle = sum(instance[4] for instance in unit) * 1e3
+        unit_ok = unit_idle <= unit_limit
+        lines.append(f"power_unit_macros_idle {args.unit_macros} {unit_idle:.3f} mW against {unit_limit:g} "
+                     f"{'met' if unit_ok else 'missed'}")
+        unit_part = f"{args.unit_macros} macros at idle {unit_idle:.3f} mW (at most {unit_limit:g}), "
+    verdict = "PASS" if idle_ok and fit_ok and unit_ok and not bench else "FAIL"
+    lines += [*[f"not counted: {note}" for note in bench],
+              f"{verdict} power_ratios idle/full {idle_ratio:.3f} (at most {args.idle_limit:g}), "
+              f"fit-only/full {fit_ratio:.3f} (at most {args.fit_limit:g}), {unit_part}"
+              f"full load {full * 1e3:.3f} mW of standard cells at {args.corner}"
+              f"{', bench failed' if bench else ''}"]
 
     # Write the tables, then the verdict
     limits = {runs[1][0]: args.fit_limit, runs[2][0]: args.idle_limit}
-    rows = table_rows(runs, results, limits, args.macro_mw)
+    rows = table_rows(runs, results, limits, args.macro_mw, args.unit_macros, unit_limit)
     text, text_file, rst_file = write_tables(rows, runs, results, args, work, lines)
     print("\n".join(text))
     print(f"wrote {text_file} and {rst_file}")
@@ -728,12 +756,21 @@ def signoff_power(path):
     return power
 
 
+def in_unit(instance, unit):
+    name = instance.replace("\\", "")
+    return bool(unit) and (name == unit or re.match(rf"{re.escape(unit)}[./]", name) is not None)
+
+
+def unit_instances(result, unit):
+    return [i for instances in result["macros"].values() for i in instances if in_unit(i[0], unit)]
+
+
 def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
 
 # Rows of the activity table, each a label and one entry for each run
-def table_rows(runs, results, limits, macro_mw):
+def table_rows(runs, results, limits, macro_mw, unit, unit_limit):
     names = [r[0] for r in runs]
     full = results[names[0]]["cells"]
     dynamic = {group: [milliwatts(sum(results[n]["groups"][group][:2])) for n in names]
@@ -753,18 +790,34 @@ def table_rows(runs, results, limits, macro_mw):
             ("Standard cells (mW)", [milliwatts(results[n]["cells"]) for n in names]),
             ("Standard cells over full load", ratios)]
 
-    # Macros as sign-off counts them: each view's power plus the added figure of its master
+    # Macros as sign-off counts them: each view's power plus the added figure of its master,
+    # with the unit's macros apart from the others of their master
     counted = [results[n]["groups"]["Macro"][3] for n in names]
+    unit_masters = {m for m, instances in results[names[0]]["macros"].items()
+                    if any(in_unit(i[0], unit) for i in instances)}
     for master, instances in results[names[0]]["macros"].items():
-        if not instances:
-            continue
-        added = len(instances) * macro_mw[master] * 1e-3
-        views = [sum(i[4] for i in results[n]["macros"][master]) for n in names]
-        rows.append((f"{master} ({len(instances)}), Liberty view (mW)", [milliwatts(v) for v in views]))
-        if added:
-            rows.append((f"{master} ({len(instances)}), added {macro_mw[master]:g} mW each (mW)",
-                         [milliwatts(added)] * len(names)))
-            counted = [c + added for c in counted]
+        parts = [("", lambda name: True)]
+        if master in unit_masters:
+            parts = [(f" under {unit}", lambda name: in_unit(name, unit)),
+                     (" elsewhere", lambda name: not in_unit(name, unit))]
+        for place, chosen in parts:
+            count = sum(1 for i in instances if chosen(i[0]))
+            if not count:
+                continue
+            added = count * macro_mw[master] * 1e-3
+            views = [milliwatts(sum(i[4] for i in results[n]["macros"][master] if chosen(i[0]))) for n in names]
+            if place.startswith(" under") and unit_limit is not None and len(unit_masters) == 1:
+                views[-1] += f" (at most {unit_limit:g})"
+            rows.append((f"{master}{place} ({count}), Liberty view (mW)", views))
+            if added:
+                rows.append((f"{master}{place} ({count}), added {macro_mw[master]:g} mW each (mW)",
+                             [milliwatts(added)] * len(names)))
+                counted = [c + added for c in counted]
+    if len(unit_masters) > 1:
+        views = [milliwatts(sum(i[4] for i in unit_instances(results[n], unit))) for n in names]
+        if unit_limit is not None:
+            views[-1] += f" (at most {unit_limit:g})"
+        rows.append((f"Macros under {unit}, Liberty view (mW)", views))
     rows.append(("Macros as sign-off counts them (mW)", [milliwatts(c) for c in counted]))
     rows.append(("Block as sign-off counts it (mW)",
                  [milliwatts(results[n]["cells"] + c) for n, c in zip(names, counted)]))
