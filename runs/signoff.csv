@@ -23,3 +23,27 @@ mythen_gdc,setup_slack_ns,0.036091
 mythen_gdc,synth_cells,72194
 mythen_gdc,timed_endpoints,56530
 mythen_gdc,wire_length_um,529464
+mythen_gdc-eco,bench_fit_cycles,78001
+mythen_gdc-eco,bench_fit_end_ns,70908.8
+mythen_gdc-eco,bench_fit_start_ns,4.999
+mythen_gdc-eco,bench_idle_end_ns,3658.27
+mythen_gdc-eco,bench_idle_start_ns,22.27
+mythen_gdc-eco,bench_lane_rate,0.8768
+mythen_gdc-eco,bench_mirror_lane_rate,0.8883
+mythen_gdc-eco,bench_mirror_samples_per_cycle,1.7765
+mythen_gdc-eco,bench_samples_per_cycle,1.7536
+mythen_gdc-eco,bench_warp_end_ns,91167.7
+mythen_gdc-eco,bench_warp_start_ns,74183
+mythen_gdc-eco,cell_area_um2,12468.2
+mythen_gdc-eco,core_area_um2,45378.8
+mythen_gdc-eco,die_area_um2,47291.7
+mythen_gdc-eco,excepted_endpoints,719
+mythen_gdc-eco,exceptions,10
+mythen_gdc-eco,hold_slack_ns,0.006046
+mythen_gdc-eco,max_delays_ns,0.909
+mythen_gdc-eco,period_ns,0.909
+mythen_gdc-eco,power_mw,77.102
+mythen_gdc-eco,setup_slack_ns,0.036091
+mythen_gdc-eco,synth_cells,71544
+mythen_gdc-eco,timed_endpoints,56388
+mythen_gdc-eco,wire_length_um,529503
