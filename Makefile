@@ -4,6 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 
 FLOW := build/flow
+ECO := build/eco
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # the design's defines (the lane count among them), as NAME=VALUE words for synthesis and the equivalence step
 export RTL_DEFINES := $(shell python3 -c "import json; d = json.load(open('design.json')).get('defines') or {}; print(' '.join(f'{k}={v}' for k, v in d.items()))")
@@ -515,7 +516,6 @@ reset-x-bad:
 # The RTL of release 2.0 stays as it is. The patches under eco/ are applied to a copy of rtl/,
 # whose synthesis is the equivalence reference of the ECO layout, and the ECO's stages start
 # from the flow's routed layout before fill.
-ECO := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
 ECO_PATCHED_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
@@ -702,8 +702,10 @@ signoff:
 	lane a $(NUM_CORES) $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_B) & wait; \
 	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log; \
 	failed=$$(sed -n 's/^signoff: failed: //p' $(SIGNOFF_LANES)/*.log | tr '\n' ' '); \
-	echo "release 2.0: $$(grep -h '^SIGNOFF ' $(FLOW)/signoff.log || echo no verdict in $(FLOW)/signoff.log)"; \
-	echo "release 2.1 ECO: $$(grep -h '^SIGNOFF ' $(ECO)/signoff.log || echo no verdict in $(ECO)/signoff.log)"; \
+	for log in $(FLOW)/signoff.log $(ECO)/signoff.log; do \
+	  echo "signoff: $$log: $$(grep -h '^SIGNOFF ' $$log 2>/dev/null || echo no verdict)"; \
+	  grep -q '^SIGNOFF PASS' $$log 2>/dev/null || failed="$$failed verdict($$log)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
