@@ -80,8 +80,8 @@ Choice
 
 The ECO uses ``ICGx6p67DC_ASAP7_75t_L`` (``GATE_ECO_CELL``), the smaller of the two that
 pass; the larger one gains a picosecond for the same area. Its 6.2 fF clock pin, against
-2.3 fF for the ICGx4, makes the other sinks of the two tapped nets up to 2.8 ps later at
-SS and 2.3 ps at FF (ingress clock gates and three leaf buffers). Hold repair after the
+2.3 fF for the ICGx4, makes the other sinks of the two tapped nets up to 2.7 ps later at
+SS and 2.3 ps at FF (ingress clock gates and three other tree buffers). Hold repair after the
 change found no end below its margin in any build, and the flow's own timing of each build
 kept a worst setup of +27.8 ps and a worst hold of +6.4 ps at the two corners loaded
 together, as release 2.0. The whole ECO, from the start database to the merged GDS, takes

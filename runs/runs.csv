@@ -55,3 +55,4 @@ r53,3ca679c,sign-off,36.1,0.0,6.0,0,0,12468,80202,closing run of release 2.0: ma
 r54,3ca679c,sign-off,36.1,0.0,6.0,0,0,12468,80202,release run of 2.0: signoff run --release on the layout of r51 at commit 3ca679c; SIGNOFF PASS (29 passed); tag v2.0
 r55,3ca679c,views,,,,,,,,timing views of the shift mode: make views and make views-check-bad on the layout of r53; 7 read-back sessions pass; shift and functional mean arc delays fall from slow to fast; functional views equal those of the closing run
 r56,53ff863 + working tree,eco,27.8,0.0,6.4,0,0,,80200,ECO gate cell choice: four ECO builds from the release 2.0 database before fill (ICGx4; ICGx5; ICGx6p67DC; ICGx8DC); ICGx4 and ICGx5 clock the vertex table macros 0.8 to 1.8 ps later at FF and fail make eco-arrivals; ICGx6p67DC taken (5.9 and 6.2 ps earlier at FF)
+r57,323acae + working tree,sign-off,36.1,0.0,6.0,0,0,12468,80200,first sign-off of the ECO layout: signoff run --record of signoff/mythen_gdc_eco.toml; SIGNOFF PASS (29 passed); frozen: 2 cells added; 4 removed; 0 moved; power 77.10 mW (82.24); macro gate arrivals 6 ps earlier at FF; same five mutant survivors
