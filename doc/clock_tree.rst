@@ -107,6 +107,51 @@ nearest leaf buffers stood 15 to 78 um away. The banks were then clocked up to
 200 ps late, and hold repair needed 1,932 buffers and stopped at its buffer limit.
 That scheme is therefore not used.
 
+Vertex table macro gates
+------------------------
+
+In release 2.0 the tree gave each vertex table macro a chain of its own below a leaf
+buffer of the ungated trunk: a ``BUFx6f`` and a ``BUFx12f`` beside the macro's clock pin
+(``clkbuf_7_1__f_core_clk`` and ``clkbuf_leaf_15_core_clk`` for ``g_table[0]``,
+``clkbuf_7_7__f_core_clk`` and ``clkbuf_leaf_24_core_clk`` for ``g_table[1]``). Release
+2.1 puts a clock gate in place of each chain as an ECO on the routed database, in three
+stages that each save a database under ``build/eco/layout``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - Gate
+     - ``flow/gate_eco/gate.tcl``
+     - From the flow's ECO stage (routed, before fill), fixes every cell in place,
+       finds each macro's chain and tap by walking up from its clock pin, removes the
+       chain, adds the gate at the chain's place and legalizes only the gates, then
+       routes the touched nets again (``1_gate.odb``, ``2_route.odb``)
+   * - Repair
+     - ``flow/gate_eco/repair.tcl``
+     - Extracts and times both corners, and repairs slew, setup and hold misses by
+       added buffers and cells of the same footprint only, with every start cell fixed
+       (``3_repair.odb``)
+   * - Final
+     - ``flow/final.tcl``
+     - Fill, extraction, the final reports and the merged GDS, as in the flow
+
+The gate takes its clock from the net above the chain (the tap, ``GATE_ECO_TAP_LEVEL``
+buffers up from the macro), which also clocks seven or eleven ingress clock gates and
+one or two other tree buffers. A gate must clock its macro no later at FF than the chain
+did, since release 2.0 holds only 6 ps of hold at FF, and at SS no later than the
+macro's read path allows. The wrapper's ``ICGx1`` cannot drive the 25 fF macro pin
+within the slew limit, and the resizer leaves cells that drive clock nets alone, so the
+gate's cell is set by ``GATE_ECO_CELL``. Run r56 tried the kit's four strong gates:
+``ICGx4`` and ``ICGx5`` came 0.8 to 1.8 ps late at FF, and ``ICGx6p67DC``, which the ECO
+uses, comes 6 ps early at FF and 10 ps early at SS. Its 6 fF clock pin makes the other
+sinks of the two taps up to 2.7 ps later at SS and 2.3 ps at FF. ``make eco-arrivals``
+times each corner in a session of its own on both layouts, lists every macro and tap
+sink before and after, and fails on a macro clocked later at FF or later at SS than
+its read path's slack.
+
 Wires, buffers and skew bound
 -----------------------------
 

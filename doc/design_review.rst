@@ -280,3 +280,79 @@ are T6a to T6e.
        beat
      - The fabric_reset and core_reset runs; the unit testbench's cases abort_apart and
        reset_apart, and ``make unit-warp-bad``
+
+Vertex table clock gate ECO
+---------------------------
+
+The plan's section *Vertex table clock gate ECO (release 2.1)* was reviewed in the same
+way, against the requirements, the plan and the routed layout of release 2.0, before the
+ECO was written. The functional side held: the gate's enable is the macro's chip enable,
+sampled at the same edge, and reads, additions, clearing, swap, held read data, reset and
+shift gave no failing case. Findings E1 to E4 are serious, E5a and E5b minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - In release 2.0 each vertex table macro is clocked alone by a BUFx6f and a BUFx12f
+       (51.6 ps at SS, 30.9 ps at FF). The wrapper's ICGx1 driving the macro's 25 fF
+       clock pin takes 186 ps at SS with a 371 ps rise, over the kit's 320 ps limit,
+       and comes 48 ps late at FF, so FF hold at the macro's 74 inputs falls to about
+       -42 ps. Repair never sizes a cell that drives a clock net
+     - Serious
+     - The ECO sets the gate to a strong cell and taps it from the chain's input net
+       or higher. An ICGx4 arrived 1.8 ps late at FF and an ICGx5 0.9 ps; the ECO uses
+       ICGx6p67DC, which arrives 6 ps early at FF and 10 ps early at SS
+     - Clock arrival table at SS and FF before and after (``make eco-arrivals``, runs
+       r56 and r57); sign-off's electrical and slack checks on the ECO layout (r57)
+   * - E2
+     - The plan let the gated clock come 10 ps later at FF, where the worst hold is
+       +6.0 ps, so an accepted tap gave -4 ps at up to 148 macro inputs and broke the
+       target of at most 5 ps lost
+     - Serious
+     - No later arrival at FF than in release 2.0; lateness only at SS, bounded by the
+       macro's read path slack
+     - ``make eco-arrivals`` fails a macro clocked later at FF or later at SS than its
+       read path's slack (it failed the ICGx4 build, r56); sign-off hold at FF on the
+       ECO layout (r57)
+   * - E3
+     - The final database of release 2.0 is filled in every gap of the rows (1,322
+       fillers west of the first macro's clock pin alone), so a gate or a repair buffer
+       would have to remove start cells, and the flow's own ECO stage legalizes every
+       cell
+     - Serious
+     - The ECO starts from the routed database before fill (the flow's ECO stage),
+       fixes every start cell before it legalizes the new ones, and fills again at the
+       end. The removed chain buffers are the frozen table's exceptions
+     - Sign-off's frozen check (ports, pins, pin order, outline, placement) against
+       that database (r57)
+   * - E4
+     - The Liberty view charges 1.345 pJ on each clock edge and 0.129 mW of leakage per
+       macro, so the two vertex table macros draw 6.18 mW. After gating, the 13 macros
+       still leak 1.68 mW, so a target of at most 0.5 mW for all macros at idle could
+       never pass
+     - Serious
+     - The target is the two vertex table macros' Liberty power at idle, at most
+       0.45 mW (0.26 mW of leakage and the clear after reset)
+     - The power table by activity before and after, with the pair on its own row
+       (``make checks-eco``)
+   * - E5a
+     - The release 2.0 netlist has no net for the table enable: synthesis merged it
+       with the inverted scan enable into the chip enable's AO32
+     - Minor
+     - The gate's enable is the chip enable net with its test enable on ``scan_en``,
+       which is the same function
+     - Sign-off's equiv and rtl checks against the patched RTL (r57);
+       ``make equivalence-eco``
+   * - E5b
+     - The tapped tree net also clocks the ingress unit's clock gates, whose arrival
+       moves with the added load
+     - Minor
+     - The arrivals of every other sink of each tapped net are listed before and after
+     - ``make eco-arrivals``: up to 2.7 ps later at SS and 2.3 ps at FF (r57)

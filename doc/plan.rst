@@ -448,6 +448,15 @@ every flop. Below the root gates, register groups have leaf gates from their pip
 enables. With no traffic only the packet parser, the status register, the enable
 flops and the synchronizers see a clock.
 
+The vertex table's two 256x64 macros stay on the ungated clock in release 2.0, because
+the coordinate generator reads the front table while the table's root gate is closed.
+From release 2.1 each has a clock gate of its own whose enable is the macro's chip
+enable (the back side's access register, or a read of the front table) and whose test
+enable is ``scan_en``. It passes an edge exactly in the cycles in which the macro is
+accessed, and every edge in shift, when the wrapper holds the chip enable low. The
+macro keeps its read data while its chip enable is low, so no removed edge changes a
+read.
+
 Each domain's reset is used as it arrives, synchronous and active low, and reaches
 the other domain through a ``gdc_sync``. Both sides of both refill FIFOs are reset
 together: each side combines its own reset with the other side's synchronized reset,
@@ -735,6 +744,18 @@ the L-shaped core, measured by the floorplan of run r44 as 54.2%) is fixed with 
 The specification's outline goal (``die_area_um2``) still holds the bounding box of the
 one-lane outline, 41,363 um2, so it stands as an open item with the figure above until
 the limits follow the new outline.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes only the vertex table's macro clocks, as a functional ECO on the
+routed layout of release 2.0, so that its placement, clock tree and routing are kept.
+The RTL of release 2.0 stays frozen in ``rtl/``, and the change stands as a patch in
+``eco/``. ``make eco-rtl`` applies it to a copy under ``build/eco/src`` and ``make
+eco-synth`` synthesizes that copy as the equivalence reference of the ECO layout. The
+layout stages (``flow/gate_eco``) start from the flow's routed database before fill,
+which make rebuilds unchanged, and are described in *Mythen-GDC clock tree*, section
+"Vertex table macro gates".
 
 Release 1.0.1
 ~~~~~~~~~~~~~
