@@ -15,7 +15,7 @@ FROZEN = {
     "DIE_AREA": [(0, 0), (275.4, 0), (275.4, 85.86), (137.7, 85.86), (137.7, 171.72), (0, 171.72)],
     "CORE_AREA": [(2.16, 2.16), (273.24, 2.16), (273.24, 83.7), (135.54, 83.7), (135.54, 169.56), (2.16, 169.56)],
 }
-SIGNOFF_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "mythen_gdc.toml")
+SIGNOFF_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "mythen_gdc_block.toml")
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MIN_ROW_PIECE = 14.0
 PIN_SIDES = [

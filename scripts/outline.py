@@ -245,7 +245,7 @@ def main():
     size.add_argument("--mean-cell-area", type=float, default=0.146, help="um2")
     sources = commands.add_parser("sources", help="the sign-off [power] sources from the floorplan's bumps")
     sources.add_argument("--bumps", default="build/flow/floorplan/bumps.toml")
-    sources.add_argument("--toml", default=os.path.relpath(os.path.join(REPO, "signoff", "mythen_gdc.toml")))
+    sources.add_argument("--toml", default=os.path.relpath(os.path.join(REPO, "signoff", "mythen_gdc_block.toml")))
     sources.add_argument("--write", action="store_true", help="rewrite the lists rather than compare them")
     args = parser.parse_args()
     return command_size(args) if args.command == "size" else command_sources(args)
