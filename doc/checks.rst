@@ -213,6 +213,53 @@ written after the scan flop swap, which adds about 770 um2 of cell area. The scr
 prints the DEF's own cell area beside the figure. The sign-off placement figure
 ``utilisation_pct`` differs because it counts taps and is taken after placement.
 
+Checks of the release 2.1 ECO
+-----------------------------
+
+The ECO layout (``build/eco/final``) runs every check above, with ``make checks-eco``, in
+which ``check-power-eco`` takes the place of ``check-power``. It adds the vertex table
+pair's own rows to the power table and fails when the pair's Liberty power in the idle
+run exceeds 0.45 mW (``--unit-macros u_vertex_table --unit-macros-idle-mw 0.45``), the
+leakage of the two macros and the clear of one table after reset. Four more checks
+concern the ECO alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Measures
+     - Bar
+   * - ``eco-arrivals``
+     - ``eco_arrivals.py`` on ``flow/gate_eco/arrivals.tcl``
+     - Clock arrival at each vertex table macro and at the other sinks of its tap, at SS
+       and FF, each corner in a session of its own, on release 2.0 and on the ECO
+     - no macro clocked later at FF, and at SS no later than its read path's slack
+   * - ``check-macro-clock``
+     - ``macro_clock_check.py``
+     - Cycles in which each of the 13 macros takes a clock edge with its chip enable low,
+       in the workload, fit-only and idle runs on the routed netlist, over each whole
+       run and inside each power window
+     - none for a vertex table macro
+   * - ``eco-bench-compare``
+     - ``bench_compare.py``
+     - Every output beat, figure and end cycle of the twelve testbench runs on the RTL and
+       on its patched copy, and of the three gate-level runs on both netlists, from a
+       probe bound beside the testbench
+     - equal
+   * - ``equivalence-eco``
+     - the equivalence checker
+     - The ECO's final netlist against the patched RTL
+     - proved
+
+The gate-level runs of ``check-macro-clock`` and ``eco-bench-compare`` are shared: one
+simulation of each run and netlist carries both probes. Their bad inputs are the
+release 2.0 netlist, whose vertex table macros take every edge
+(``check-bad-macro-clock``), hand-written runs with one stray edge
+(``check-bad-macro-clock-case``), beat files with one beat or the end cycle changed
+(``eco-bench-compare-bad``), and the arrival tables of an ECO build with an ``ICGx4``
+gate, which clocks both macros late at FF (``eco-arrivals-bad``).
+
 Bad inputs
 ----------
 
@@ -254,6 +301,10 @@ fails with the expected line.
    * - ``check-bad-utilization-core``
      - a four-row L far smaller than the frozen core (``utilization_other_core.def``)
      - ``FAIL core_utilization: the DEF's core differs``
+   * - ``check-bad-power-macro-pair``
+     - two ungated vertex table macros beside a gated bank (``power_macro_pair.*``), with
+       the ratio limits opened to 1
+     - ``FAIL power_ratios ... u_vertex_table macros at idle 6.1... mW (at most 0.45)``
 
 Limits
 ------

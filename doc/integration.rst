@@ -10,13 +10,17 @@ bumps, and carries full scan in eight chains. It is built with two bicubic lanes
 What is seen at the ports is specified in *Mythen-GDC interface*, and the outline,
 grid and clock tree are derived in *Mythen-GDC floorplan* and *Mythen-GDC clock tree*.
 
-These notes describe release 2.0, signed off at tag ``v2.0`` by its closing run r53
-and its release run r54, both ``SIGNOFF PASS``.
+These notes describe release 2.1, signed off at tag ``v2.1`` by its closing run r58
+and its release run r59, both ``SIGNOFF PASS``. Release 2.1 is the routed layout of
+release 2.0 (tag ``v2.0``) with one change made as an ECO: each of the vertex table's two
+SRAMs has a clock gate of its own, which passes an edge only in the cycles in which that
+SRAM is accessed. Ports, pins, outline, placement and every other net of release 2.0 are
+kept, so the pins, bumps, budgets and scan chains below hold for both releases.
 
-Every figure in these notes comes from run r53, the closing run of release 2.0 (``make
-signoff`` from a clean checkout of commit 3ca679c), unless it names another run. On the
-reference warp each lane sustains 0.8768 samples a cycle, 1.7536 for the block, which is
-1.93 Gsample/s at 1.1 GHz (mirrored warp 1.7765).
+Every figure in these notes comes from run r58, the closing run of release 2.1 (``make
+signoff`` from a clean checkout of commit eb76f23), on the ECO layout, unless it names
+another run. On the reference warp each lane sustains 0.8768 samples a cycle, 1.7536 for
+the block, which is 1.93 Gsample/s at 1.1 GHz (mirrored warp 1.7765).
 
 Release 1.0.1 (tag ``v1.0.1``) is the same block with one lane, in a smaller outline
 (257.04 x 160.92 um) on another bump offset, and its integration notes stand at that
@@ -47,7 +51,7 @@ The die is a true polygon. The notch lies outside it, so the block has no cells,
 wires or obstructions there, and you can place the SRAMs of the block-matching engine
 in it up to the notch edges. The outline is fixed with the RTL of release 2.0
 (*Mythen-GDC plan*, section "RTL freeze"). The frozen netlist fills the L-shaped core
-of 33,555.9 um2 to 54.2% at the floorplan (run r53).
+of 33,555.9 um2 to 54.2% at the floorplan (run r58).
 
 The block must be placed unrotated (R0), with its origin 18 um west and 11.5 um south
 of a VDD bump of the chip's 50 um bump grid. Only then does every bump land on straps
@@ -62,7 +66,7 @@ and in alphabetical order of the names, starting at the south end of a vertical 
 and at the west end of the south edge. Each pin is a 0.384 x 0.024 um shape on a
 routing track. Their budgets are given under Port budgets, drivers and loads.
 
-Positions are pin centres from the final DEF of run r53, in block coordinates.
+Positions are pin centres from the final DEF of run r58, in block coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +205,9 @@ between them. Every chain holds flops of one clock, so no shift path crosses fro
 clock to the other.
 
 Each clock has its own tree inside the block, built from its pin. The unit root clock
-gates sit next to the pins, so with no traffic most of the tree is stopped. The Liberty
+gates sit next to the pins, so with no traffic most of the tree is stopped. From release
+2.1 the vertex table's two SRAMs also have a clock gate each beside their clock pins,
+which opens only in the cycles in which the SRAM is accessed and in shift. The Liberty
 views carry the insertion delay of each tree, and you balance the top level's clock
 tree against those arrivals. The mean arrivals and the skew are given under Figures of
 the sign-off run.
@@ -252,7 +258,7 @@ Scan chains
 Every flop is a scan flop. The chains are stitched again after the clock tree is built,
 in the order of a walk down each domain's tree, so that neighbours in a chain share most
 of their clock path. The chain lengths below are from that stitch in the final layout of
-run r53.
+run r58.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +286,7 @@ run r53.
 
 The kit's scan flops have only an inverted output, so every stage inverts. Every chain
 has an even length, so each bit leaves its chain as it was shifted in. The longest chain
-takes 16.50 us to load at 100 MHz. The scan check of run r53 shifted every chain of the
+takes 16.50 us to load at 100 MHz. The scan check of run r58 shifted every chain of the
 routed netlist from unknown flops and compared 14,316 bits, none wrong (*Mythen-GDC own
 checks*, section "Scan shift").
 
@@ -366,9 +372,9 @@ the period of the mean arrival, which is 45.45 ps on ``core_clk`` and 62.5 ps on
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout into ``build/flow/views`` (or the
-folder that ``FLOW`` names), then reads each of them back. It runs ``make final``
-first if the layout is not up to date.
+``make views`` builds the views from the ECO layout of release 2.1 into
+``build/eco/views`` (or the folder that ``ECO`` names), then reads each of them back. It
+runs ``make eco-final`` first if the layout is not up to date.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +415,7 @@ first if the layout is not up to date.
 Each timing view is written in a separate session of the layout tool in which only
 the libraries of its corner are loaded, because with several corners loaded in one
 session the faster views take the slow corner's clock tree delays. The shift mode's
-views differ from the functional ones in the constraints of the scan ports. They were
-added after tag ``v2.0`` and written from the same layout in run r55, and the
-functional views of that run equal those of the closing run.
+views differ from the functional ones in the constraints of the scan ports.
 
 The read-back starts a fresh session of the layout tool for the abstract and for each
 mode at each corner, seven in all. The abstract is read on the kit's technology LEF
@@ -421,7 +425,7 @@ timing session links the netlist on that corner's libraries, reads the SPEF and
 requires parasitics on every net that has a load, compares the mode's timing view's
 pins with the netlist's, and reads the mode's SDC. It fails on any object query that
 matches nothing and on any finding of ``check_setup``. Last, the mean arc delay of
-each mode's three timing views must fall from slow to typical to fast. In run r55 all
+each mode's three timing views must fall from slow to typical to fast. In run r58 all
 seven sessions passed. ``make views-check-bad`` shows the read-back failing on a broken
 abstract and a broken SDC (``tests/cases/views_bad``).
 
@@ -438,11 +442,11 @@ of sign-off's power check, for three activities of the testbench on the routed n
 with its extracted parasitics, each over its own window (*Mythen-GDC own checks*,
 section "Power ratios"). Full load is the reference warp on both lanes, with the next
 mesh fitted during it. Fit-only runs the fit of a mesh with no warp, and idle keeps
-both clocks running with no traffic. The table comes from run r53.
+both clocks running with no traffic. The table comes from run r58.
 
-.. Generated by scripts/power_ratios.py (make check-power) in run r53 from the final netlist, its SPEF, constraints flow/constraints/func.sdc, corner TT
+.. Generated by scripts/power_ratios.py (make check-power-eco) in run r58 from the ECO's final netlist, its SPEF, constraints flow/constraints/func.sdc, corner TT
 
-.. list-table:: Power by activity at TT, run r53
+.. list-table:: Power by activity at TT, run r58
    :header-rows: 1
    :stub-columns: 1
 
@@ -459,9 +463,9 @@ both clocks running with no traffic. The table comes from run r53.
      - 100.0
      - 100.0
    * - Clock network, dynamic (mW)
-     - 13.320
-     - 2.400
-     - 0.488
+     - 13.282
+     - 2.358
+     - 0.446
    * - Sequential, dynamic (mW)
      - 7.915
      - 0.904
@@ -475,39 +479,52 @@ both clocks running with no traffic. The table comes from run r53.
      - 0.082
      - 0.086
    * - Standard cells (mW)
-     - 29.361
-     - 4.336
-     - 0.665
+     - 29.324
+     - 4.293
+     - 0.623
    * - Standard cells over full load
      - 1.000
-     - 0.148 (at most 0.35)
-     - 0.023 (at most 0.15)
-   * - fakeram_256x64 (10), Liberty view (mW)
-     - 31.127
-     - 7.208
-     - 7.208
-   * - fakeram_256x64 (10), added 0.41 mW each (mW)
-     - 4.100
-     - 4.100
-     - 4.100
+     - 0.146 (at most 0.35)
+     - 0.021 (at most 0.15)
+   * - fakeram_256x64 under u_vertex_table (2), Liberty view (mW)
+     - 1.082
+     - 0.276
+     - 0.407 (at most 0.45)
+   * - fakeram_256x64 under u_vertex_table (2), added 0.41 mW each (mW)
+     - 0.820
+     - 0.820
+     - 0.820
+   * - fakeram_256x64 elsewhere (8), Liberty view (mW)
+     - 24.944
+     - 1.031
+     - 1.031
+   * - fakeram_256x64 elsewhere (8), added 0.41 mW each (mW)
+     - 3.280
+     - 3.280
+     - 3.280
    * - fakeregfile_64x64 (3), Liberty view (mW)
      - 18.184
      - 18.186
      - 0.387
    * - Macros as sign-off counts them (mW)
-     - 53.411
-     - 29.493
-     - 11.694
+     - 48.310
+     - 23.593
+     - 5.925
    * - Block as sign-off counts it (mW)
-     - 82.772
-     - 33.829
-     - 12.359
+     - 77.634
+     - 27.886
+     - 6.548
 
 Every macro is counted as sign-off counts it: its Liberty view's power at the run's
 activity, plus the specification's added 0.41 mW for each 256x64 bank whatever the
-activity. The vertex table's two banks are clocked without a gate, so they draw their
-full Liberty power in every activity, idle included. That is macro power and lies
-outside the standard-cell ratios.
+activity. The view charges 2.69 pJ for each cycle in which a macro's clock runs, with
+its chip enable high or low, so a macro draws its clock power only where a gate stops
+its clock. The vertex table's two SRAMs have their own gates from release 2.1 and draw
+0.407 mW at idle, their leakage and the table's clear after reset, against 6.18 mW in
+release 2.0. In release 2.0 (run r53) the same check read 82.77 mW for the block at
+full load, 33.83 mW fit-only and 12.36 mW at idle. The two ingress buffers are clocked
+by their unit's root gate, and in the full-load run 130,544 of their 132,176 clocked
+cycles have both enables low (``make check-macro-clock``, run r58).
 
 Static IR drop is linear in the load currents, so the specification's 3% at 1.25 times
 full-load power is a bar of 2.4% at full load. The drop is measured from ideal sources
@@ -515,7 +532,7 @@ at the bumps, and the block takes that whole bar at its own level. Drops add fro
 to level, so any drop in the chip's bumps, package and supply network comes on top of
 the block's and must be budgeted by the chip.
 
-.. list-table:: Static drop at full load, run r53
+.. list-table:: Static drop at full load, run r58
    :header-rows: 1
 
    * - Rail
@@ -523,22 +540,22 @@ the block's and must be budgeted by the chip.
      - Where
      - Bar
    * - VDD
-     - 1.63% (11.4 mV)
+     - 1.59% (11.1 mV)
      - East packet buffer macro of the ingress unit (``u_ingress.g_buffer[1].u_buffer.u_macro``) at
        (115.2, 155.5) um, 44.1 um from the nearest VDD bump, at (118, 111.5)
      - 2.4%
    * - VSS
-     - 1.32% (9.3 mV)
+     - 1.29% (9.0 mV)
      - Equation macro of the fit engine (``u_fit.u_equations.u_macro``) at (66.0, 155.5) um, 44.0
        um from the nearest VSS bump, at (68, 111.5)
      - 2.4%
 
 The drop figures are sign-off's (``ir`` check, ``ir_drop_pct`` and ``ir_drop_mv``) in
-run r53, static with ideal sources at 135 points on the VDD straps and 130 on the VSS
+run r58, static with ideal sources at 135 points on the VDD straps and 130 on the VSS
 straps under the bumps' pads, with the activity of the full-load run. In the same run
-sign-off's power check reads 82.24 mW for the whole block at TT over the workload
-window, of which the macros take 53.40 mW (65%). The own check above reads 82.77 mW for
-the same activity, 0.6% more.
+sign-off's power check reads 77.10 mW for the whole block at TT over the workload
+window, of which the macros take 48.30 mW (63%). The own check above reads 77.63 mW for
+the same activity, 0.7% more.
 
 These power and drop figures are estimates. They rest on the specification's stated
 macro power and on typical-only macro views. Every macro counts as enabled, with its
@@ -552,7 +569,7 @@ Figures of the sign-off run
 ---------------------------
 
 Timing is measured by the sign-off command on the extracted wires with 5% OCV, one
-corner at a time, in run r53.
+corner at a time, in run r58.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +580,8 @@ corner at a time, in run r53.
      - FF
    * - Setup, functional mode
      - +36.1
-     - +171.7
-     - +233.1
+     - +172.7
+     - +235.5
    * - Hold, functional mode
      - +13.6
      - +10.8
@@ -588,7 +605,7 @@ corner at a time, in run r53.
    * - Mean clock arrival at the registers, ``fabric_clk``, SS / TT / FF
      - 239.8 / 177.2 / 142.2 ps
    * - Clock skew (sign-off's figure)
-     - 18.7 ps
+     - 18.6 ps
    * - Port skew, worst register against the mean arrival, ``core_clk`` / ``fabric_clk``
      - 9.0 / 4.7 ps (at most 45.45 / 62.5 ps)
    * - Clock slew, worst clock pin at TT
@@ -600,7 +617,7 @@ corner at a time, in run r53.
    * - Block figure
      - Value
    * - Placed cells
-     - 80,202
+     - 80,200
    * - Flops, every one in a scan chain
      - 12,596
    * - Lane rate on the reference warp (mirrored warp)
@@ -614,10 +631,10 @@ netlist and SPEF has not been run, so check hold across the boundary there.
 Known limits
 ------------
 
-* The block's hold margin at FF is 6.0 ps in run r53, against 7.0 ps in release 1.0.1
-  (its closing run r38). Setup at SS has 36.1 ps to spare and the worst drop 0.77
+* The block's hold margin at FF is 6.0 ps in run r58, against 7.0 ps in release 1.0.1
+  (its closing run r38). Setup at SS has 36.1 ps to spare in run r58, and the worst drop 0.81
   points, both more than in release 1.0.1 (14.1 ps and 0.38 points).
-* The block has 80,202 placed cells in run r53, against the specification's estimate
+* The block has 80,200 placed cells in run r58, against the specification's estimate
   of about 50,000. The second lane and the exact arithmetic of the coordinate
   generator account for most of the difference (*Mythen-GDC plan*, section "Two-lane
   build").
@@ -625,13 +642,14 @@ Known limits
   reference warp (0.7586 against 0.8, run r41), so three lanes are not offered.
 * Forced fill cycles take 5.4% of the reference warp (run r41) and are the largest
   remaining loss of throughput.
-* The vertex table's two SRAMs are clocked without a gate, so they draw their full
-  Liberty power even when the block is idle (see the table under Power).
+* The two ingress buffers and the fit engine's equation macro are clocked in many cycles
+  in which neither port is enabled, and draw their Liberty view's clock power then (see
+  Power).
 * Power, macro power and IR drop are estimates, for the reasons under Power.
 * Every corner's timing uses the macros' typical view with a doubled derate.
 * The GDS holds the macros as empty cells.
 * No capture test patterns exist, and ``scan_en`` switching is not timed.
-* Sign-off's mutant draw catches 26 of 30 in run r53, exactly its bar. Of the
+* Sign-off's mutant draw catches 26 of 30 in run r58, exactly its bar. Of the
   survivors, mutant 9 is proved equivalent at two lanes and mutant 22 is caught by
   the project's reset check. Mutant 25 is proved equivalent by the project's unit
   proof of the planner, while sign-off's own proof of it runs out of time. Mutant 1

@@ -427,7 +427,9 @@ The same run proves three control mutants equivalent and replaces them (94, 96 a
 here, with the test that now catches it or the reason that it cannot be caught. The
 numbers are those of the two-lane draw. Mutants 1, 25 and 102 are the survivors of
 release 1.0.1, under the same numbers. Their figures at 2 lanes below come from run r50
-on the RTL of commit 08d9f73, which later commits leave unchanged.
+on the RTL of commit 08d9f73, which later commits leave unchanged. On the patched copy of
+release 2.1, whose vertex table has the macro clock gates, the draw takes the same
+mutants and the same five survive (runs r57 and r58).
 
 .. list-table::
    :header-rows: 1

@@ -56,3 +56,5 @@ r54,3ca679c,sign-off,36.1,0.0,6.0,0,0,12468,80202,release run of 2.0: signoff ru
 r55,3ca679c,views,,,,,,,,timing views of the shift mode: make views and make views-check-bad on the layout of r53; 7 read-back sessions pass; shift and functional mean arc delays fall from slow to fast; functional views equal those of the closing run
 r56,53ff863 + working tree,eco,27.8,0.0,6.4,0,0,,80200,ECO gate cell choice: four ECO builds from the release 2.0 database before fill (ICGx4; ICGx5; ICGx6p67DC; ICGx8DC); ICGx4 and ICGx5 clock the vertex table macros 0.8 to 1.8 ps later at FF and fail make eco-arrivals; ICGx6p67DC taken (5.9 and 6.2 ps earlier at FF)
 r57,323acae + working tree,sign-off,36.1,0.0,6.0,0,0,12468,80200,first sign-off of the ECO layout: signoff run --record of signoff/mythen_gdc_eco.toml; SIGNOFF PASS (29 passed); frozen: 2 cells added; 4 removed; 0 moved; power 77.10 mW (82.24); macro gate arrivals 6 ps earlier at FF; same five mutant survivors
+r58,eb76f23,sign-off,36.1,0.0,6.0,0,0,12468,80200,closing run of release 2.1: make signoff from a clean clone; release 2.0 SIGNOFF PASS (29 passed) and ECO SIGNOFF PASS (30 passed; record 26 of 26); every own check and bad input on both layouts; both final DEFs equal to the working tree's; 106 min beside CI; a first closing run on 5f1b8b9 was stopped after CI failed its floorplan check
+r59,eb76f23,sign-off,36.1,0.0,6.0,0,0,12468,80200,release run of 2.1: signoff run --release of signoff/mythen_gdc_eco.toml on the ECO layout of r58; SIGNOFF PASS (30 passed; record 26 of 26); tag v2.1
