@@ -302,8 +302,9 @@ fails with the expected line.
      - a four-row L far smaller than the frozen core (``utilization_other_core.def``)
      - ``FAIL core_utilization: the DEF's core differs``
    * - ``check-bad-power-macro-pair``
-     - two ungated vertex table macros beside a gated bank (``power_macro_pair.*``), with
-       the ratio limits opened to 1
+     - two ungated vertex table macros beside a gated bank (``power_macro_pair.*``, its
+       parasitics written into the check folder by ``write_power_macro_pair_spef.py``),
+       with the ratio limits opened to 1
      - ``FAIL power_ratios ... u_vertex_table macros at idle 6.1... mW (at most 0.45)``
 
 Limits

@@ -94,10 +94,16 @@ comma := ,
 POWER_PAIR_LINE = FAIL power_ratios idle/full [0-9.]* (at most 1)$(comma) fit-only/full [0-9.]* (at most 1)$(comma) \
 	u_vertex_table macros at idle 6.1[0-9]* mW (at most 0.45)
 
-check-bad-power-macro-pair:
+POWER_PAIR_SPEF = $(CHECKS_DIR)/power_macro_pair.spef
+
+$(POWER_PAIR_SPEF): $(CHECK_CASES)/write_power_macro_pair_spef.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) $< $@
+
+check-bad-power-macro-pair: $(POWER_PAIR_SPEF)
 	$(call expect_failure,$(POWER_PAIR_LINE),tools/checks/power_activity.sh \
 	  $(CHECKS_DIR)/bad_power_macro_pair --netlist $(CHECK_CASES)/power_macro_pair.v \
-	  --spef $(CHECK_CASES)/power_macro_pair.spef --sdc $(CHECK_CASES)/power_ungated.sdc --top power_macro_pair \
+	  --spef $(POWER_PAIR_SPEF) --sdc $(CHECK_CASES)/power_ungated.sdc --top power_macro_pair \
 	  --rtl $(CHECK_CASES)/power_macro_pair.v --bench $(CHECK_CASES)/power_macro_pair_tb.sv \
 	  --bench-top power_macro_pair_tb --bench-inc --macros fakeram_256x64 --period-ns 0.909 \
 	  --idle-limit 1 --fit-limit 1 --unit-macros u_vertex_table --unit-macros-idle-mw $(VERTEX_TABLE_IDLE_MW))

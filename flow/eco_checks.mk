@@ -48,11 +48,16 @@ check-bad-macro-clock: $(GATE_RELEASE_WORK)/runs.done
 	  echo "FAIL check-bad-macro-clock: no FAIL line on the vertex table"; exit 1; }
 	@echo "PASS check-bad-macro-clock: the check failed the release 2.0 netlist, as it must"
 
-# Hand-written runs in which a vertex table macro takes one edge with its enable low
+# Hand-written runs in which a vertex table macro takes one edge with its enable low; their
+# testbench output (NAME.bench.txt) becomes each run's log in a copy of the case
 MACRO_CLOCK_BAD := $(ECO_CHECK_CASES)/macro_clock_bad
+MACRO_CLOCK_BAD_WORK := $(ECO_CHECKS_DIR)/macro_clock_bad_case
 check-bad-macro-clock-case:
-	@mkdir -p $(ECO_CHECKS_DIR)
-	@if python3 scripts/macro_clock_check.py --work $(MACRO_CLOCK_BAD) --out $(ECO_CHECKS_DIR)/macro_clock_bad \
+	@rm -rf $(MACRO_CLOCK_BAD_WORK)
+	@mkdir -p $(MACRO_CLOCK_BAD_WORK)
+	@cp $(MACRO_CLOCK_BAD)/* $(MACRO_CLOCK_BAD_WORK)/
+	@for output in $(MACRO_CLOCK_BAD_WORK)/*.bench.txt; do mv $$output $${output%.bench.txt}.log; done
+	@if python3 scripts/macro_clock_check.py --work $(MACRO_CLOCK_BAD_WORK) --out $(ECO_CHECKS_DIR)/macro_clock_bad \
 	    > $(ECO_CHECKS_DIR)/macro_clock_bad.log 2>&1; then \
 	  cat $(ECO_CHECKS_DIR)/macro_clock_bad.log; echo "FAIL check-bad-macro-clock-case: the bad runs passed"; exit 1; fi
 	@grep '^FAIL macro_clock: .*g_table\[0\].* in idle: 1 cycles' $(ECO_CHECKS_DIR)/macro_clock_bad.log || { \

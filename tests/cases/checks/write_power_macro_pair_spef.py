@@ -1,8 +1,13 @@
-*SPEF "IEEE 1481-1998"
+#!/usr/bin/env python3
+# Parasitics of the vertex table pair case
+
+import sys
+
+SPEF = """*SPEF "IEEE 1481-1998"
 *DESIGN "power_macro_pair"
 *DATE ""
 *VENDOR ""
-*PROGRAM ""
+*PROGRAM "tests/cases/checks/write_power_macro_pair_spef.py"
 *VERSION ""
 *DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
 *DIVIDER /
@@ -34,3 +39,14 @@ q O
 *CAP
 1 gclk 0.001
 *END
+"""
+
+
+def main(path):
+    with open(path, "w") as handle:
+        handle.write(SPEF)
+    print(f"wrote {path}")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1])
