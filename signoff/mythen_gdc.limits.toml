@@ -14,10 +14,11 @@ ir_drop_pct = 2.4
 # for each two-port macro. Sign-off adds these figures to the power of each macro's
 # Liberty view, which with its clock running at 1.1 GHz is already 3.09 mW for a bank
 # (2.69 pJ a cycle on the clock pin and 0.13 mW leakage), so a bank gets the remaining
-# 0.41 mW. The two-port macro's view gives about 6 mW from its two clock pins, above
-# the specification's 2.0 mW, so it has no entry (nothing is added) and its figure
-# stays pessimistic.
+# 0.41 mW. A two-port macro whose clock pins are gated can fall to its 0.129 mW of
+# leakage, so each gets 1.87 mW and never counts less than 2.0 mW. Where its clocks run
+# every cycle its view already gives about 6 mW, and the total stays pessimistic.
 macro_mw.fakeram_256x64 = 0.41
+macro_mw.fakeregfile_64x64 = 1.87
 
 [routing]
 top_layer = "M7"
