@@ -5,6 +5,7 @@ include tools/tools.mk
 
 FLOW := build/flow
 ECO := build/eco
+PORTS := build/ports
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # the design's defines (the lane count among them), as NAME=VALUE words for synthesis and the equivalence step
 export RTL_DEFINES := $(shell python3 -c "import json; d = json.load(open('design.json')).get('defines') or {}; print(' '.join(f'{k}={v}' for k, v in d.items()))")
@@ -173,10 +174,10 @@ report-hold: $(FLOW)/final/mythen_gdc.gds
 
 # hand-off views: GDS, abstract, netlist, parasitics, and a timing view and the constraints
 # of each mode at each corner, then each read back in fresh sessions
-# Release 2.1 hands off the ECO layout.
-VIEW_LAYOUT = $(ECO)/final
-VIEWS = $(ECO)/views
-VIEWS_WORK = $(ECO)/views_work
+# Release 2.2 hands off the port gate ECO's layout.
+VIEW_LAYOUT = $(PORTS)/final
+VIEWS = $(PORTS)/views
+VIEWS_WORK = $(PORTS)/views_work
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SETTINGS = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) LOAD_DB=$(VIEW_LAYOUT)/mythen_gdc.odb
@@ -219,7 +220,7 @@ views: $(VIEW_LAYOUT)/mythen_gdc.gds
 
 # the read-back on a copy of the views with the bad ones of tests/cases/views_bad in place,
 # which must fail with each line that the case expects
-VIEWS_BAD = $(ECO)/views_bad
+VIEWS_BAD = $(PORTS)/views_bad
 views-check-bad:
 	@test -f $(VIEWS)/mythen_gdc_slow.lib || (echo "views-check-bad: run make views first"; exit 1)
 	@rm -rf $(VIEWS_BAD) $(VIEWS_BAD)_work
@@ -237,14 +238,14 @@ views-check-bad:
 	@echo "views-check-bad: the read-back failed the bad views, as it must"
 
 # picture of the routed layout
-doc/layout.png: $(ECO)/final/mythen_gdc.gds flow/layout_picture.py
-	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(ECO)/final/picture.log 2>&1
-	@tail -1 $(ECO)/final/picture.log
+doc/layout.png: $(PORTS)/final/mythen_gdc.gds flow/layout_picture.py
+	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(PORTS)/final/picture.log 2>&1
+	@tail -1 $(PORTS)/final/picture.log
 
 # picture of the lanes, their window registers, the pixel output and its pins on the routed layout
-doc/lanes.png: $(ECO)/final/mythen_gdc.gds flow/lane_picture.py
-	PICTURE_DEF=$(abspath $(ECO)/final/mythen_gdc.def) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(ECO)/final/lanes.log 2>&1
-	@grep '^lanes:' $(ECO)/final/lanes.log
+doc/lanes.png: $(PORTS)/final/mythen_gdc.gds flow/lane_picture.py
+	PICTURE_DEF=$(abspath $(PORTS)/final/mythen_gdc.def) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(PORTS)/final/lanes.log 2>&1
+	@grep '^lanes:' $(PORTS)/final/lanes.log
 
 # layout picture
 $(FLOW)/place/place.png: $(FLOW)/place/place.def flow/picture.py
@@ -513,10 +514,13 @@ reset-x-bad:
 	@echo "reset-x-bad: the reset check failed the open delay line gate, as it must"
 
 # release 2.1: the vertex table's macro clock gates as an ECO on the routed layout of release 2.0
-# The RTL of release 2.0 stays as it is. The patches under eco/ are applied to a copy of rtl/,
-# whose synthesis is the equivalence reference of the ECO layout, and the ECO's stages start
-# from the flow's routed layout before fill.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The RTL of release 2.0 stays as it is. The patches that the release's list names are applied,
+# in the list's order, to a copy of rtl/ of its own, whose synthesis is the equivalence
+# reference of the ECO layout, and the ECO's stages start from the flow's routed layout before fill.
+# patch_list FILE: the patches that a release's list names, in its order
+patch_list = $(addprefix eco/,$(shell sed -e 's/#.*//' $(1)))
+ECO_PATCH_LIST := eco/release_2.1.patches
+ECO_PATCHES := $(call patch_list,$(ECO_PATCH_LIST))
 ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
 ECO_PATCHED_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
 ECO_SIGNOFF_CONFIG := signoff/mythen_gdc_eco.toml
@@ -524,7 +528,7 @@ ECO_SETTINGS := $(ROUTE_SETTINGS)|GATE_ECO_[A-Z_]*
 
 # the patched copy of the RTL, and a design description that names it
 $(ECO)/src/inputs.sha: FORCE
-	$(call refresh_hash,$@,$(RTL_FILES) $(ECO_PATCHES) design.json,)
+	$(call refresh_hash,$@,$(RTL_FILES) $(ECO_PATCH_LIST) $(ECO_PATCHES) design.json,)
 
 $(ECO)/design.json: $(ECO)/src/inputs.sha
 	@rm -rf $(ECO)/src/rtl
@@ -630,6 +634,9 @@ eco-arrivals-bad:
 # gate-level checks of the ECO: macro clock edges and the outputs against release 2.0
 -include flow/eco_checks.mk
 
+# release 2.2: the two-port macros' port gates, an ECO on the routed layout of release 2.1
+-include flow/ports.mk
+
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
 FINAL_NETLIST := $(FLOW)/final/mythen_gdc.v
@@ -672,15 +679,17 @@ checks-eco: $(ECO)/final/mythen_gdc.gds
 eco-bench: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only lock,design,bench -j $(NUM_CORES) --out $(ECO)/signoff_bench
 
-# From a clean checkout to both layouts, then in two lanes side by side: the sign-off of
-# release 2.0 and then of the ECO, and every own check with its bad input, the ECO's clock
-# arrivals, pictures and hand-off views. The two sign-offs run one after the other, since
-# together they would need more memory than the machine has. Each lane goes on past a failure.
-SIGNOFF_FIRST := final eco-final eco-synth
-SIGNOFF_LANE_A := signoff-run signoff-run-eco
-SIGNOFF_LANE_B := equivalence-final checks checks-bad-inputs reset-x eco-arrivals eco-arrivals-bad equivalence-eco checks-eco \
-	check-macro-clock check-bad-macro-clock check-bad-macro-clock-case eco-bench-compare eco-bench-compare-bad \
-	reset-x-eco doc/layout.png doc/lanes.png views views-check-bad
+# From a clean checkout to the layouts of releases 2.0, 2.1 and 2.2, then in two lanes side
+# by side: the whole sign-off of release 2.2, and every own check of its layout with its bad
+# input, the comparison of the release 2.0 and 2.1 layouts with those of their tag, the
+# arrival and slack tables, pictures and hand-off views. Releases 2.0 and 2.1 are signed off
+# at their tags: the limits now add a figure to each two-port macro, so their power rises
+# here and their configurations are not run. Each lane goes on past a failure.
+SIGNOFF_FIRST := final eco-final ports-final ports-synth
+SIGNOFF_LANE_A := signoff-run-ports
+SIGNOFF_LANE_B := release-layouts release-layouts-bad equivalence-ports reset-x reset-x-ports ports-arrivals ports-arrivals-bad \
+	checks-ports checks-bad-inputs check-macro-clock-ports check-bad-macro-clock-ports check-bad-macro-clock-ports-case \
+	ports-bench-compare ports-bench-compare-bad check-bad-power-ingress-pair doc/layout.png doc/lanes.png views views-check-bad
 SIGNOFF_LANES := build/signoff_lanes
 SIGNOFF_CHECK_CORES ?= 4
 signoff:
@@ -702,7 +711,7 @@ signoff:
 	lane a $(NUM_CORES) $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_B) & wait; \
 	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log; \
 	failed=$$(sed -n 's/^signoff: failed: //p' $(SIGNOFF_LANES)/*.log | tr '\n' ' '); \
-	for log in $(FLOW)/signoff.log $(ECO)/signoff.log; do \
+	for log in $(PORTS)/signoff.log; do \
 	  echo "signoff: $$log: $$(grep -h '^SIGNOFF ' $$log 2>/dev/null || echo no verdict)"; \
 	  grep -q '^SIGNOFF PASS' $$log 2>/dev/null || failed="$$failed verdict($$log)"; \
 	done; \
@@ -710,7 +719,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench eco-bench unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
+TEST_STEPS := bench eco-bench ports-bench unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
