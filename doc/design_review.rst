@@ -356,3 +356,79 @@ shift gave no failing case. Findings E1 to E4 are serious, E5a and E5b minor.
      - Minor
      - The arrivals of every other sink of each tapped net are listed before and after
      - ``make eco-arrivals``: up to 2.7 ps later at SS and 2.3 ps at FF (r57)
+
+Two-port macro port gates
+-------------------------
+
+The plan's section *Two-port macro port gates (release 2.2)* was set against the
+requirements, the limits and the routed layout of release 2.1 before the ECO was
+written. The gates change no read and no write: the macro model keeps its read data on
+an edge with the read enable low and writes nothing with the write enable low, and in
+shift the gates pass every edge while the wrapper holds both enables low. Finding F1 is
+serious, F2 to F4 moderate and F5 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With its clock pins gated, an ingress buffer draws 0.129 mW of leakage and
+       2 x 2.96 mW x 0.0123 of clock power at full load (1,632 enabled cycles of
+       132,176 in r57), about 0.20 mW. The limits added nothing to a two-port macro,
+       since ungated its view gave about 6 mW, so sign-off's drop at
+       ``u_ingress.g_buffer[1]``, the worst VDD point of r58, would be computed with a
+       tenth of the specification's 2.0 mW. The plan's full-load target of 65.0 mW had
+       no addition in it
+     - Serious
+     - The limits add 1.87 mW (2.0 mW less the leakage) to every two-port macro. The
+       full-load target is at most 70.0 mW with the addition (about 67.9 mW expected),
+       and the macros' Liberty power stands in rows of its own
+     - Sign-off's power and ir checks on the release 2.2 layout with the new limits;
+       the power table by activity (``make checks-ports``)
+   * - F2
+     - Make applied every ``eco/*.patch`` to one copy that release 2.1's synthesis,
+       equivalence, reset check and sign-off read. With the two-port patch added,
+       release 2.1's reference would hold six gates that its layout lacks, and sorted
+       by name the two-port patch would be applied first
+     - Moderate
+     - Each ECO release has its own patch list (``eco/release_2.1.patches``,
+       ``eco/release_2.2.patches``), applied in the list's order to a copy of its own
+       in a build folder of its own (``build/eco``, ``build/ports``)
+     - The closing run's comparison of the release 2.0 and 2.1 final DEFs with those
+       built from the tag ``v2.1`` (``make release-layouts``); ``make
+       equivalence-ports`` and sign-off's equiv and rtl checks against the twice-patched
+       copy
+   * - F3
+     - A gate's enable slack is about the chip enable pin's slack plus the macro's
+       enable setup (about 50 ps) less the gate's setup (60 to 90 ps at SS) and its
+       delay (about 41 ps). A rule on the pin's slack sent ports with 31 to 60 ps of
+       gate slack to the fallback, and the fallback flop, a new scan sink, would be left
+       off every chain by an ECO that adds only gates and buffers
+     - Moderate
+     - A trial build times every gate enable at SS directly against the ECO's floor of
+       +31.1 ps. A port below it after sizing in place takes its enable from a scan flop
+       that holds it a cycle ahead, which the ECO stitches into a chain and lists as a
+       new sink
+     - The enable slack table (``make ports-arrivals``), which fails below the floor;
+       sign-off's slack; the scan shift checks on the release 2.2 layout
+   * - F4
+     - The eight tile cache banks draw 24.94 mW in r58's full-load window, about
+       3.12 mW each, so they are clocked in nearly every cycle of it with the enable low
+       in about 22% (r57). Port gates would save about 5.3 mW, not under 1 mW, and the
+       bank read is not among the ten worst setup ends of r53
+     - Moderate
+     - The plan states 5.3 mW and leaves the banks to a later job, to be decided from
+       the slack of the bank read and bank enable paths that this ECO records
+     - The bank slack table at SS (``make ports-arrivals``)
+   * - F5
+     - As placed, the two-port macros' clock pins face east, not west. The ingress
+       buffers' write enable comes from registers (``input_pop``), not from the packet
+       port
+     - Minor
+     - The plan names no side and names the registers
+     - The ECO finds each clock pin by query from the macro (``flow/port_eco/gate.tcl``)

@@ -66,3 +66,13 @@ export ROUTE_SETUP_FLOOR = -18
 # the macro's 25 fF clock pin in about 35 ps at FF, against about 39 ps for the chain.
 export GATE_ECO_CELL = ICGx6p67DC_ASAP7_75t_L
 export GATE_ECO_TAP_LEVEL = 2
+
+# release 2.2: a clock gate for each port of the three two-port macros, an ECO on the routed
+# layout of release 2.1. Each gate replaces the buffers that clocked only its macro and takes
+# its clock from the net above them. The cell is chosen from the arrival table of the kit's
+# strong gates (run record of the port gate cell).
+export PORT_ECO_CELL = ICGx8DC_ASAP7_75t_L
+export PORT_ECO_TAP_UP = u_ingress=1
+# The ECO's setup floor at SS: 5 ps below release 2.1's worst setup (+36.1 ps, run r58).
+# Every gate enable, and the read path and input pins of each gated macro, keep it.
+export PORT_ECO_SETUP_FLOOR = 31.1
