@@ -260,6 +260,82 @@ release 2.0 netlist, whose vertex table macros take every edge
 (``eco-bench-compare-bad``), and the arrival tables of an ECO build with an ``ICGx4``
 gate, which clocks both macros late at FF (``eco-arrivals-bad``).
 
+Checks of the release 2.2 ECO
+-----------------------------
+
+The port gate layout (``build/ports/final``) runs every check of release 2.1 with ``make
+checks-ports``, in which ``check-power-ports`` takes the place of ``check-power-eco``. Its
+power table gives the ingress pair, the equation macro, the vertex table pair and the
+eight tile cache banks rows of their own, each as Liberty power and as sign-off counts
+it, and fails when the ingress pair's Liberty power exceeds 0.6 mW at full load or
+fit-only (the pair's 0.26 mW of leakage and the clock power of its enabled cycles) or the
+vertex table pair's exceeds 0.45 mW at idle. ``make check-power-ports-before`` writes the
+same table for release 2.1's layout, which must fail the ingress limit. The checks that
+concern the port gates alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Measures
+     - Bar
+   * - ``ports-arrivals``
+     - ``port_arrivals.py`` on ``flow/port_eco/arrivals.tcl``
+     - Clock arrival at each of the six two-port clock pins and at the other sinks of
+       each tap, the macros' read path and input pin slack, each gate's enable slack,
+       and the tile cache banks' read path and enable slack, at SS and FF, each corner
+       in a session of its own, on release 2.1 and on release 2.2
+     - no pin clocked later at FF; gate enables, read paths and input pins at least
+       +31.1 ps at SS
+   * - ``check-macro-clock-ports``
+     - ``macro_clock_check.py --pins``
+     - Cycles in which each gated clock pin (the two vertex table pins and the six
+       two-port pins) takes an edge with its own port's enable low (``ren_in`` for
+       ``rclk``, ``wen_in`` for ``wclk``), in the workload, fit-only and idle runs on the
+       routed netlist
+     - none
+   * - ``ports-bench-compare``
+     - ``bench_compare.py``
+     - Every output beat, figure and end cycle of the twelve testbench runs on the
+       release 2.1 and 2.2 copies of the RTL, and of the three gate-level runs on both
+       netlists
+     - equal
+   * - ``equivalence-ports``
+     - the equivalence checker
+     - The release 2.2 final netlist against the twice-patched RTL
+     - proved
+   * - ``release-layouts``
+     - ``sha256sum``
+     - The final DEFs of releases 2.0 and 2.1, rebuilt on the main line, against those of
+       a clean build of the tag ``v2.1`` (``signoff/reports/release_layouts.sha256``)
+     - equal
+   * - ``mutant-survivor-18``
+     - ``bench_compare.py``
+     - The twelve testbench runs of the twice-patched RTL with sign-off's mutant 18 in
+       place, against those without it
+     - equal
+
+Their bad inputs are the release 2.1 netlist, whose six two-port pins take every edge
+(``check-bad-macro-clock-ports``), hand-written runs with one stray edge on the equation
+macro's write pin (``check-bad-macro-clock-ports-case``), the bad beat files of release
+2.1 (``ports-bench-compare-bad``), the arrival tables of a build with ``ICGx6p67DC``
+gates, which clocks three ingress pins late at FF (``ports-arrivals-bad``), a small
+netlist with two ungated two-port macros under ``u_ingress``
+(``check-bad-power-ingress-pair``), a hash list with one hash changed
+(``release-layouts-bad``), and the equation macro's read gate closed for good
+(``mutant-survivor-18-bad``).
+
+Mutant 18 of sign-off's draw on release 2.2 inverts the test enable of the equation
+macro's read gate. In the functional mode the gate then passes every edge, and the macro
+takes edges on its read clock pin in cycles in which its read enable is low, where it
+keeps its read data. No output changes. Sign-off's proof cuts the macro out and counts
+its clock pin as an output, so the mutant is neither proved nor set aside, and the draw
+catches 25 of 30, one below the bar. The item stands in ``tb/pending`` as a tool row, and
+``make mutant-survivor-18`` stands in for the proof: every beat, figure and end cycle of
+the twelve runs is equal with and without the mutant. That is a simulation of the
+testbench's runs, not a proof over all inputs.
+
 Bad inputs
 ----------
 

@@ -108,6 +108,50 @@ bind {model} gdc_clock_probe_{model} u_clock_probe (
 );
 """
 
+# One probe for each macro model that writes each clock pin's edges with that pin's own enables
+PROBE_PINS = """
+module gdc_clock_probe_{model} (
+{ports}
+);
+
+  int number;
+
+  initial begin
+    number = gdc_clock_probe_files::next_macro;
+    gdc_clock_probe_files::next_macro = number + 1;
+    if (gdc_clock_probe_files::open_edges() != 0) begin
+      $fdisplay(gdc_clock_probe_files::edges, "macro %0d %m", number);
+    end
+  end
+{blocks}
+endmodule
+
+bind {model} gdc_clock_probe_{model} u_clock_probe (
+{connections}
+);
+"""
+
+PROBE_PIN = """
+  bit written_{clock};
+
+  always @(posedge {clock}) begin
+    if (gdc_clock_probe_files::edges != 0) begin
+      $fdisplay(gdc_clock_probe_files::edges, "%0d {clock} %0.3f %b", number, $realtime, {{{enables}}});
+    end
+    written_{clock} = 1;
+  end
+
+  always @(negedge {clock}) begin
+    written_{clock} = 0;
+  end
+
+  final begin
+    if ({clock} === 1'b1 && !written_{clock} && gdc_clock_probe_files::edges != 0) begin
+      $fdisplay(gdc_clock_probe_files::edges, "%0d {clock} %0.3f %b", number, $realtime, {{{enables}}});
+    end
+  end
+"""
+
 
 def fail(message):
     print(f"FAIL macro_clock: {message}")
@@ -115,7 +159,8 @@ def fail(message):
 
 
 # Clock and enable pins of a behavioural macro model: every clock of an always block, and
-# the input that every condition in that block requires to be high
+# the input that every condition in that block requires to be high, for the model and for
+# each clock pin alone
 def model_pins(path):
     text = re.sub(r"//[^\n]*", "", open(path).read())
     header = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);", text, re.S)
@@ -124,6 +169,7 @@ def model_pins(path):
     inputs = set(re.findall(r"\binput\s+(?:logic|wire)?\s*(\w+)\s*[,)]?", header.group(2) + ")"))
     clocks = []
     enables = []
+    ports = {}
     for block in re.finditer(r"always(?:_ff)?\s*@\s*\(\s*posedge\s+(\w+)\s*\)(.*?)\bend\s*(?=always|endmodule)",
                              text, re.S):
         clock = block.group(1)
@@ -141,15 +187,25 @@ def model_pins(path):
             raise ValueError(f"{path}: no enable that every access on {clock} needs")
         clocks.append(clock)
         enables += sorted(required - set(enables))
+        port = ports.setdefault(clock, [])
+        port += sorted(required - set(port))
     if not clocks:
         raise ValueError(f"{path}: no clocked block")
-    return header.group(1), clocks, enables
+    return header.group(1), clocks, enables, ports
 
 
-def write_probes(path, models, design):
+def write_probes(path, models, design, by_pin=False):
     text = PROBE_HEAD.replace("{top}", design["top"]).replace("{clock}", design["clocks"][0]["port"])
-    for model, (clocks, enables) in models.items():
+    for model, (clocks, enables, ports) in models.items():
         pins = clocks + enables
+        if by_pin:
+            pins = list(dict.fromkeys(clocks + enables))
+            text += PROBE_PINS.format(
+                model=model,
+                ports=",\n".join(f"  input logic {pin}" for pin in pins),
+                blocks="".join(PROBE_PIN.format(clock=clock, enables=", ".join(ports[clock])) for clock in ports),
+                connections=",\n".join(f"  .{pin}({pin})" for pin in pins))
+            continue
         text += PROBE_MACRO.format(
             model=model,
             ports=",\n".join(f"  input logic {pin}" for pin in pins),
@@ -166,7 +222,7 @@ def write_probes(path, models, design):
 def netlist_macros(netlist, models):
     text = open(netlist).read()
     found = {}
-    for model, (clocks, enables) in models.items():
+    for model, (clocks, enables, _) in models.items():
         for match in re.finditer(rf"^\s*{model}\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
             name = match.group(1).lstrip("\\")
             for pin in clocks + enables:
@@ -191,9 +247,13 @@ def prepare(args):
     model_files = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
     try:
         for path in model_files:
-            model, clocks, enables = model_pins(path)
-            models[model] = (clocks, enables)
-            print(f"{model}: clocks {', '.join(clocks)}, enables {', '.join(enables)}")
+            model, clocks, enables, ports = model_pins(path)
+            models[model] = (clocks, enables, ports)
+            if args.pins:
+                print(f"{model}: " + ", ".join(f"clock {clock} with enable {', '.join(ports[clock])}"
+                                               for clock in ports))
+            else:
+                print(f"{model}: clocks {', '.join(clocks)}, enables {', '.join(enables)}")
         macros = netlist_macros(args.netlist, models)
     except ValueError as error:
         fail(str(error))
@@ -206,13 +266,27 @@ def prepare(args):
     with open(os.path.join(work, "macros.txt"), "w") as handle:
         handle.write("".join(f"{name} {model}\n" for name, model in sorted(macros.items())))
 
+    # Each clock pin with its own enables, and whether the check judges it
+    if args.pins:
+        unknown = [name for name in args.checked if name not in macros]
+        if unknown:
+            fail(f"checked macros not in {args.netlist}: {', '.join(unknown)}")
+        with open(os.path.join(work, "pins.txt"), "w") as handle:
+            for name, model in sorted(macros.items()):
+                ports = models[model][2]
+                for clock in ports:
+                    handle.write(f"{name} {clock} {','.join(ports[clock])} "
+                                 f"{'checked' if name in args.checked else 'listed'}\n")
+        print(f"{sum(len(models[macros[name]][2]) for name in args.checked)} clock pins of "
+              f"{len(args.checked)} macros checked, each against its own enable")
+
     # Probes, file list and runs
     try:
         cells = write_cell_models(args.cell_models, os.path.join(work, "cells"))
     except ReadError as error:
         fail(str(error))
     probes = os.path.join(work, "clock_probes.sv")
-    write_probes(probes, models, design)
+    write_probes(probes, models, design, args.pins)
     beat_probe = os.path.join(work, "beat_probe.sv")
     bench_compare.write_probe(beat_probe, design)
     bench = [os.path.join(ROOT, f) for f in design["bench"]["files"]]
@@ -233,8 +307,9 @@ def picoseconds(text):
     return round(float(text) * 1000)
 
 
-# Cycles of one run: core clock edges, and each macro's edges with the enable low or unknown
-def read_run(work, name, window):
+# Cycles of one run: core clock edges, and each macro's edges with the enable low or unknown,
+# or with pins given (macro to its clock pins), each pin's edges with its own enable
+def read_run(work, name, window, pins=None):
     log = os.path.join(work, f"{name}.log")
     edges = os.path.join(work, f"{name}.edges")
     status = os.path.join(work, f"{name}.status")
@@ -276,7 +351,15 @@ def read_run(work, name, window):
                     if not match:
                         return f"{name}: {edges}:{number}: probe path not understood: {path}"
                     names[int(words[1])] = match.group(1)
-                elif len(words) == 3 and re.fullmatch(r"[01xz]+", words[2]):
+                elif pins is not None and len(words) == 4 and re.fullmatch(r"[01xz]+", words[3]):
+                    enables = words[3]
+                    state = "unknown" if re.search(r"[xz]", enables) else "low" if "1" not in enables else "high"
+                    seen = cycles.setdefault((int(words[0]), words[1]), {})
+                    time = picoseconds(words[2])
+                    if time in seen:
+                        return f"{name}: {edges}:{number}: a second edge of {words[0]} {words[1]} at one time"
+                    seen[time] = state
+                elif pins is None and len(words) == 3 and re.fullmatch(r"[01xz]+", words[2]):
                     enables = words[2]
                     state = "unknown" if re.search(r"[xz]", enables) else "low" if "1" not in enables else "high"
                     seen = cycles.setdefault(int(words[0]), {})
@@ -290,9 +373,13 @@ def read_run(work, name, window):
                 return f"{name}: {edges}:{number}: line not understood: {line.strip()}"
     if not clock:
         return f"{name}: no core clock edge in {edges}"
-    unnamed = set(cycles) - set(names)
+    unnamed = {key[0] if pins is not None else key for key in cycles} - set(names)
     if unnamed:
         return f"{name}: edges of unnamed probes {sorted(unnamed)} in {edges}"
+    if pins is not None:
+        for number, pin in cycles:
+            if pin not in pins.get(names[number], []):
+                return f"{name}: edges on {names[number]}/{pin}, which pins.txt does not list"
 
     # The window takes edges after its start up to and including its end, as the power check does
     last = clock[-1]
@@ -301,13 +388,15 @@ def read_run(work, name, window):
     spans = {"run": (released, last), "window": (start, end)}
     rows = {}
     for number, macro in names.items():
-        seen = cycles.get(number, {})
-        row = {}
-        for span, (low, high) in spans.items():
-            inside = [state for time, state in seen.items() if low < time <= high]
-            row[span] = (sum(1 for t in clock if low < t <= high), len(inside),
-                         inside.count("low"), inside.count("unknown"))
-        rows[macro] = row
+        keys = [(macro, number)] if pins is None else [((macro, pin), (number, pin)) for pin in pins.get(macro, [])]
+        for row_key, key in keys:
+            seen = cycles.get(key, {})
+            row = {}
+            for span, (low, high) in spans.items():
+                inside = [state for time, state in seen.items() if low < time <= high]
+                row[span] = (sum(1 for t in clock if low < t <= high), len(inside),
+                             inside.count("low"), inside.count("unknown"))
+            rows[row_key] = row
     return {"rows": rows, "window": (start, end), "released": released, "last": last}
 
 
@@ -383,12 +472,113 @@ def check(args):
     return 0
 
 
+# Each clock pin against its own port's enable
+def check_pins(args):
+    work = os.path.abspath(args.work)
+    listed = os.path.join(work, "macros.txt")
+    pin_list = os.path.join(work, "pins.txt")
+    for path in (listed, pin_list):
+        if not os.path.isfile(path):
+            fail(f"{path}: no such file; prepare the runs with --pins first")
+    expected = dict(line.split() for line in open(listed) if line.strip())
+    pins = {}
+    enables = {}
+    checked = []
+    for number, line in enumerate(open(pin_list), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 4 or words[3] not in ("checked", "listed") or words[0] not in expected:
+            fail(f"{pin_list}:{number}: line not understood: {line.strip()}")
+        macro, pin, enable, judged = words
+        pins.setdefault(macro, []).append(pin)
+        enables[(macro, pin)] = enable
+        if judged == "checked":
+            checked.append((macro, pin))
+    if not checked:
+        fail(f"no checked clock pin in {pin_list}")
+    source = os.path.join(work, "source.txt")
+    label = open(source).read().strip() if os.path.isfile(source) else work
+    print(f"clock pin edges of {label}")
+
+    results = {}
+    for name, _, window in RUNS:
+        result = read_run(work, name, window, pins)
+        if isinstance(result, str):
+            fail(result)
+        seen = {macro for macro, _ in result["rows"]}
+        if seen != set(expected):
+            fail(f"{name}: probes on {len(seen)} macros, {len(expected)} in the netlist: "
+                 f"{', '.join(sorted(seen ^ set(expected)))}")
+        results[name] = result
+        print(f"  {name}: resets released at {result['released'] / 1000:.3f} ns, last edge at "
+              f"{result['last'] / 1000:.3f} ns, window {window} from {result['window'][0] / 1000:.3f} "
+              f"to {result['window'][1] / 1000:.3f} ns")
+
+    # Table, one line per clock pin and run
+    heads = ["Clock pin", "Enable", "Run", "Cycles", "Clocked", "Enable low", "Window cycles", "Clocked in window",
+             "Enable low in window", "Checked"]
+    lines = []
+    faults = {}
+    for key in sorted(enables):
+        for name, _, _ in RUNS:
+            row = results[name]["rows"][key]
+            lines.append([f"{key[0]}/{key[1]}", enables[key], name, *(str(v) for v in row["run"][:3]),
+                          *(str(v) for v in row["window"][:3]), "yes" if key in checked else "no"])
+            unknown = row["run"][3]
+            if unknown:
+                lines[-1][5] += f" (+{unknown} unknown)"
+            if key in checked and (row["run"][2] or unknown):
+                faults.setdefault(key, []).append(f"{name} {row['run'][2]}"
+                                                  + (f" (+{unknown} unknown)" if unknown else ""))
+    widths = [max(len(heads[k]), *(len(line[k]) for line in lines)) for k in range(len(heads))]
+    text = ["  ".join(h.ljust(w) for h, w in zip(heads, widths))]
+    text += ["  ".join(v.ljust(w) if k < 3 or k == 9 else v.rjust(w) for k, (v, w) in enumerate(zip(line, widths)))
+             for line in lines]
+    print("\n".join(text))
+    out = os.path.abspath(args.out or work)
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "macro_clock.txt"), "w") as handle:
+        handle.write(f"clock pin edges of {label}\n" + "\n".join(text) + "\n")
+
+    # The same table for the documents
+    rst = [f".. Generated by scripts/macro_clock_check.py from the gate-level runs of the {label}", "",
+           ".. list-table:: Clock pin edges after the resets' release, and inside the power window",
+           "   :header-rows: 1", ""]
+    rst += ["   * - " + heads[0], *(f"     - {h}" for h in heads[1:])]
+    for line in lines:
+        rst += [f"   * - ``{line[0]}``", f"     - ``{line[1]}``", *(f"     - {v}" for v in line[2:])]
+    with open(os.path.join(out, "macro_clock.rst"), "w") as handle:
+        handle.write("\n".join(rst) + "\n")
+    print(f"wrote {out}/macro_clock.txt and macro_clock.rst")
+
+    # Verdict of each checked pin, then of the whole
+    runs = ", ".join(r[0] for r in RUNS)
+    for key in checked:
+        pin = f"{key[0]}/{key[1]} ({enables[key]})"
+        if key in faults:
+            print(f"  FAIL {pin}: clocked with {enables[key]} low in {', '.join(faults[key])} cycles")
+        else:
+            print(f"  PASS {pin}: never clocked with {enables[key]} low")
+    macros = len({macro for macro, _ in checked})
+    if faults:
+        fail(f"{len(faults)} of {len(checked)} checked clock pins are clocked with their own enable low: "
+             f"{', '.join(f'{macro}/{pin}' for macro, pin in checked if (macro, pin) in faults)}")
+    print(f"PASS macro_clock: the {len(checked)} checked clock pins of {macros} macros are never clocked with "
+          f"their own enable low in {runs}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--prepare", action="store_true", help="write the probes, file list and runs, and stop")
     parser.add_argument("--netlist", help="routed netlist, with --prepare")
     parser.add_argument("--out", help="folder of the tables, default the work folder")
+    parser.add_argument("--pins", action="store_true",
+                        help="probe and check each clock pin against its own port's enable")
+    parser.add_argument("--checked", nargs="+", default=[],
+                        help="with --pins and --prepare: macro instances whose clock pins are checked")
     parser.add_argument("--cell-models",
                         default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                              "platforms", "asap7", "verilog", "stdcell"))
@@ -396,9 +586,11 @@ def main():
     if args.prepare:
         if not args.netlist:
             fail("--prepare needs --netlist")
+        if args.pins and not args.checked:
+            fail("--pins needs --checked")
         args.netlist = os.path.abspath(args.netlist)
         return prepare(args)
-    return check(args)
+    return check_pins(args) if args.pins else check(args)
 
 
 if __name__ == "__main__":

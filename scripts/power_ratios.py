@@ -517,6 +517,10 @@ def main():
     parser.add_argument("--unit-macros", default=UNIT_MACROS, help="hierarchy whose macros get rows of their own")
     parser.add_argument("--unit-macros-idle-mw", type=float,
                         help="limit on the Liberty power of those macros in the idle run")
+    parser.add_argument("--macro-group", action="append", default=[], metavar="HIERARCHY",
+                        help="macros under this hierarchy get rows of their own, in place of the rows by master")
+    parser.add_argument("--group-limit-mw", nargs=3, action="append", default=[], metavar=("HIERARCHY", "RUN", "MW"),
+                        help="limit on the Liberty power of a group's macros in one run")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="percent of pins")
     parser.add_argument("--cell-models", default=os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
@@ -533,6 +537,16 @@ def main():
     if len(runs) != 3:
         fail("three runs are needed: full load, fit-only and idle")
     args.scope = args.scope or f"TOP/{args.bench_top}/dut"
+    group_limits = []
+    for hierarchy, run, limit in args.group_limit_mw:
+        if hierarchy not in args.macro_group:
+            fail(f"--group-limit-mw {hierarchy}: no --macro-group {hierarchy}")
+        if run not in [r[0] for r in runs]:
+            fail(f"--group-limit-mw {hierarchy} {run}: no such run")
+        try:
+            group_limits.append((hierarchy, run, float(limit)))
+        except ValueError:
+            fail(f"--group-limit-mw {hierarchy} {run} {limit}: the limit is not a number")
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
 
@@ -667,16 +681,39 @@ def main():
         lines.append(f"power_unit_macros_idle {args.unit_macros} {unit_idle:.3f} mW against {unit_limit:g} "
                      f"{'met' if unit_ok else 'missed'}")
         unit_part = f"{args.unit_macros} macros at idle {unit_idle:.3f} mW (at most {unit_limit:g}), "
-    verdict = "PASS" if idle_ok and fit_ok and unit_ok and not bench else "FAIL"
+
+    # Each group holds macros of its own, and its Liberty power stays within its limits
+    placed = {}
+    for hierarchy in args.macro_group:
+        members = unit_instances(results[runs[0][0]], hierarchy)
+        if not members:
+            fail(f"no macro under {hierarchy}, so it can't have rows of its own")
+        for instance in members:
+            if instance[0] in placed:
+                fail(f"{instance[0]} lies under both {placed[instance[0]]} and {hierarchy}")
+            placed[instance[0]] = hierarchy
+    group_ok = True
+    group_part = ""
+    for hierarchy, run, limit in group_limits:
+        power = sum(instance[4] for instance in unit_instances(results[run], hierarchy)) * 1e3
+        within = power <= limit
+        group_ok = group_ok and within
+        lines.append(f"power_group_macros {hierarchy} {run} {power:.3f} mW against {limit:g} "
+                     f"{'met' if within else 'missed'}")
+        group_part += f"{hierarchy} macros at {run} {power:.3f} mW (at most {limit:g}), "
+    verdict = "PASS" if idle_ok and fit_ok and unit_ok and group_ok and not bench else "FAIL"
     lines += [*[f"not counted: {note}" for note in bench],
               f"{verdict} power_ratios idle/full {idle_ratio:.3f} (at most {args.idle_limit:g}), "
-              f"fit-only/full {fit_ratio:.3f} (at most {args.fit_limit:g}), {unit_part}"
+              f"fit-only/full {fit_ratio:.3f} (at most {args.fit_limit:g}), {unit_part}{group_part}"
               f"full load {full * 1e3:.3f} mW of standard cells at {args.corner}"
               f"{', bench failed' if bench else ''}"]
 
     # Write the tables, then the verdict
     limits = {runs[1][0]: args.fit_limit, runs[2][0]: args.idle_limit}
-    rows = table_rows(runs, results, limits, args.macro_mw, args.unit_macros, unit_limit)
+    if args.macro_group:
+        rows = group_rows(runs, results, limits, args.macro_mw, args.macro_group, group_limits)
+    else:
+        rows = table_rows(runs, results, limits, args.macro_mw, args.unit_macros, unit_limit)
     text, text_file, rst_file = write_tables(rows, runs, results, args, work, lines)
     print("\n".join(text))
     print(f"wrote {text_file} and {rst_file}")
@@ -822,6 +859,38 @@ def table_rows(runs, results, limits, macro_mw, unit, unit_limit):
     rows.append(("Block as sign-off counts it (mW)",
                  [milliwatts(results[n]["cells"] + c) for n, c in zip(names, counted)]))
     return rows
+
+
+# Rows of the activity table with the macros by group: each group's Liberty power, and that
+# power with its masters' added figures, then the same for the macros of no group
+def group_rows(runs, results, limits, macro_mw, groups, group_limits):
+    rows = table_rows(runs, results, limits, macro_mw, None, None)
+    rows = [row for row in rows if not row[0].startswith(tuple(results[runs[0][0]]["macros"]))]
+    cells = rows.index(next(row for row in rows if row[0] == "Macros as sign-off counts them (mW)"))
+    names = [r[0] for r in runs]
+    grouped = []
+    for hierarchy in groups + [None]:
+        if hierarchy is None:
+            chosen = lambda name: not any(in_unit(name, group) for group in groups)
+            label = "Other macros"
+        else:
+            chosen = lambda name, group=hierarchy: in_unit(name, group)
+            label = f"Macros under {hierarchy}"
+        masters = {master: sum(1 for i in instances if chosen(i[0]))
+                   for master, instances in results[names[0]]["macros"].items()}
+        masters = {master: count for master, count in masters.items() if count}
+        if not masters:
+            continue
+        label += " (" + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())) + ")"
+        views = [sum(i[4] for master in masters for i in results[n]["macros"][master] if chosen(i[0])) for n in names]
+        added = sum(count * macro_mw[master] for master, count in masters.items()) * 1e-3
+        shown = [milliwatts(v) for v in views]
+        for limited, run, limit in group_limits:
+            if limited == hierarchy:
+                shown[names.index(run)] += f" (at most {limit:g})"
+        grouped.append((f"{label}, Liberty view (mW)", shown))
+        grouped.append((f"{label}, as sign-off counts them (mW)", [milliwatts(v + added) for v in views]))
+    return rows[:cells] + grouped + rows[cells:]
 
 
 def write_tables(rows, runs, results, args, work, lines):
