@@ -636,6 +636,8 @@ eco-arrivals-bad:
 
 # release 2.2: the two-port macros' port gates, an ECO on the routed layout of release 2.1
 -include flow/ports.mk
+-include flow/ports_checks.mk
+-include flow/mutant_survivor.mk
 
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
@@ -689,7 +691,8 @@ SIGNOFF_FIRST := final eco-final ports-final ports-synth
 SIGNOFF_LANE_A := signoff-run-ports
 SIGNOFF_LANE_B := release-layouts release-layouts-bad equivalence-ports reset-x reset-x-ports ports-arrivals ports-arrivals-bad \
 	checks-ports checks-bad-inputs check-macro-clock-ports check-bad-macro-clock-ports check-bad-macro-clock-ports-case \
-	ports-bench-compare ports-bench-compare-bad check-bad-power-ingress-pair doc/layout.png doc/lanes.png views views-check-bad
+	ports-bench-compare ports-bench-compare-bad check-bad-power-ingress-pair mutant-survivor-18 mutant-survivor-18-bad \
+	doc/layout.png doc/lanes.png views views-check-bad
 SIGNOFF_LANES := build/signoff_lanes
 SIGNOFF_CHECK_CORES ?= 4
 signoff:
