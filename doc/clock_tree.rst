@@ -152,6 +152,84 @@ times each corner in a session of its own on both layouts, lists every macro and
 sink before and after, and fails on a macro clocked later at FF or later at SS than
 its read path's slack.
 
+Two-port macro port gates
+-------------------------
+
+The two ingress buffers and the fit engine's equation macro are two-port macros, with a
+clock pin for each port (``rclk`` and ``wclk``, 0.1 um apart on the macro's east edge).
+In release 2.1 the tree gave each pin a ``BUFx12f`` leaf of its own, and the equation
+macro's two leaves share a ``BUFx6f``. Release 2.2 gives each pin a clock gate of its own
+(``u_read_gate`` and ``u_write_gate`` in the wrapper), as a second ECO on the routed
+database of release 2.1, in three stages that each save a database under
+``build/ports/layout``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - Gate
+     - ``flow/port_eco/gate.tcl``
+     - From release 2.1's repair stage (routed, before fill), fixes every cell in place,
+       finds the three macros by their master and, from each clock pin, the buffers
+       whose every leaf is that macro's pin and the net above them; removes those
+       buffers, adds the gate at the place of the buffer nearest the pin, legalizes only
+       the gates and routes the touched nets again (``1_gate.odb``, ``2_route.odb``)
+   * - Repair
+     - ``flow/port_eco/repair.tcl``
+     - As release 2.1's repair, but timed in the functional mode with ``scan_en`` held
+       low (``3_repair.odb``)
+   * - Final
+     - ``flow/final.tcl``
+     - Fill, extraction, the final reports and the merged GDS, as in the flow
+
+Each gate takes its enable from the net of the chip enable pin that it copies (the
+wrapper's strobe, the port's enable with ``scan_en`` low), and ``scan_en`` on its test
+enable, which gives the clock of the patched RTL. The flow's own constraints leave
+``scan_en`` free and would time its rise through the strobe into the gate enables, a
+change that neither sign-off mode times, so the repair stage holds it low. The gate cell
+(``PORT_ECO_CELL``) and the tap (``PORT_ECO_TAP_UP``, buffers above the first net that
+clocks other cells) come from the arrival table of run r61. An ``ICGx8DC`` is the only
+strong gate that clocks no pin later at FF than release 2.1. The ingress gates take their
+clock one buffer higher, since a gate in place of a single ``BUFx12f`` is slower than the
+buffer, and the ``BUFx12f`` that they pass and that then clocks nothing is removed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Tap of the read gate
+     - Tap of the write gate
+     - Removed buffers
+   * - ``u_fit.u_equations``
+     - ``clknet_leaf_37_u_fit__01276_``
+     - the same
+     - 2 ``BUFx12f``, 1 ``BUFx6f``
+   * - ``u_ingress.g_buffer[0]``
+     - ``clknet_leaf_12_u_ingress__0373_``
+     - the same
+     - 2 ``BUFx12f``, and the shared ``BUFx12f`` above them
+   * - ``u_ingress.g_buffer[1]``
+     - ``clknet_3_0_0_u_ingress__0373_``
+     - ``clknet_leaf_12_u_ingress__0373_``
+     - 2 ``BUFx12f``
+
+``make ports-arrivals`` times each corner in a session of its own on both layouts and
+lists, for each pin, the arrival at SS and FF, the macro's read path and input pin slack,
+each gate's enable slack against the chip enable pin that it copies, and the arrival at
+every other sink of each tap. It fails on a pin clocked later at FF than in release 2.1,
+and on a gate enable, read path or input pin setup below the ECO's floor of +31.1 ps at
+SS (``PORT_ECO_SETUP_FLOOR``). It also lists the tile cache banks' read path and enable
+slack for a later bank gate job.
+
+Each ECO release is rebuilt from its own patch list (``eco/release_2.1.patches``,
+``eco/release_2.2.patches``), applied in the list's order to a copy of ``rtl/`` in its own
+build folder (``build/eco``, ``build/ports``). The stages of release 2.1 and of the flow
+are left as they were, so make rebuilds their layouts unchanged, and ``make
+release-layouts`` compares both final DEFs with those that a build of the tag ``v2.1``
+writes.
+
 Wires, buffers and skew bound
 -----------------------------
 

@@ -757,6 +757,35 @@ layout stages (``flow/gate_eco``) start from the flow's routed database before f
 which make rebuilds unchanged, and are described in *Mythen-GDC clock tree*, section
 "Vertex table macro gates".
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 gives each port of the three two-port macros a clock gate of its own, as a
+second functional ECO on the routed layout of release 2.1, so that the placement, clock
+tree and routing of both earlier releases are kept. Its reason is the per-macro count of
+run r57: at full load the ingress buffers were clocked in 132,176 cycles with both
+enables low in 130,544, and the equation macro in 132,139 with both low in 70,607, at
+2.96 mW a clock pin. The change stands as a second patch in ``eco/``. ``make ports-rtl``
+applies the vertex table patch and then the two-port patch, in the order of
+``eco/release_2.2.patches``, to a copy under ``build/ports/src``, and ``make
+ports-synth`` synthesizes that copy as the reference of the release 2.2 layout. Release
+2.1 applies its own list, which names the vertex table patch alone, so its reference and
+layout are unchanged. The layout stages (``flow/port_eco``) start from release 2.1's
+repair stage and are described in *Mythen-GDC clock tree*, section "Two-port macro port
+gates".
+
+The limits now add 1.87 mW to each two-port macro in sign-off's power and drop, so that
+none counts less than the specification's 2.0 mW once its clocks are gated. Release 2.2's
+full-load goal is at most 70.0 mW with that addition. The configurations of releases 2.0
+and 2.1 stay in ``signoff/`` and are signed off at their tags, but with the addition
+their power figures on the main line rise by 5.6 mW, so ``make signoff`` runs only that of
+release 2.2.
+
+The tile cache banks stay on their unit's root gate. At full load they are clocked in
+nearly every cycle with the enable low in about 22% of them, so port gates there would
+save about 5.3 mW. Their read paths keep 78.7 to 117.0 ps at SS and their chip enables
+over 500 ps (run r61), which leaves room for a bank gate job.
+
 Release 1.0.1
 ~~~~~~~~~~~~~
 
