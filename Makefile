@@ -237,13 +237,13 @@ views-check-bad:
 	if [ $$missing -ne 0 ]; then cat $(VIEWS_BAD)_work/check.log; exit 1; fi
 	@echo "views-check-bad: the read-back failed the bad views, as it must"
 
-# picture of the routed layout
-doc/layout.png: $(PORTS)/final/mythen_gdc.gds flow/layout_picture.py
+# picture of the routed layout, drawn again whenever it is asked for
+doc/layout.png: $(PORTS)/final/mythen_gdc.gds flow/layout_picture.py FORCE
 	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(PORTS)/final/picture.log 2>&1
 	@tail -1 $(PORTS)/final/picture.log
 
 # picture of the lanes, their window registers, the pixel output and its pins on the routed layout
-doc/lanes.png: $(PORTS)/final/mythen_gdc.gds flow/lane_picture.py
+doc/lanes.png: $(PORTS)/final/mythen_gdc.gds flow/lane_picture.py FORCE
 	PICTURE_DEF=$(abspath $(PORTS)/final/mythen_gdc.def) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(PORTS)/final/lanes.log 2>&1
 	@grep '^lanes:' $(PORTS)/final/lanes.log
 
@@ -681,20 +681,23 @@ checks-eco: $(ECO)/final/mythen_gdc.gds
 eco-bench: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only lock,design,bench -j $(NUM_CORES) --out $(ECO)/signoff_bench
 
-# From a clean checkout to the layouts of releases 2.0, 2.1 and 2.2, then in two lanes side
-# by side: the whole sign-off of release 2.2, and every own check of its layout with its bad
-# input, the comparison of the release 2.0 and 2.1 layouts with those of their tag, the
-# arrival and slack tables, pictures and hand-off views. Releases 2.0 and 2.1 are signed off
+# From a clean checkout to the layouts of releases 2.0, 2.1 and 2.2, then in three lanes side
+# by side: the whole sign-off of release 2.2; the own checks of its layout with their bad
+# inputs; and the gate-level and RTL checks, the comparison of the release 2.0 and 2.1
+# layouts with those of their tag, the arrival and slack tables, pictures and hand-off views. Releases 2.0 and 2.1 are signed off
 # at their tags: the limits now add a figure to each two-port macro, so their power rises
 # here and their configurations are not run. Each lane goes on past a failure.
-SIGNOFF_FIRST := final eco-final ports-final ports-synth
+SIGNOFF_FIRST := final eco-final eco-rtl ports-final ports-synth
+# The lanes take these as built, so that no two lanes check the stages' hashes at once.
+SIGNOFF_BUILT := $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds $(ECO)/design.json \
+	$(PORTS)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v $(PORTS)/design.json
 SIGNOFF_LANE_A := signoff-run-ports
-SIGNOFF_LANE_B := release-layouts release-layouts-bad equivalence-ports reset-x reset-x-ports ports-arrivals ports-arrivals-bad \
-	checks-ports checks-bad-inputs check-macro-clock-ports check-bad-macro-clock-ports check-bad-macro-clock-ports-case \
-	ports-bench-compare ports-bench-compare-bad check-bad-power-ingress-pair mutant-survivor-18 mutant-survivor-18-bad \
-	doc/layout.png doc/lanes.png views views-check-bad
+SIGNOFF_LANE_B := checks-ports checks-bad-inputs check-bad-power-ingress-pair
+SIGNOFF_LANE_C := release-layouts release-layouts-bad equivalence-ports reset-x reset-x-ports ports-arrivals ports-arrivals-bad \
+	check-macro-clock-ports check-bad-macro-clock-ports check-bad-macro-clock-ports-case ports-bench-compare \
+	ports-bench-compare-bad mutant-survivor-18 mutant-survivor-18-bad doc/layout.png doc/lanes.png views views-check-bad
 SIGNOFF_LANES := build/signoff_lanes
-SIGNOFF_CHECK_CORES ?= 4
+SIGNOFF_CHECK_CORES ?= 3
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_FIRST); do \
@@ -707,12 +710,13 @@ signoff:
 	  name=$$1; cores=$$2; shift 2; \
 	  for step in "$$@"; do \
 	    echo "signoff: make $$step"; \
-	    $(MAKE) --no-print-directory NUM_CORES=$$cores $$step || echo "signoff: failed: $$step"; \
+	    $(MAKE) --no-print-directory NUM_CORES=$$cores $(addprefix -o ,$(SIGNOFF_BUILT)) $$step || echo "signoff: failed: $$step"; \
 	  done > $(SIGNOFF_LANES)/$$name.log 2>&1; \
 	}; \
-	echo "signoff: lanes a ($(SIGNOFF_LANE_A)) and b (own checks), logs in $(SIGNOFF_LANES)"; \
-	lane a $(NUM_CORES) $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_B) & wait; \
-	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log; \
+	echo "signoff: lanes a ($(SIGNOFF_LANE_A)), b and c (own checks), logs in $(SIGNOFF_LANES)"; \
+	lane a $(NUM_CORES) $(SIGNOFF_LANE_A) & lane b $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_B) & \
+	lane c $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_C) & wait; \
+	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log $(SIGNOFF_LANES)/c.log; \
 	failed=$$(sed -n 's/^signoff: failed: //p' $(SIGNOFF_LANES)/*.log | tr '\n' ' '); \
 	for log in $(PORTS)/signoff.log; do \
 	  echo "signoff: $$log: $$(grep -h '^SIGNOFF ' $$log 2>/dev/null || echo no verdict)"; \
