@@ -10,17 +10,23 @@ bumps, and carries full scan in eight chains. It is built with two bicubic lanes
 What is seen at the ports is specified in *Mythen-GDC interface*, and the outline,
 grid and clock tree are derived in *Mythen-GDC floorplan* and *Mythen-GDC clock tree*.
 
-These notes describe release 2.1, signed off at tag ``v2.1`` by its closing run r58
-and its release run r59, both ``SIGNOFF PASS``. Release 2.1 is the routed layout of
-release 2.0 (tag ``v2.0``) with one change made as an ECO: each of the vertex table's two
-SRAMs has a clock gate of its own, which passes an edge only in the cycles in which that
-SRAM is accessed. Ports, pins, outline, placement and every other net of release 2.0 are
-kept, so the pins, bumps, budgets and scan chains below hold for both releases.
+These notes describe release 2.2, the routed layout of release 2.1 (tag ``v2.1``) with
+a second change made as an ECO: each clock pin of the two ingress packet buffers and of
+the fit engine's equation macro has a clock gate of its own, which passes an edge only in
+the cycles in which that port is enabled. Release 2.1 had given each of the vertex
+table's two SRAMs a gate of its own in the same way. Ports, pins, outline, placement and
+every other net of releases 2.0 and 2.1 are kept, so the pins, bumps, budgets and scan
+chains below hold for all three.
 
-Every figure in these notes comes from run r58, the closing run of release 2.1 (``make
-signoff`` from a clean checkout of commit eb76f23), on the ECO layout, unless it names
-another run. On the reference warp each lane sustains 0.8768 samples a cycle, 1.7536 for
-the block, which is 1.93 Gsample/s at 1.1 GHz (mirrored warp 1.7765).
+Release 2.2 is not signed off. Every check of its sign-off passes but the mutant draw,
+which catches 25 of 30 against a bar of 26, because sign-off cannot show that its mutant
+18 changes no output (*Mythen-GDC verification*, section "Mutants"). Release 2.1 is
+signed off at tag ``v2.1`` (runs r58 and r59), and its notes stand at that tag.
+
+Every figure in these notes comes from run r62, the sign-off runs and own checks of the
+release 2.2 layout, unless it names another run. On the reference warp each lane
+sustains 0.8768 samples a cycle, 1.7536 for the block, which is 1.93 Gsample/s at 1.1 GHz
+(mirrored warp 1.7765).
 
 Release 1.0.1 (tag ``v1.0.1``) is the same block with one lane, in a smaller outline
 (257.04 x 160.92 um) on another bump offset, and its integration notes stand at that
@@ -51,7 +57,7 @@ The die is a true polygon. The notch lies outside it, so the block has no cells,
 wires or obstructions there, and you can place the SRAMs of the block-matching engine
 in it up to the notch edges. The outline is fixed with the RTL of release 2.0
 (*Mythen-GDC plan*, section "RTL freeze"). The frozen netlist fills the L-shaped core
-of 33,555.9 um2 to 54.2% at the floorplan (run r58).
+of 33,555.9 um2 to 54.2% at the floorplan (run r62).
 
 The block must be placed unrotated (R0), with its origin 18 um west and 11.5 um south
 of a VDD bump of the chip's 50 um bump grid. Only then does every bump land on straps
@@ -66,7 +72,7 @@ and in alphabetical order of the names, starting at the south end of a vertical 
 and at the west end of the south edge. Each pin is a 0.384 x 0.024 um shape on a
 routing track. Their budgets are given under Port budgets, drivers and loads.
 
-Positions are pin centres from the final DEF of run r58, in block coordinates.
+Positions are pin centres from the final DEF of run r62, in block coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +213,8 @@ clock to the other.
 Each clock has its own tree inside the block, built from its pin. The unit root clock
 gates sit next to the pins, so with no traffic most of the tree is stopped. From release
 2.1 the vertex table's two SRAMs also have a clock gate each beside their clock pins,
-which opens only in the cycles in which the SRAM is accessed and in shift. The Liberty
+and from release 2.2 each port of the three two-port SRAMs, which opens only in the
+cycles in which that SRAM or port is accessed and in shift. The Liberty
 views carry the insertion delay of each tree, and you balance the top level's clock
 tree against those arrivals. The mean arrivals and the skew are given under Figures of
 the sign-off run.
@@ -258,7 +265,7 @@ Scan chains
 Every flop is a scan flop. The chains are stitched again after the clock tree is built,
 in the order of a walk down each domain's tree, so that neighbours in a chain share most
 of their clock path. The chain lengths below are from that stitch in the final layout of
-run r58.
+run r62, which the ECOs leave unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +293,7 @@ run r58.
 
 The kit's scan flops have only an inverted output, so every stage inverts. Every chain
 has an even length, so each bit leaves its chain as it was shifted in. The longest chain
-takes 16.50 us to load at 100 MHz. The scan check of run r58 shifted every chain of the
+takes 16.50 us to load at 100 MHz. The scan check of run r62 shifted every chain of the
 routed netlist from unknown flops and compared 14,316 bits, none wrong (*Mythen-GDC own
 checks*, section "Scan shift").
 
@@ -294,7 +301,8 @@ checks*, section "Scan shift").
 gate, through a buffer tree inside the block. While it is 1, every clock gate is open,
 every flop shifts, and every SRAM enable is held low. In functional mode it must be 0.
 Its switching is timed in neither mode, so change it only while both clocks are
-stopped. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. If the chip does not
+stopped. That holds for its path through each SRAM wrapper into the enables of the
+macro clock gates too. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. If the chip does not
 use the chains, tie ``scan_en`` and every ``scan_in`` low and leave ``scan_out`` open.
 No capture test patterns have been generated for the block.
 
@@ -372,9 +380,9 @@ the period of the mean arrival, which is 45.45 ps on ``core_clk`` and 62.5 ps on
 Hand-off views
 --------------
 
-``make views`` builds the views from the ECO layout of release 2.1 into
-``build/eco/views`` (or the folder that ``ECO`` names), then reads each of them back. It
-runs ``make eco-final`` first if the layout is not up to date.
+``make views`` builds the views from the release 2.2 layout into ``build/ports/views``
+(or the folder that ``PORTS`` names), then reads each of them back. It runs ``make
+ports-final`` first if the layout is not up to date.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +433,7 @@ timing session links the netlist on that corner's libraries, reads the SPEF and
 requires parasitics on every net that has a load, compares the mode's timing view's
 pins with the netlist's, and reads the mode's SDC. It fails on any object query that
 matches nothing and on any finding of ``check_setup``. Last, the mean arc delay of
-each mode's three timing views must fall from slow to typical to fast. In run r58 all
+each mode's three timing views must fall from slow to typical to fast. In run r62 all
 seven sessions passed. ``make views-check-bad`` shows the read-back failing on a broken
 abstract and a broken SDC (``tests/cases/views_bad``).
 
@@ -442,11 +450,11 @@ of sign-off's power check, for three activities of the testbench on the routed n
 with its extracted parasitics, each over its own window (*Mythen-GDC own checks*,
 section "Power ratios"). Full load is the reference warp on both lanes, with the next
 mesh fitted during it. Fit-only runs the fit of a mesh with no warp, and idle keeps
-both clocks running with no traffic. The table comes from run r58.
+both clocks running with no traffic. The table comes from run r62.
 
-.. Generated by scripts/power_ratios.py (make check-power-eco) in run r58 from the ECO's final netlist, its SPEF, constraints flow/constraints/func.sdc, corner TT
+.. Generated by scripts/power_ratios.py (make check-power-ports) in run r62 from the release 2.2 final netlist, its SPEF, constraints flow/constraints/func.sdc, corner TT
 
-.. list-table:: Power by activity at TT, run r58
+.. list-table:: Power by activity at TT, run r62
    :header-rows: 1
    :stub-columns: 1
 
@@ -463,8 +471,8 @@ both clocks running with no traffic. The table comes from run r58.
      - 100.0
      - 100.0
    * - Clock network, dynamic (mW)
-     - 13.282
-     - 2.358
+     - 13.179
+     - 2.257
      - 0.446
    * - Sequential, dynamic (mW)
      - 7.915
@@ -479,52 +487,65 @@ both clocks running with no traffic. The table comes from run r58.
      - 0.082
      - 0.086
    * - Standard cells (mW)
-     - 29.324
-     - 4.293
+     - 29.221
+     - 4.193
      - 0.623
    * - Standard cells over full load
      - 1.000
-     - 0.146 (at most 0.35)
+     - 0.144 (at most 0.35)
      - 0.021 (at most 0.15)
-   * - fakeram_256x64 under u_vertex_table (2), Liberty view (mW)
+   * - Macros under u_ingress (2 fakeregfile_64x64), Liberty view (mW)
+     - 0.315 (at most 0.6)
+     - 0.342 (at most 0.6)
+     - 0.258
+   * - Macros under u_ingress (2 fakeregfile_64x64), as sign-off counts them (mW)
+     - 4.055
+     - 4.082
+     - 3.998
+   * - Macros under u_fit (1 fakeregfile_64x64), Liberty view (mW)
+     - 1.912
+     - 2.352
+     - 0.129
+   * - Macros under u_fit (1 fakeregfile_64x64), as sign-off counts them (mW)
+     - 3.782
+     - 4.222
+     - 1.999
+   * - Macros under u_vertex_table (2 fakeram_256x64), Liberty view (mW)
      - 1.082
      - 0.276
      - 0.407 (at most 0.45)
-   * - fakeram_256x64 under u_vertex_table (2), added 0.41 mW each (mW)
-     - 0.820
-     - 0.820
-     - 0.820
-   * - fakeram_256x64 elsewhere (8), Liberty view (mW)
+   * - Macros under u_vertex_table (2 fakeram_256x64), as sign-off counts them (mW)
+     - 1.902
+     - 1.096
+     - 1.227
+   * - Macros under u_tile_cache (8 fakeram_256x64), Liberty view (mW)
      - 24.944
      - 1.031
      - 1.031
-   * - fakeram_256x64 elsewhere (8), added 0.41 mW each (mW)
-     - 3.280
-     - 3.280
-     - 3.280
-   * - fakeregfile_64x64 (3), Liberty view (mW)
-     - 18.184
-     - 18.186
-     - 0.387
+   * - Macros under u_tile_cache (8 fakeram_256x64), as sign-off counts them (mW)
+     - 28.224
+     - 4.311
+     - 4.311
    * - Macros as sign-off counts them (mW)
-     - 48.310
-     - 23.593
-     - 5.925
+     - 37.963
+     - 13.711
+     - 11.535
    * - Block as sign-off counts it (mW)
-     - 77.634
-     - 27.886
-     - 6.548
+     - 67.185
+     - 17.904
+     - 12.158
 
 Every macro is counted as sign-off counts it: its Liberty view's power at the run's
-activity, plus the specification's added 0.41 mW for each 256x64 bank whatever the
-activity. The view charges 2.69 pJ for each cycle in which a macro's clock runs, with
-its chip enable high or low, so a macro draws its clock power only where a gate stops
-its clock. The vertex table's two SRAMs have their own gates from release 2.1 and draw
-0.407 mW at idle, their leakage and the table's clear after reset, against 6.18 mW in
-release 2.0. In release 2.0 (run r53) the same check read 82.77 mW for the block at
-full load, 33.83 mW fit-only and 12.36 mW at idle. The two ingress buffers are clocked
-by their unit's root gate, and in the full-load run 130,544 of their 132,176 clocked
-cycles have both enables low (``make check-macro-clock``, run r58).
+activity, plus the limits' added part whatever the activity, 0.41 mW for each 256x64
+bank and 1.87 mW for each two-port macro. The view charges 2.69 pJ on a clock pin in each
+cycle in which it runs, with the enable high or low, so a macro draws its clock power
+only where a gate stops its clock. From release 2.2 the three two-port macros have a gate
+on each clock pin: the ingress pair draws 0.315 mW of Liberty power at full load and
+0.342 mW fit-only, against 12.095 mW in release 2.1, and the equation macro 1.912 and
+2.352 mW against 6.088 and 6.090 mW. In release 2.1 (run r62, the same check on its
+layout) the block as sign-off counts it, with the two-port addition, read 83.244 mW at
+full load, 33.496 mW fit-only and 12.158 mW at idle. The eight tile cache banks stay on
+their unit's root gate and draw 24.944 mW at full load.
 
 Static IR drop is linear in the load currents, so the specification's 3% at 1.25 times
 full-load power is a bar of 2.4% at full load. The drop is measured from ideal sources
@@ -532,7 +553,7 @@ at the bumps, and the block takes that whole bar at its own level. Drops add fro
 to level, so any drop in the chip's bumps, package and supply network comes on top of
 the block's and must be budgeted by the chip.
 
-.. list-table:: Static drop at full load, run r58
+.. list-table:: Static drop at full load, run r62
    :header-rows: 1
 
    * - Rail
@@ -540,36 +561,40 @@ the block's and must be budgeted by the chip.
      - Where
      - Bar
    * - VDD
-     - 1.59% (11.1 mV)
-     - East packet buffer macro of the ingress unit (``u_ingress.g_buffer[1].u_buffer.u_macro``) at
-       (115.2, 155.5) um, 44.1 um from the nearest VDD bump, at (118, 111.5)
+     - 0.78% (5.45 mV)
+     - Tile cache bank 5 (``u_tile_cache.g_bank[5].u_bank.u_macro``) at (215.2, 62.8) um
      - 2.4%
    * - VSS
-     - 1.29% (9.0 mV)
-     - Equation macro of the fit engine (``u_fit.u_equations.u_macro``) at (66.0, 155.5) um, 44.0
-       um from the nearest VSS bump, at (68, 111.5)
+     - 0.79% (5.52 mV)
+     - Equation macro of the fit engine (``u_fit.u_equations.u_macro``) at (66.0, 155.5) um,
+       44.0 um from the nearest VSS bump, at (68, 111.5)
      - 2.4%
 
 The drop figures are sign-off's (``ir`` check, ``ir_drop_pct`` and ``ir_drop_mv``) in
-run r58, static with ideal sources at 135 points on the VDD straps and 130 on the VSS
-straps under the bumps' pads, with the activity of the full-load run. In the same run
-sign-off's power check reads 77.10 mW for the whole block at TT over the workload
-window, of which the macros take 48.30 mW (63%). The own check above reads 77.63 mW for
-the same activity, 0.7% more.
+run r62, static with ideal sources at 135 points on the VDD straps and 130 on the VSS
+straps under the bumps' pads, with the activity of the full-load run and the limits'
+additions. In release 2.1 (run r58, without the two-port addition) the worst points were
+1.59% at the east ingress buffer and 1.29% at the equation macro. Each port gate stands
+beside its macro's clock pins, and sign-off's drop map gives it 0.18 to 0.48% on VDD and
+0.05 to 0.55% on VSS. In the same run sign-off's power check reads 66.65 mW for the
+whole block at TT over the workload window, of which the macros take 37.95 mW (57%) with
+9.71 mW of the limits' additions in it. As Liberty power alone the block draws 56.94 mW,
+28.70 mW in standard cells and 28.24 mW in macros. The own check above reads 67.19 mW for
+the same activity, 0.8% more.
 
 These power and drop figures are estimates. They rest on the specification's stated
 macro power and on typical-only macro views. Every macro counts as enabled, with its
-Liberty view's power at 1.1 GHz plus an added part from the specification, which
-states 3.5 mW for each enabled 256x64 bank and 2.0 mW for each two-port macro. A
-256x64 bank's view gives 3.09 mW, and the added 0.41 mW brings it to 3.5 mW. A
-two-port macro's view gives about 6 mW, above the 2.0 mW, so nothing is added and its
-figure stays pessimistic.
+Liberty view's power at 1.1 GHz plus an added part from the limits, which state 3.5 mW
+for each enabled 256x64 bank and 2.0 mW for each two-port macro. A 256x64 bank's view
+gives 3.09 mW, and the added 0.41 mW brings it to 3.5 mW. A two-port macro whose clock
+pins are gated can fall to its 0.129 mW of leakage, and the added 1.87 mW keeps it at
+2.0 mW or more.
 
 Figures of the sign-off run
 ---------------------------
 
 Timing is measured by the sign-off command on the extracted wires with 5% OCV, one
-corner at a time, in run r58.
+corner at a time, in run r62.
 
 .. list-table::
    :header-rows: 1
@@ -580,8 +605,8 @@ corner at a time, in run r58.
      - FF
    * - Setup, functional mode
      - +36.1
-     - +172.7
-     - +235.5
+     - +171.0
+     - +232.9
    * - Hold, functional mode
      - +13.6
      - +10.8
@@ -605,9 +630,9 @@ corner at a time, in run r58.
    * - Mean clock arrival at the registers, ``fabric_clk``, SS / TT / FF
      - 239.8 / 177.2 / 142.2 ps
    * - Clock skew (sign-off's figure)
-     - 18.6 ps
-   * - Port skew, worst register against the mean arrival, ``core_clk`` / ``fabric_clk``
-     - 9.0 / 4.7 ps (at most 45.45 / 62.5 ps)
+     - 24.4 ps
+   * - Port skew, worst register against the mean arrival, worst of both clocks
+     - 10.7 ps (at most 45.45 ps for ``core_clk``, 62.5 ps for ``fabric_clk``)
    * - Clock slew, worst clock pin at TT
      - 31.4 ps (at most 60 ps)
 
@@ -617,7 +642,7 @@ corner at a time, in run r58.
    * - Block figure
      - Value
    * - Placed cells
-     - 80,200
+     - 80,198
    * - Flops, every one in a scan chain
      - 12,596
    * - Lane rate on the reference warp (mirrored warp)
@@ -631,10 +656,10 @@ netlist and SPEF has not been run, so check hold across the boundary there.
 Known limits
 ------------
 
-* The block's hold margin at FF is 6.0 ps in run r58, against 7.0 ps in release 1.0.1
-  (its closing run r38). Setup at SS has 36.1 ps to spare in run r58, and the worst drop 0.81
-  points, both more than in release 1.0.1 (14.1 ps and 0.38 points).
-* The block has 80,200 placed cells in run r58, against the specification's estimate
+* The block's hold margin at FF is 6.0 ps in run r62, against 7.0 ps in release 1.0.1
+  (its closing run r38). Setup at SS has 36.1 ps to spare in run r62, more than in
+  release 1.0.1 (14.1 ps).
+* The block has 80,198 placed cells in run r62, against the specification's estimate
   of about 50,000. The second lane and the exact arithmetic of the coordinate
   generator account for most of the difference (*Mythen-GDC plan*, section "Two-lane
   build").
@@ -642,18 +667,20 @@ Known limits
   reference warp (0.7586 against 0.8, run r41), so three lanes are not offered.
 * Forced fill cycles take 5.4% of the reference warp (run r41) and are the largest
   remaining loss of throughput.
-* The two ingress buffers and the fit engine's equation macro are clocked in many cycles
-  in which neither port is enabled, and draw their Liberty view's clock power then (see
+* The eight tile cache banks are clocked in nearly every cycle at full load, about 22%
+  of them with the enable low, and draw their Liberty view's clock power then (see
   Power).
 * Power, macro power and IR drop are estimates, for the reasons under Power.
 * Every corner's timing uses the macros' typical view with a doubled derate.
 * The GDS holds the macros as empty cells.
 * No capture test patterns exist, and ``scan_en`` switching is not timed.
-* Sign-off's mutant draw catches 26 of 30 in run r58, exactly its bar. Of the
-  survivors, mutant 9 is proved equivalent at two lanes and mutant 22 is caught by
-  the project's reset check. Mutant 25 is proved equivalent by the project's unit
-  proof of the planner, while sign-off's own proof of it runs out of time. Mutant 1
-  changes only when the planner starts a row, and mutant 102 is argued unreachable,
-  not proven (*Mythen-GDC verification*, section "Mutants").
+* Sign-off's mutant draw catches 25 of 30 in run r62, one below its bar, so release 2.2
+  is not signed off. Mutant 18 adds clock edges to the equation macro's read pin while
+  its read enable is low and changes no output, which sign-off's proof cannot show. Of
+  the other survivors, mutant 9 is proved equivalent at two lanes and mutant 22 is
+  caught by the project's reset check. Mutant 25 is proved equivalent by the project's
+  unit proof of the planner, while sign-off's own proof of it runs out of time. Mutant 1
+  changes only when the planner starts a row (*Mythen-GDC verification*, section
+  "Mutants").
 * A fabric reset aborts a running warp, which is not resumed. The host sends its warp
   packet again if it needs that output.

@@ -431,6 +431,12 @@ on the RTL of commit 08d9f73, which later commits leave unchanged. On the patche
 release 2.1, whose vertex table has the macro clock gates, the draw takes the same
 mutants and the same five survive (runs r57 and r58).
 
+On the twice-patched copy of release 2.2 the draw holds the six new port gates, and
+mutant 18 falls on one of them. Mutants 1, 9, 22 and 25 survive again, so the main draw
+catches 25 of 30, one below its bar, and the control draw 18 of 20, with mutant 110's
+proof out of time (run r62). Mutant 18 is listed below. It stands in ``tb/pending`` as
+a tool row, since the testbench is locked and no output shows it.
+
 .. list-table::
    :header-rows: 1
 
@@ -528,6 +534,20 @@ mutants and the same five survive (runs r57 and r58).
        and last strips of 1 to 5 columns under back-pressure never showed more than
        three either. The warp path unit testbench has no planner and cannot add to
        these figures. This is not a proof
+   * - 18 (release 2.2): the test enable of the equation macro's read gate inverted
+     - Changes no output, shown for the twelve runs by ``make mutant-survivor-18``
+     - With ``scan_en`` low the gate then passes every edge, so the macro's read clock
+       pin takes edges in cycles in which its read enable is low. The macro keeps its
+       read data on such an edge, so no value changes. With ``scan_en`` high the gate
+       follows the read enable, and the wrapper holds the macro's read enable low. No
+       port shows the extra edges, and the testbench may not look inside the block.
+       Sign-off's proof cuts the macro out and counts its clock pin as an output, so it
+       finds a difference at once, and its analysis of a RAM's pins while idle does not
+       set the mutant aside. ``make mutant-survivor-18`` applies the mutant to a copy of
+       the twice-patched RTL and requires every beat, figure and end cycle of the twelve
+       runs to equal those without it. ``make mutant-survivor-18-bad`` closes the read
+       gate for good instead and requires the comparison to fail. This is a simulation
+       of the bench's runs, not a proof
    * - 110: ``stage3_active`` dropped from the load of ``weighted_a7y`` in ``gdc_fit``
      - Equivalent, proved by sign-off
      - ``weighted_a7y`` loads from a stage-3 operation of ``D_DESIGN`` (flags 3, full
