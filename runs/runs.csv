@@ -58,3 +58,6 @@ r56,53ff863 + working tree,eco,27.8,0.0,6.4,0,0,,80200,ECO gate cell choice: fou
 r57,323acae + working tree,sign-off,36.1,0.0,6.0,0,0,12468,80200,first sign-off of the ECO layout: signoff run --record of signoff/mythen_gdc_eco.toml; SIGNOFF PASS (29 passed); frozen: 2 cells added; 4 removed; 0 moved; power 77.10 mW (82.24); macro gate arrivals 6 ps earlier at FF; same five mutant survivors
 r58,eb76f23,sign-off,36.1,0.0,6.0,0,0,12468,80200,closing run of release 2.1: make signoff from a clean clone; release 2.0 SIGNOFF PASS (29 passed) and ECO SIGNOFF PASS (30 passed; record 26 of 26); every own check and bad input on both layouts; both final DEFs equal to the working tree's; 106 min beside CI; a first closing run on 5f1b8b9 was stopped after CI failed its floorplan check
 r59,eb76f23,sign-off,36.1,0.0,6.0,0,0,12468,80200,release run of 2.1: signoff run --release of signoff/mythen_gdc_eco.toml on the ECO layout of r58; SIGNOFF PASS (30 passed; record 26 of 26); tag v2.1
+r60,9dc1c40,bench,,,,,,,,two-cycle difference of gate-level against RTL runs: first differing signal u_refill.u_sync_data_write.stage1 at core cycle 81431; the cell models delay every flop by 10 ps so a pointer launched 1 to 10 ps before the core edge is taken a cycle later; an RTL run with the synchronizer input 11 ps late equals both netlists; no unreset register or X; no finding
+r61,e6f02a1 + working tree,eco,27.8,0.0,6.4,0,0,,80198,port gate cell and tap: six ECO builds from release 2.1's database before fill (ICGx4; ICGx4DC; ICGx5; ICGx5p33DC; ICGx6p67DC; ICGx8DC) with the ingress gates one buffer up; only ICGx8DC clocks no two-port pin later at FF; lowest gate enable slack +84.9 ps at SS; repair timed with scan_en free added 65 buffers for a path no mode times and now holds it low
+r62,a4589d3 + db2db2d,sign-off,36.1,0.0,6.0,0,0,12470,80198,first sign-off of release 2.2 and its --record run: SIGNOFF FAIL (mutants 25 of 30; record) then SIGNOFF OPEN (mutant 18 a tool row; 28 passed); power 66.65 mW with the two-port addition; drop 0.78% and 0.79%; frozen 6 added 8 removed; own checks pass; release 2.0 and 2.1 DEFs equal to a build of the tag v2.1

@@ -47,3 +47,27 @@ mythen_gdc-eco,setup_slack_ns,0.036091
 mythen_gdc-eco,synth_cells,71544
 mythen_gdc-eco,timed_endpoints,56388
 mythen_gdc-eco,wire_length_um,529503
+mythen_gdc-ports,bench_fit_cycles,78001
+mythen_gdc-ports,bench_fit_end_ns,70908.8
+mythen_gdc-ports,bench_fit_start_ns,4.999
+mythen_gdc-ports,bench_idle_end_ns,3658.27
+mythen_gdc-ports,bench_idle_start_ns,22.27
+mythen_gdc-ports,bench_lane_rate,0.8768
+mythen_gdc-ports,bench_mirror_lane_rate,0.8883
+mythen_gdc-ports,bench_mirror_samples_per_cycle,1.7765
+mythen_gdc-ports,bench_samples_per_cycle,1.7536
+mythen_gdc-ports,bench_warp_end_ns,91167.7
+mythen_gdc-ports,bench_warp_start_ns,74183
+mythen_gdc-ports,cell_area_um2,12470.4
+mythen_gdc-ports,core_area_um2,45378.8
+mythen_gdc-ports,die_area_um2,47291.7
+mythen_gdc-ports,excepted_endpoints,719
+mythen_gdc-ports,exceptions,10
+mythen_gdc-ports,hold_slack_ns,0.006046
+mythen_gdc-ports,max_delays_ns,0.909
+mythen_gdc-ports,period_ns,0.909
+mythen_gdc-ports,power_mw,66.6539
+mythen_gdc-ports,setup_slack_ns,0.036091
+mythen_gdc-ports,synth_cells,71221
+mythen_gdc-ports,timed_endpoints,56112
+mythen_gdc-ports,wire_length_um,529592
