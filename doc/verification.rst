@@ -433,8 +433,8 @@ mutants and the same five survive (runs r57 and r58).
 
 On the twice-patched copy of release 2.2 the draw holds the six new port gates, and
 mutant 18 falls on one of them. Mutants 1, 9, 22 and 25 survive again, so the main draw
-catches 25 of 30, one below its bar, and the control draw 18 of 20, with mutant 110's
-proof out of time (run r62). Mutant 18 is listed below. It stands in ``tb/pending`` as
+catches 25 of 30, one below its bar. The control draw catches 19 of 20, or 18 when
+sign-off's proof of mutant 110 runs out of time, as in the first sign-off of run r62. Mutant 18 is listed below. It stands in ``tb/pending`` as
 a tool row, since the testbench is locked and no output shows it.
 
 .. list-table::
