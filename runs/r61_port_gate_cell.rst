@@ -224,3 +224,60 @@ Not checked here
 
 The trial builds ran at two threads and the chosen cell was built again at eight. Power,
 drop and the whole sign-off of the chosen build are in run r62.
+
+Full table
+----------
+
+The whole table as ``make ports-arrivals`` prints it in the closing run r63 (commit 88d2f3b).
+Its figures equal those of the build above:
+
+.. code-block:: text
+
+   Clock arrival at the two-port clock pins (ps); release 2.1 before, release 2.2 after
+   pin                                                        tap after                          SS before   after  change FF before   after  change
+   u_fit.u_equations.u_macro/rclk                             clknet_leaf_37_u_fit__01276_           365.2   359.8    -5.4     212.1   208.1    -4.0
+   u_fit.u_equations.u_macro/wclk                             clknet_leaf_37_u_fit__01276_           365.2   359.8    -5.4     212.1   208.1    -4.0
+   u_ingress.g_buffer\[0\].u_buffer.u_macro/rclk              clknet_leaf_12_u_ingress__0373_        364.0   367.0    +3.0     212.3   211.8    -0.5
+   u_ingress.g_buffer\[0\].u_buffer.u_macro/wclk              clknet_leaf_12_u_ingress__0373_        363.9   367.3    +3.4     212.2   212.0    -0.2
+   u_ingress.g_buffer\[1\].u_buffer.u_macro/rclk              clknet_3_0_0_u_ingress__0373_          369.1   344.6   -24.5     215.8   198.8   -17.0
+   u_ingress.g_buffer\[1\].u_buffer.u_macro/wclk              clknet_leaf_12_u_ingress__0373_        363.2   366.3    +3.1     211.4   210.9    -0.5
+
+   Setup slack at SS and hold slack at FF of the read path and of the port's input pins (ps)
+   pin                                                        read SS before   after inputs SS before   after read FF before   after inputs FF before   after
+   u_fit.u_equations.u_macro/rclk                                       42.3    47.3             56.6    49.0          181.0   175.5             28.4    32.2
+   u_fit.u_equations.u_macro/wclk                                          -       -            523.8   516.2              -       -             19.6    23.5
+   u_ingress.g_buffer\[0\].u_buffer.u_macro/rclk                       508.4   505.6            266.7   266.0          181.4   177.6             26.5    26.1
+   u_ingress.g_buffer\[0\].u_buffer.u_macro/wclk                           -       -            343.3   333.5              -       -             19.6    19.8
+   u_ingress.g_buffer\[1\].u_buffer.u_macro/rclk                       504.3   529.0            277.1   258.0          185.8   170.1             41.3    58.1
+   u_ingress.g_buffer\[1\].u_buffer.u_macro/wclk                           -       -            353.6   343.9              -       -             25.2    25.6
+
+   Gate enable setup slack at SS, against the chip enable pin that each gate copies (ps)
+   gate enable                                                cell                        gate chip enable before   after
+   u_fit.u_equations.u_read_gate.u_gate/ENA                   ICGx8DC_ASAP7_75t_L         84.9              169.6   159.3
+   u_fit.u_equations.u_write_gate.u_gate/ENA                  ICGx8DC_ASAP7_75t_L        456.0              550.0   536.3
+   u_ingress.g_buffer\[0\].u_buffer.u_read_gate.u_gate/ENA    ICGx8DC_ASAP7_75t_L        187.5              266.7   266.0
+   u_ingress.g_buffer\[0\].u_buffer.u_write_gate.u_gate/ENA   ICGx8DC_ASAP7_75t_L        246.5              343.3   333.5
+   u_ingress.g_buffer\[1\].u_buffer.u_read_gate.u_gate/ENA    ICGx8DC_ASAP7_75t_L        191.6              277.1   258.0
+   u_ingress.g_buffer\[1\].u_buffer.u_write_gate.u_gate/ENA   ICGx8DC_ASAP7_75t_L        257.2              353.6   343.9
+
+   Other sinks of each tap: clock arrival (ps)
+   sink                                                       cell                     SS before   after  change FF before   after  change
+   clkbuf_4_1__f_u_ingress__0373_/A                           BUFx12f_ASAP7_75t_L          297.1   305.0    +7.9     173.2   177.1    +3.9
+   u_fit.clockgate$_180/CLK                                   ICGx1_ASAP7_75t_L            308.4   316.5    +8.1     179.9   183.8    +3.9
+   u_fit.clockgate$_67/CLK                                    ICGx1_ASAP7_75t_L            308.7   316.8    +8.1     180.2   184.1    +3.9
+   u_ingress.clockgate$_30/CLK                                ICGx1_ASAP7_75t_L            305.2   319.8   +14.6     178.0   184.4    +6.4
+   clkbuf_4_0__f_u_ingress__0373_/A                           BUFx12f_ASAP7_75t_L      removed by the ECO
+   clkbuf_4_1__f_u_fit__01276_/A                              BUFx6f_ASAP7_75t_L       removed by the ECO
+
+   Tile cache banks at SS: clock arrival and setup slack of the read path, chip enable and write enable (ps)
+   bank clock pin                                        arrival    read  enable   write read before enable before
+   u_tile_cache.g_bank\[0\].u_bank.u_macro/clk             360.4    78.7   555.2   528.5        78.7         555.2
+   u_tile_cache.g_bank\[1\].u_bank.u_macro/clk             362.8    82.1   559.2   532.3        82.1         559.2
+   u_tile_cache.g_bank\[2\].u_bank.u_macro/clk             357.1   103.1   551.8   409.9       103.1         551.8
+   u_tile_cache.g_bank\[3\].u_bank.u_macro/clk             356.8   100.4   556.6   531.1       100.4         556.6
+   u_tile_cache.g_bank\[4\].u_bank.u_macro/clk             361.3    98.4   530.8   492.4        98.4         530.8
+   u_tile_cache.g_bank\[5\].u_bank.u_macro/clk             355.5   117.0   518.1   548.3       117.0         518.1
+   u_tile_cache.g_bank\[6\].u_bank.u_macro/clk             362.3   100.4   555.3   484.5       100.4         555.3
+   u_tile_cache.g_bank\[7\].u_bank.u_macro/clk             361.5    98.4   502.6   475.7        98.4         502.6
+
+   PASS port_arrivals: six pins no later at FF than release 2.1; gate enables, read paths and input pins at or above 31.1 ps at SS

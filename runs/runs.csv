@@ -61,3 +61,5 @@ r59,eb76f23,sign-off,36.1,0.0,6.0,0,0,12468,80200,release run of 2.1: signoff ru
 r60,9dc1c40,bench,,,,,,,,two-cycle difference of gate-level against RTL runs: first differing signal u_refill.u_sync_data_write.stage1 at core cycle 81431; the cell models delay every flop by 10 ps so a pointer launched 1 to 10 ps before the core edge is taken a cycle later; an RTL run with the synchronizer input 11 ps late equals both netlists; no unreset register or X; no finding
 r61,e6f02a1 + working tree,eco,27.8,0.0,6.4,0,0,,80198,port gate cell and tap: six ECO builds from release 2.1's database before fill (ICGx4; ICGx4DC; ICGx5; ICGx5p33DC; ICGx6p67DC; ICGx8DC) with the ingress gates one buffer up; only ICGx8DC clocks no two-port pin later at FF; lowest gate enable slack +84.9 ps at SS; repair timed with scan_en free added 65 buffers for a path no mode times and now holds it low
 r62,a4589d3 + db2db2d,sign-off,36.1,0.0,6.0,0,0,12470,80198,first sign-off of release 2.2 and its --record run: SIGNOFF FAIL (mutants 25 of 30; record) then SIGNOFF OPEN (mutant 18 a tool row; 28 passed); power 66.65 mW with the two-port addition; drop 0.78% and 0.79%; frozen 6 added 8 removed; own checks pass; release 2.0 and 2.1 DEFs equal to a build of the tag v2.1
+r63,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,closing run of release 2.2: make signoff from a clean clone in 75 min; SIGNOFF OPEN (29 passed; record 26 of 26; open only the mutant 18 tool row) so make signoff exits on the verdict; every own check passes and every bad input fails as it must; release 2.0 and 2.1 DEFs equal to the tag's build; release 2.2 DEF equal to the working tree's
+r64,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,release run of 2.2: signoff run --release on the layout of r63; SIGNOFF FAIL (29 passed; failed: mutants 25 of 30 with mutant 18 open as a tool row); no tag v2.2
