@@ -547,7 +547,9 @@ a tool row, since the testbench is locked and no output shows it.
        the twice-patched RTL and requires every beat, figure and end cycle of the twelve
        runs to equal those without it. ``make mutant-survivor-18-bad`` closes the read
        gate for good instead and requires the comparison to fail. This is a simulation
-       of the bench's runs, not a proof
+       of the bench's runs, not a proof. An assertion bound into the two-port macros
+       (``tests/cases/port_check_probe``) fails every run with the mutant, but sign-off
+       refuses a testbench that reaches inside the design, so it cannot count (run r65)
    * - 110: ``stage3_active`` dropped from the load of ``weighted_a7y`` in ``gdc_fit``
      - Equivalent, proved by sign-off
      - ``weighted_a7y`` loads from a stage-3 operation of ``D_DESIGN`` (flags 3, full

@@ -63,3 +63,4 @@ r61,e6f02a1 + working tree,eco,27.8,0.0,6.4,0,0,,80198,port gate cell and tap: s
 r62,a4589d3 + db2db2d,sign-off,36.1,0.0,6.0,0,0,12470,80198,first sign-off of release 2.2 and its --record run: SIGNOFF FAIL (mutants 25 of 30; record) then SIGNOFF OPEN (mutant 18 a tool row; 28 passed); power 66.65 mW with the two-port addition; drop 0.78% and 0.79%; frozen 6 added 8 removed; own checks pass; release 2.0 and 2.1 DEFs equal to a build of the tag v2.1
 r63,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,closing run of release 2.2: make signoff from a clean clone in 75 min; SIGNOFF OPEN (29 passed; record 26 of 26; open only the mutant 18 tool row) so make signoff exits on the verdict; every own check passes and every bad input fails as it must; release 2.0 and 2.1 DEFs equal to the tag's build; release 2.2 DEF equal to the working tree's
 r64,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,release run of 2.2: signoff run --release on the layout of r63; SIGNOFF FAIL (29 passed; failed: mutants 25 of 30 with mutant 18 open as a tool row); no tag v2.2
+r65,a050fb1,mutants,,,,,,,,"mutant 18 tried again with sign-off 1.6d: still 25 of 30, open only as the tool row; patience 16 and 48 leave every proof at its CPU limit of 20 s and 28 s and change nothing; an assertion bound into the two-port macros catches mutant 18 in all twelve runs but sign-off's design check refuses it (bench/inside), so it is not part of the bench"
