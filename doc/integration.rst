@@ -20,7 +20,8 @@ chains below hold for all three.
 
 Release 2.2 is not signed off. Every check of its sign-off passes but the mutant draw,
 which catches 25 of 30 against a bar of 26, because sign-off cannot show that its mutant
-18 changes no output (*Mythen-GDC verification*, section "Mutants"). Release 2.1 is
+18 changes no output (*Mythen-GDC verification*, section "Mutants"). It is handed off
+from its routed database with that item open, under the tag ``v2.2``. Release 2.1 is
 signed off at tag ``v2.1`` (runs r58 and r59), and its notes stand at that tag.
 
 Every figure in these notes comes from run r62, the sign-off runs and own checks of the
