@@ -34,7 +34,7 @@ r32,049e058,sign-off,5.0,0.0,7.4,0,0,17525,60738,chains cut at the scan output's
 r33,63b5edc,sign-off,5.0,0.0,7.4,0,0,17525,60738,closing run: make signoff from a clean checkout with build empty; layout identical to r32; SIGNOFF OPEN (27 passed; power and ir open on the limits' zero for the two-port macro); every own check passes: own drop VDD 2.31% VSS 1.80%; idle/full 0.035; fit-only/full 0.224; SLVT 0.42%; gated flops 99.36%; scan 8 chains 11669 bits; reset-x; views read back; tagged v1.0
 r34,63b5edc,release,5.0,0.0,7.4,0,0,17525,60738,signoff run --release on the r33 layout: SIGNOFF FAIL (27 passed; power and ir fail since the release bars allow nothing open)
 r35,c091d5a,bench,,,,,,,,testbench at GDC_LANES 2 and 3 on the RTL (make bench-lanes): all twelve runs pass at 2 lanes (lane rate 0.8063; 1.6126 samples per cycle); at 3 lanes every beat matches and workload and mirror miss the 0.8 lane rate (0.7088 and 0.7986) on the RTL's bank conflicts
-r36,ea427a8,sign-off,5.0,0.0,7.4,0,0,17525,60738,signoff run --only bench,power,ir --record on the corrected limits (the two-port macro without a macro_mw entry) on the layout of r32/r33 rebuilt byte for byte: power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% at an ingress clock buffer near (111.8, 156.3); bench_samples_per_cycle 0.9539 and power_mw recorded in runs/signoff.csv
+r36,ea427a8,sign-off,5.0,0.0,7.4,0,0,17525,60738,"signoff run --only bench,power,ir --record on the corrected limits (the two-port macro without a macro_mw entry) on the layout of r32/r33 rebuilt byte for byte: power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% at an ingress clock buffer near (111.8, 156.3); bench_samples_per_cycle 0.9539 and power_mw recorded in runs/signoff.csv"
 r37,2a60788,sign-off,5.0,0.0,7.4,0,0,17525,60738,make signoff from a clean clone on the corrected limits: SIGNOFF PASS (29 passed; pending empty; layout identical to r33); the own power check failed because its four-state netlist simulation did not get the GDC_LANES define (fixed in 5b44b2d); every other own check passed
 r38,5b44b2d,sign-off,5.0,0.0,7.4,0,0,17525,60738,closing run of 1.0.1: make signoff from a clean clone with build empty on the corrected limits; layout identical to r33; SIGNOFF PASS (29 passed; pending empty); power 71.67 mW; drop VDD 2.02% (14.1 mV) and VSS 1.71% (12.0 mV); every own check and bad input passes: idle/full 0.035; fit-only/full 0.224; SLVT 0.42%; gated flops 99.36%; scan 8 chains 11669 bits; reset-x; views read back; 76 min; tagged v1.0.1
 r39,5b44b2d,release,5.0,0.0,7.4,0,0,17525,60738,signoff run --release on the r38 layout: SIGNOFF PASS (29 passed)
@@ -64,3 +64,5 @@ r62,a4589d3 + db2db2d,sign-off,36.1,0.0,6.0,0,0,12470,80198,first sign-off of re
 r63,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,closing run of release 2.2: make signoff from a clean clone in 75 min; SIGNOFF OPEN (29 passed; record 26 of 26; open only the mutant 18 tool row) so make signoff exits on the verdict; every own check passes and every bad input fails as it must; release 2.0 and 2.1 DEFs equal to the tag's build; release 2.2 DEF equal to the working tree's
 r64,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,release run of 2.2: signoff run --release on the layout of r63; SIGNOFF FAIL (29 passed; failed: mutants 25 of 30 with mutant 18 open as a tool row); no tag v2.2
 r65,a050fb1,mutants,,,,,,,,"mutant 18 tried again with sign-off 1.6d: still 25 of 30, open only as the tool row; patience 16 and 48 leave every proof at its CPU limit of 20 s and 28 s and change nothing; an assertion bound into the two-port macros catches mutant 18 in all twelve runs but sign-off's design check refuses it (bench/inside), so it is not part of the bench"
+r66,6c6a8fb,sign-off,36.1,0.0,6.0,0,0,12470,80198,closing run of the release 2.2 hand-off: make signoff from a clean clone in 71 min; SIGNOFF OPEN (29 passed; record 26 of 26; open only the mutant 18 tool row); every own check passes and every bad input fails as it must; figures equal to r63; release 2.0 and 2.1 DEFs equal to the tag's build
+r67,6c6a8fb,sign-off,36.1,0.0,6.0,0,0,12470,80198,release run of 2.2: signoff run --release on the layout of r66; SIGNOFF FAIL (29 passed; failed only the mutants with mutant 18 open as a tool row); tag v2.2 set on 6c6a8fb as a hand-off that is not signed off
