@@ -646,6 +646,7 @@ SPEF := $(FLOW)/final/mythen_gdc.spef
 FLOORPLAN_DEF := $(FLOW)/floorplan/floorplan.def
 CHECKS_DIR := $(FLOW)/checks
 -include flow/checks.mk
+-include flow/latency.mk
 
 # whole sign-off of each layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
