@@ -6,6 +6,7 @@ include tools/tools.mk
 FLOW := build/flow
 ECO := build/eco
 PORTS := build/ports
+SPARES := build/spares
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # the design's defines (the lane count among them), as NAME=VALUE words for synthesis and the equivalence step
 export RTL_DEFINES := $(shell python3 -c "import json; d = json.load(open('design.json')).get('defines') or {}; print(' '.join(f'{k}={v}' for k, v in d.items()))")
@@ -636,6 +637,7 @@ eco-arrivals-bad:
 
 # release 2.2: the two-port macros' port gates, an ECO on the routed layout of release 2.1
 -include flow/ports.mk
+-include flow/spares.mk
 -include flow/ports_checks.mk
 -include flow/mutant_survivor.mk
 
