@@ -8,7 +8,7 @@ work=${2:-build/checks/scan_four_state}
 # Trace the chains and write the bench's includes
 echo "preparing the bench for $netlist"
 if ! python3 scripts/scan_shift_sim.py "$netlist" --work "$work" --prepare-only; then
-  echo "FAIL scan_shift_four_state: the chains could not be traced"
+  echo "FAIL scan_shift_four_state: the bench could not be prepared"
   exit 1
 fi
 
