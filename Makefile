@@ -649,6 +649,7 @@ FLOORPLAN_DEF := $(FLOW)/floorplan/floorplan.def
 CHECKS_DIR := $(FLOW)/checks
 -include flow/checks.mk
 -include flow/latency.mk
+-include flow/spares_checks.mk
 
 # whole sign-off of each layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -49,6 +49,44 @@ proc timing_view_pins {library} {
   return $pins
 }
 
+# a net driven by a tie cell, or a constant of the netlist
+proc on_tie_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $drivers]} {
+    return [expr {![llength [get_ports -quiet -of_objects $net]] && [sta::pin_sim_logic_value $pin] in {0 1}}]
+  }
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $drivers] ref_name]]
+  return [expr {$master ne "NULL" && [$master getType] in {CORE_TIEHIGH CORE_TIELOW}}]
+}
+
+# a pin of a cell with the spare prefix and every clock pin on a tie net
+proc spare_pin {name} {
+  if {![string match spare_* $name]} {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 0
+  }
+  set clocks 0
+  foreach clock [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $clock is_clock]} {
+      if {![on_tie_net $clock]} {
+        return 0
+      }
+      incr clocks
+    }
+  }
+  return [expr {$clocks > 0}]
+}
+
 # abstract on the kit's technology, against the slow timing view
 if {$step eq "abstract"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -189,9 +227,45 @@ foreach query $unmatched {
 with_output_to_variable setup { report_worst_slack -max -digits 1 }
 with_output_to_variable hold { report_worst_slack -min -digits 1 }
 puts "views check: $mode $corner [string trim $setup], [string trim $hold]"
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks }
-if {[string trim $unconstrained] ne ""} {
-  fault "check_setup on [file tail $sdc] is not clean: [lindex [split [string trim $unconstrained] \n] 0]"
+
+# check the setup, leaving out the pins of spare cells
+# A spare flop's clock is tied, so check_setup lists it as an unclocked register. Such a pin
+# is left out only when its cell has the spare prefix and every clock pin on a tie net.
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks }
+set groups {}
+set spares {}
+foreach line [split [string trim $report] \n] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.+)\.$} $line -> what]} {
+    lappend groups [dict create header $line what $what kept {} spares 0]
+  } elseif {[llength $groups] && [regexp {^\s+(\S.*)$} $line -> item]} {
+    set group [lindex $groups end]
+    if {[spare_pin $item]} {
+      lappend spares $item
+      dict incr group spares
+    } else {
+      dict lappend group kept $item
+    }
+    lset groups end $group
+  } elseif {$line ne ""} {
+    lappend groups [dict create header $line what "" kept {} spares 0]
+  }
+}
+if {[llength $spares]} {
+  puts "views check: $mode $corner [llength $spares] pins of spare cells left out of check_setup (prefix spare_, clock on a tie net)"
+  foreach pin $spares {
+    puts "  $pin"
+  }
+}
+foreach group $groups {
+  set kept [dict get $group kept]
+  if {![dict get $group spares]} {
+    fault "check_setup on [file tail $sdc] is not clean: [dict get $group header]"
+    break
+  }
+  if {[llength $kept]} {
+    fault "check_setup on [file tail $sdc] is not clean: [llength $kept] [dict get $group what], such as [lrange $kept 0 4]"
+    break
+  }
 }
 puts "views check: $mode $corner read back with $faults faults"
 exit [expr {$faults > 0}]
