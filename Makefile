@@ -175,10 +175,10 @@ report-hold: $(FLOW)/final/mythen_gdc.gds
 
 # hand-off views: GDS, abstract, netlist, parasitics, and a timing view and the constraints
 # of each mode at each corner, then each read back in fresh sessions
-# Release 2.2 hands off the port gate ECO's layout.
-VIEW_LAYOUT = $(PORTS)/final
-VIEWS = $(PORTS)/views
-VIEWS_WORK = $(PORTS)/views_work
+# Release 2.3 hands off the spare cell ECO's layout.
+VIEW_LAYOUT = $(SPARES)/final
+VIEWS = $(SPARES)/views
+VIEWS_WORK = $(SPARES)/views_work
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SETTINGS = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) LOAD_DB=$(VIEW_LAYOUT)/mythen_gdc.odb
@@ -221,7 +221,7 @@ views: $(VIEW_LAYOUT)/mythen_gdc.gds
 
 # the read-back on a copy of the views with the bad ones of tests/cases/views_bad in place,
 # which must fail with each line that the case expects
-VIEWS_BAD = $(PORTS)/views_bad
+VIEWS_BAD = $(SPARES)/views_bad
 views-check-bad:
 	@test -f $(VIEWS)/mythen_gdc_slow.lib || (echo "views-check-bad: run make views first"; exit 1)
 	@rm -rf $(VIEWS_BAD) $(VIEWS_BAD)_work
@@ -239,14 +239,14 @@ views-check-bad:
 	@echo "views-check-bad: the read-back failed the bad views, as it must"
 
 # picture of the routed layout, drawn again whenever it is asked for
-doc/layout.png: $(PORTS)/final/mythen_gdc.gds flow/layout_picture.py FORCE
-	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(PORTS)/final/picture.log 2>&1
-	@tail -1 $(PORTS)/final/picture.log
+doc/layout.png: $(SPARES)/final/mythen_gdc.gds flow/layout_picture.py FORCE
+	PICTURE_GDS=$(abspath $<) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/layout_picture.py > $(SPARES)/final/picture.log 2>&1
+	@tail -1 $(SPARES)/final/picture.log
 
 # picture of the lanes, their window registers, the pixel output and its pins on the routed layout
-doc/lanes.png: $(PORTS)/final/mythen_gdc.gds flow/lane_picture.py FORCE
-	PICTURE_DEF=$(abspath $(PORTS)/final/mythen_gdc.def) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(PORTS)/final/lanes.log 2>&1
-	@grep '^lanes:' $(PORTS)/final/lanes.log
+doc/lanes.png: $(SPARES)/final/mythen_gdc.gds flow/lane_picture.py FORCE
+	PICTURE_DEF=$(abspath $(SPARES)/final/mythen_gdc.def) PICTURE_PNG=$(abspath $@) klayout -zz -r flow/lane_picture.py > $(SPARES)/final/lanes.log 2>&1
+	@grep '^lanes:' $(SPARES)/final/lanes.log
 
 # layout picture
 $(FLOW)/place/place.png: $(FLOW)/place/place.def flow/picture.py
@@ -640,6 +640,7 @@ eco-arrivals-bad:
 -include flow/spares.mk
 -include flow/ports_checks.mk
 -include flow/mutant_survivor.mk
+-include flow/spares_signoff.mk
 
 # the project's own checks on the final layout
 FINAL_DEF := $(FLOW)/final/mythen_gdc.def
@@ -685,21 +686,26 @@ checks-eco: $(ECO)/final/mythen_gdc.gds
 eco-bench: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only lock,design,bench -j $(NUM_CORES) --out $(ECO)/signoff_bench
 
-# From a clean checkout to the layouts of releases 2.0, 2.1 and 2.2, then in three lanes side
-# by side: the whole sign-off of release 2.2; the own checks of its layout with their bad
-# inputs; and the gate-level and RTL checks, the comparison of the release 2.0 and 2.1
-# layouts with those of their tag, the arrival and slack tables, pictures and hand-off views. Releases 2.0 and 2.1 are signed off
-# at their tags: the limits now add a figure to each two-port macro, so their power rises
-# here and their configurations are not run. Each lane goes on past a failure.
-SIGNOFF_FIRST := final eco-final eco-rtl ports-final ports-synth
+# From a clean checkout to the layouts of releases 2.0, 2.1, 2.2 and 2.3, then in three lanes
+# side by side: the whole sign-off of release 2.3; the own checks of its layout with their
+# bad inputs and the bounding power run; and the gate-level and RTL checks, the comparison
+# of the release 2.0, 2.1 and 2.2 layouts with those of their tags, pictures and hand-off
+# views. Releases 2.0 and 2.1 are signed off at their tags, and release 2.2 is handed off
+# at its tag: the limits now add a figure to each two-port macro, so the power of 2.0 and
+# 2.1 rises here, and release 2.3 keeps release 2.2's RTL, mutant draw and open row, so
+# their configurations are not run. Each lane goes on past a failure.
+SIGNOFF_FIRST := final eco-final eco-rtl ports-final ports-synth spares-final spare-map
 # The lanes take these as built, so that no two lanes check the stages' hashes at once.
 SIGNOFF_BUILT := $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds $(ECO)/design.json \
-	$(PORTS)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v $(PORTS)/design.json
-SIGNOFF_LANE_A := signoff-run-ports
-SIGNOFF_LANE_B := checks-ports checks-bad-inputs check-bad-power-ingress-pair
-SIGNOFF_LANE_C := release-layouts release-layouts-bad equivalence-ports reset-x reset-x-ports ports-arrivals ports-arrivals-bad \
-	check-macro-clock-ports check-bad-macro-clock-ports check-bad-macro-clock-ports-case ports-bench-compare \
-	ports-bench-compare-bad mutant-survivor-18 mutant-survivor-18-bad doc/layout.png doc/lanes.png views views-check-bad
+	$(PORTS)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v $(PORTS)/design.json $(PORTS)/layout/3_repair.def \
+	$(SPARES)/layout/2_route.def $(SPARES)/final/mythen_gdc.gds $(SPARES)/final/spare_map.txt
+SIGNOFF_LANE_A := signoff-run-spares
+SIGNOFF_LANE_B := checks-spares checks-bad-inputs check-bad-power-ingress-pair check-spares checks-bad-spares \
+	spares-held-wires spares-held-wires-bad power-bound
+SIGNOFF_LANE_C := release-layouts release-layouts-bad equivalence-spares reset-x reset-x-ports \
+	check-macro-clock-spares check-bad-macro-clock-ports check-bad-macro-clock-ports-case spares-bench-compare \
+	ports-bench-compare-bad mutant-survivor-18 mutant-survivor-18-bad fabric-latency fabric-latency-bad \
+	doc/layout.png doc/lanes.png doc/spares.png views views-check-bad
 SIGNOFF_LANES := build/signoff_lanes
 SIGNOFF_CHECK_CORES ?= 3
 signoff:
@@ -722,7 +728,7 @@ signoff:
 	lane c $(SIGNOFF_CHECK_CORES) $(SIGNOFF_LANE_C) & wait; \
 	cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log $(SIGNOFF_LANES)/c.log; \
 	failed=$$(sed -n 's/^signoff: failed: //p' $(SIGNOFF_LANES)/*.log | tr '\n' ' '); \
-	for log in $(PORTS)/signoff.log; do \
+	for log in $(SPARES)/signoff.log; do \
 	  echo "signoff: $$log: $$(grep -h '^SIGNOFF ' $$log 2>/dev/null || echo no verdict)"; \
 	  grep -q '^SIGNOFF PASS' $$log 2>/dev/null || failed="$$failed verdict($$log)"; \
 	done; \
@@ -730,7 +736,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench eco-bench ports-bench unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
+TEST_STEPS := bench eco-bench spares-bench fabric-latency-bad unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \

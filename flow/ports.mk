@@ -140,12 +140,13 @@ equivalence-ports: $(PORTS)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
 ports-bench: $(PORTS)/design.json
 	signoff run $(PORTS_SIGNOFF_CONFIG) -D ports=$(PORTS) --only lock,design,bench -j $(NUM_CORES) --out $(PORTS)/signoff_bench
 
-# The final DEFs of releases 2.0 and 2.1, rebuilt here from their unchanged scripts, against
-# those that a clean build of the tag v2.1 writes (the layouts that run r58 signed off)
+# The final DEFs of releases 2.0, 2.1 and 2.2, rebuilt here from their unchanged scripts,
+# against those that clean builds of the tags v2.1 and v2.2 write (the layouts that runs r58
+# and r66 closed)
 RELEASE_LAYOUTS := signoff/reports/release_layouts.sha256
-release-layouts: $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds
+release-layouts: $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds $(PORTS)/final/mythen_gdc.gds
 	@grep -v '^#' $(RELEASE_LAYOUTS) | sha256sum -c - || { echo "FAIL release-layouts: a final DEF differs from the tag's"; exit 1; }
-	@echo "PASS release-layouts: the release 2.0 and 2.1 final DEFs equal those of the tag v2.1"
+	@echo "PASS release-layouts: the release 2.0, 2.1 and 2.2 final DEFs equal those of their tags"
 
 # the comparison with a hash list in which the release 2.1 DEF's hash is changed
 release-layouts-bad: $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds
