@@ -688,12 +688,12 @@ eco-bench: $(ECO)/design.json
 
 # From a clean checkout to the layouts of releases 2.0, 2.1, 2.2 and 2.3, then in three lanes
 # side by side: the whole sign-off of release 2.3; the own checks of its layout with their
-# bad inputs and the bounding power run; and the gate-level and RTL checks, the comparison
-# of the release 2.0, 2.1 and 2.2 layouts with those of their tags, pictures and hand-off
-# views. Releases 2.0 and 2.1 are signed off at their tags, and release 2.2 is handed off
-# at its tag: the limits now add a figure to each two-port macro, so the power of 2.0 and
-# 2.1 rises here, and release 2.3 keeps release 2.2's RTL, mutant draw and open row, so
-# their configurations are not run. Each lane goes on past a failure.
+# bad inputs; and the gate-level and RTL checks, the comparison of the release 2.0, 2.1 and
+# 2.2 layouts with those of their tags, pictures, hand-off views and the bounding power run.
+# Releases 2.0 and 2.1 are signed off at their tags, and release 2.2 is handed off at its
+# tag: the limits now add a figure to each two-port macro, so the power of 2.0 and 2.1
+# rises here, and release 2.3 keeps release 2.2's RTL, mutant draw and open row, so their
+# configurations are not run. Each lane goes on past a failure.
 SIGNOFF_FIRST := final eco-final eco-rtl ports-final ports-synth spares-final spare-map
 # The lanes take these as built, so that no two lanes check the stages' hashes at once.
 SIGNOFF_BUILT := $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds $(ECO)/design.json \
@@ -701,11 +701,11 @@ SIGNOFF_BUILT := $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds $(ECO)
 	$(SPARES)/layout/2_route.def $(SPARES)/final/mythen_gdc.gds $(SPARES)/final/spare_map.txt
 SIGNOFF_LANE_A := signoff-run-spares
 SIGNOFF_LANE_B := checks-spares checks-bad-inputs check-bad-power-ingress-pair check-spares checks-bad-spares \
-	spares-held-wires spares-held-wires-bad power-bound
+	spares-held-wires spares-held-wires-bad
 SIGNOFF_LANE_C := release-layouts release-layouts-bad equivalence-spares reset-x reset-x-ports \
 	check-macro-clock-spares check-bad-macro-clock-ports check-bad-macro-clock-ports-case spares-bench-compare \
 	ports-bench-compare-bad mutant-survivor-18 mutant-survivor-18-bad fabric-latency fabric-latency-bad \
-	doc/layout.png doc/lanes.png doc/spares.png views views-check-bad
+	doc/layout.png doc/lanes.png doc/spares.png views views-check-bad power-bound
 SIGNOFF_LANES := build/signoff_lanes
 SIGNOFF_CHECK_CORES ?= 3
 signoff:

@@ -42,7 +42,7 @@ power-bound: $(SPARES)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
 	  changed=$$(diff $(SPARES_SIGNOFF_CONFIG) $(POWER_BOUND)/mythen_gdc_spares.toml | grep -c '^[<>]'); \
 	  if [ "$$changed" != 2 ]; then echo "FAIL power-bound: the configuration's copy differs in $$changed lines, not one"; exit 1; fi
 	@{ signoff run $(POWER_BOUND)/mythen_gdc_spares.toml -D ports=$(PORTS) -D spares=$(SPARES) --only power,ir \
-	    --out $(POWER_BOUND)/signoff -j $(SIGNOFF_JOBS); echo $$? > $(POWER_BOUND)/signoff.status; } 2>&1 | tee $(POWER_BOUND)/signoff.log
+	    --out $(POWER_BOUND)/signoff -j $(NUM_CORES); echo $$? > $(POWER_BOUND)/signoff.status; } 2>&1 | tee $(POWER_BOUND)/signoff.log
 	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); figures = report['figures']; \
 	  [print('power-bound: %s %s' % (name, figures[name])) for name in ('power_mw', 'macro_power_mw', 'ir_drop_pct', 'ir_drop_mv')]" \
 	  $(POWER_BOUND)/signoff/report.json
