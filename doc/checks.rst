@@ -198,6 +198,34 @@ with no wrong bit in 6 s, while the Verilator build of the same bench had not fi
 after several minutes and was stopped. ``make check-scan`` keeps the Verilator route
 for smaller netlists.
 
+The spare flops and clock gates of release 2.3 stand in no chain and have their pins
+tied, so the script leaves out every flop named ``spare_`` whose clock is on a tie net
+(the output of a tie cell, or a constant), and every clock gate named ``spare_`` whose
+clock and test input are both tied. It prints their count and writes them to
+``spare_flops.txt`` and ``spare_gates.txt`` in its work folder. A cell named ``spare_``
+whose pins are not tied counts as a functional cell, so a flop off every chain, a gate
+with its test input off ``scan_en`` and a spare flop on a functional clock still fail
+(``make check-bad-scan-spares``, ``make check-bad-scan-gate-spares``). The preparation
+that the four-state route runs first judges the clock gates' test inputs as well, so
+that route fails on a gate off ``scan_en`` too. On the release 2.3 layout the four-state
+route leaves out 82 spare flops and 41 spare gates, finds all 2,100 other gates on
+``scan_en`` and shifts 14,316 bits with none wrong.
+
+Spare cells
+-----------
+
+``make check-spares`` reads the final DEF of release 2.3 and the spare plan that the
+placement stage writes (``build/spares/layout/reports/plan.rpt``). It fails on a spare
+input that is open or on another net than its cluster's tie net, on a spare output that
+is on any net, on a tie net that anything but its own tie cell drives or that reaches
+outside its cluster, on a spare outside its square, and on a kept square without a
+cluster or a listed move. ``make check-bad-spares`` writes a small layout of two clusters
+(``tests/cases/spares_check``), which must pass, and one copy for each of these faults,
+each of which must fail with its line. ``make spares-held-wires`` compares every NETS and
+SPECIALNETS entry of the routed DEF with that of release 2.2 and fails on any difference
+but the tie nets, and ``make spares-held-wires-bad`` shows it failing on one start wire
+moved by one M1 track.
+
 Core utilization
 ----------------
 
@@ -382,6 +410,120 @@ fails with the expected line.
        parasitics written into the check folder by ``write_power_macro_pair_spef.py``),
        with the ratio limits opened to 1
      - ``FAIL power_ratios ... u_vertex_table macros at idle 6.1... mW (at most 0.45)``
+
+Make targets
+------------
+
+Every make target below writes into ``build/``, which you can make a link to a folder
+outside the checkout. Every stage keeps a hash of its inputs and runs again only when
+their content changes. The flow pins its thread count at 8 (``NUM_CORES`` in
+``flow/config.mk``), and the same commit gives the same layout at that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - The test command, which CI runs: the testbench, coverage and mutants through
+       sign-off, the unit testbenches of the fit engine and the warp path with their
+       bad inputs, the proofs of the pixel walk's lane parity and of the planner's
+       round flag with their bad inputs, the reset check's bad input, the flow through
+       placement, the strict equivalence proof of the placed netlist with the RTL and
+       its refusal of a read past an array, sign-off's early checks, the floorplan check
+       with its two bad inputs, and the testbench through sign-off on the RTL with the
+       patch list of release 2.1 and on the twice-patched RTL under the release 2.3
+       configuration. Each step goes on past a failure of another
+   * - ``make signoff``
+     - From a clean checkout to the GDS of releases 2.0, 2.1, 2.2 and 2.3, then in three
+       lanes side by side the whole sign-off of release 2.3 (8 threads), the own checks
+       of its layout with their bad inputs, and the equivalence proof, the reset checks,
+       the gate-level and RTL checks, the fabric latency sweep, the comparison of the
+       earlier layouts with their tags, the pictures, the hand-off views and the bounding
+       power run (3 threads each), ending with the verdict line
+   * - ``make unit-warp``, ``make unit-warp-bad``
+     - The warp path unit testbench at one, two and three lanes in both simulators,
+       and its failure on a tile cache whose abort keeps the lane pointers
+   * - ``make unit-reset-gates``, ``make unit-walk-proof``, ``make unit-planner-proof``,
+       ``make reset-x-bad``
+     - The root gate probe of the warp path unit testbench, the proof that lane 0 of
+       the pixel walk takes only even pixels at two lanes, the proof that the planner
+       reads ``round_row_last`` only while ``round_valid`` is 1, and the reset check's
+       failure on a gate held open, each with its bad input (``-bad`` targets)
+   * - ``make loss-count``
+     - The cycles of the reference warp and its mirror in which no beat issues, by
+       cause, from a probe bound into the design beside the testbench
+   * - ``make route``, ``make final``
+     - Clock tree, routing, the flow's repair on the routed wires, fill, the final DEF,
+       netlist and GDS of release 2.0
+   * - ``make eco-rtl``, ``make eco-synth``, ``make eco-final``
+     - Release 2.1: the patches of its list on a copy of ``rtl/`` and its synthesis,
+       then the ECO's stages on the routed database of release 2.0 before fill, to the
+       ECO's final DEF, netlist, SPEF and GDS in ``build/eco/final``
+   * - ``make eco-arrivals``, ``make checks-eco``, ``make check-macro-clock``,
+       ``make eco-bench-compare``, ``make equivalence-eco``, ``make reset-x-eco``
+     - The ECO's clock arrival table, the own checks on its layout, its macro clock
+       edges, its outputs against release 2.0, its equivalence with the patched RTL and
+       the reset check on the patched RTL (bad inputs: ``eco-arrivals-bad``,
+       ``check-bad-macro-clock``, ``check-bad-macro-clock-case``,
+       ``eco-bench-compare-bad``, ``check-bad-power-macro-pair``)
+   * - ``make ports-rtl``, ``make ports-synth``, ``make ports-final``
+     - Release 2.2: the patches of ``eco/release_2.2.patches``, in its order, on a copy
+       of ``rtl/`` and its synthesis, then the port gate ECO's stages on release 2.1's
+       routed database before fill, to the final DEF, netlist, SPEF and GDS in
+       ``build/ports/final``
+   * - ``make ports-arrivals``, ``make checks-ports``, ``make check-macro-clock-ports``,
+       ``make ports-bench-compare``, ``make equivalence-ports``, ``make reset-x-ports``,
+       ``make release-layouts``, ``make mutant-survivor-18``
+     - The port gates' arrival, enable and bank slack tables, the own checks on the
+       release 2.2 layout, every gated macro clock pin's edges, the outputs against
+       release 2.1, the equivalence with the twice-patched RTL, the reset check on that
+       copy, the release 2.0, 2.1 and 2.2 layouts against their tags, and the stand-in for
+       sign-off's mutant 18 (bad inputs: ``ports-arrivals-bad``,
+       ``check-bad-macro-clock-ports``, ``check-bad-macro-clock-ports-case``,
+       ``ports-bench-compare-bad``, ``check-bad-power-ingress-pair``,
+       ``release-layouts-bad``, ``mutant-survivor-18-bad``)
+   * - ``make signoff-run-ports``
+     - The whole sign-off of release 2.2 on its layout as built, with its log in
+       ``build/ports/signoff.log``
+   * - ``make spares-place``, ``make spares-route``, ``make spares-final``,
+       ``make spare-map``
+     - Release 2.3: the spare clusters on release 2.2's routed database before fill,
+       their tie nets routed with every other wire held, then fill, extraction and GDS
+       in ``build/spares/final``, and the spare map from the final DEF
+   * - ``make spares-held-wires``, ``make check-spares``, ``make checks-spares``,
+       ``make check-macro-clock-spares``, ``make spares-bench-compare``,
+       ``make equivalence-spares``
+     - Every start net's wiring against release 2.2's, the spare check on the final
+       DEF, the own checks on the release 2.3 layout, every gated macro clock pin's
+       edges, the outputs against release 2.2 at gate level, and the equivalence with
+       the twice-patched RTL (bad inputs: ``spares-held-wires-bad``,
+       ``check-bad-spares``, ``check-bad-scan-spares``, ``check-bad-scan-gate-spares``,
+       ``check-bad-views-spares``)
+   * - ``make power-bound``
+     - Sign-off's power and drop checks on the release 2.3 layout from copies of the
+       configuration and of the limits that add 3.37 mW to every 256x64 macro
+   * - ``make fabric-latency``, ``make fabric-latency-bad``
+     - The reference warp's lane rate at longer AXI read latencies, from copies of the
+       locked testbench, and the script's failure on a broader edit and a lost figure
+   * - ``make signoff-run-spares``, ``make spares-bench``
+     - The whole sign-off of release 2.3 on its layout as built, with its log in
+       ``build/spares/signoff.log`` (``SIGNOFF_FLAGS=--record`` renews
+       ``runs/signoff.csv``), and its lock, design and testbench checks alone
+   * - ``make views``, ``make views-check-bad``
+     - The hand-off views of the release 2.3 layout and their read-back, and the
+       read-back's failure on broken views (*Mythen-GDC integration notes*, section
+       "Hand-off views")
+   * - ``make checks``, ``make checks-bad-inputs``
+     - The own checks on the final layout, and each check's failure on its bad input
+       (``flow/checks.mk``)
+   * - ``make report-hold``
+     - Hold buffers by path class, and the hold paths before repair
+   * - ``make bench-lanes BENCH_LANES=N``
+     - The testbench's twelve runs through sign-off on the RTL built with N lanes, in a
+       copy of the tracked files
+   * - ``make cases``
+     - Regenerates the test cases from the reference model
 
 Limits
 ------

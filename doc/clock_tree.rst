@@ -221,7 +221,8 @@ each gate's enable slack against the chip enable pin that it copies, and the arr
 every other sink of each tap. It fails on a pin clocked later at FF than in release 2.1,
 and on a gate enable, read path or input pin setup below the ECO's floor of +31.1 ps at
 SS (``PORT_ECO_SETUP_FLOOR``). It also lists the tile cache banks' read path and enable
-slack for a later bank gate job.
+slack, which a bank gate would have needed (*Mythen-GDC plan*, section "Release 2.2",
+says why that job is closed).
 
 Each ECO release is rebuilt from its own patch list (``eco/release_2.1.patches``,
 ``eco/release_2.2.patches``), applied in the list's order to a copy of ``rtl/`` in its own

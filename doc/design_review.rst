@@ -432,3 +432,98 @@ serious, F2 to F4 moderate and F5 minor.
      - Minor
      - The plan names no side and names the registers
      - The ECO finds each clock pin by query from the macro (``flow/port_eco/gate.tcl``)
+
+Spare cells
+-----------
+
+The plan of release 2.3 (*Mythen-GDC plan*, section "Release 2.3") was set against the
+requirements and the records of release 2.2 before the ECO was written, and worked
+through the project's own checks, a later metal-only change, the hold margin at FF and
+the macro power in the drop. The room for the spares held, since the L of 33,556 um2
+holds about 12,500 um2 of cells and 7,725 um2 of macros. So did the cell ceiling (about
+81,200 cells of 100,000), the share of flops behind a clock gate with the spare flops
+counted (about 99%) and the saving of 0.65 mW a bank that port gates would give the tile
+cache banks in the kit's view. Finding G1 is serious, G2 to G4 moderate and G5 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Every cluster holds a spare scan flop with its clock, data, scan input and scan
+       enable tied low, on no chain. The scan shift check finds flops by master, so with
+       55 to 110 spare flops it stops before shifting with "N of M flops are on no
+       chain". The same check fails every spare clock gate, whose test enable is tied
+       rather than driven from ``scan_en``. The views read-back fails on any unclocked
+       register that ``check_setup`` reports, and a flop clocked from a tie net is one
+     - Serious
+     - Each of the three checks leaves out the spares, which it recognizes by the
+       prefix ``spare_`` together with a clock or test pin on a tie net, and lists
+       them. It still fails on any other flop off a chain, any other gate whose test
+       enable is not on ``scan_en`` and any other unclocked register
+     - The scan shift, scan and views read-back checks on the release 2.3 layout, each
+       with a bad input of its own: a functional flop off its chain
+       (``check-bad-scan-spares``), a functional gate's test enable off ``scan_en``
+       (``check-bad-scan-gate-spares``) and a functional register unclocked
+       (``check-bad-views-spares``). In run r72 the checks left out 82 spare flops and
+       41 spare gates, passed on the layout and failed on every bad input
+   * - G2
+     - A metal-only fix moves a spare input from its tie net to a functional net, but
+       the database refuses both the disconnect and the connect on a dont_touch
+       instance. Set before the supply pins are joined, dont_touch can also make the
+       supply connection skip the spares, and the flow's final check then stops on
+       unconnected supply pins. DEF carries neither dont_touch nor a property
+     - Moderate
+     - dont_touch is set as the last step of the spare stage, after the supply
+       connection and the tie routing. The integration notes tell the chip team to find
+       the spares by their prefix, to clear dont_touch on a spare before rewiring it
+       and to set it again afterwards
+     - Sign-off's grid and LVS checks on the release 2.3 layout, both passed in run r69;
+       the rules for a metal-only change in *Mythen-GDC integration notes*, section
+       "Spare cells"
+   * - G3
+     - Sign-off adds one figure to every instance of a macro master. The vertex table's
+       two 256x64 macros have been gated since release 2.1 and together count
+       1.082 + 2 x 0.41 = 1.9 mW in run r62, not 7.0 mW. The plan's power table and the
+       integration notes said that every macro counts as enabled at 3.5 mW, and the
+       closure of the bank gate job rested on that claim
+     - Moderate
+     - The plan states how each 256x64 macro is counted: its Liberty power at the run's
+       activity plus 0.41 mW. Each macro of the gated pair then counts more than
+       3.5 mW times its share of enabled cycles plus its leakage, but less than
+       3.5 mW. A bounding run of
+       sign-off's power and drop checks counts every 256x64 macro at no less than
+       3.5 mW, from a copy of the configuration whose limits add 3.37 mW (3.5 mW less
+       leakage) to that master. The bank gate job is closed on the compiled SRAM's own
+       clock gating alone
+     - The bounding run (``make power-bound``) on the release 2.3 layout, run r71:
+       100.36 mW and a drop of 1.36% on VDD and 1.35% on VSS, beside the locked 66.66 mW
+       and 0.78% and 0.79% of run r69
+   * - G4
+     - The spares bring 110 to 220 tie nets spread over the block. Routed as in release
+       2.2, the router also moves neighbouring wires and clock trunks, which can cost
+       several picoseconds, while hold at FF has +6.0 ps and the frozen table admits no
+       repair cell. The bar of at most 2 ps lost would then have no fix left
+     - Moderate
+     - The tie nets are routed while every existing wire is held, so no start net is
+       routed again, and the frozen figures must show the tie nets alone as rerouted
+     - Sign-off's frozen check (``nets_rerouted``) and its slack at SS and FF on the
+       release 2.3 layout, with goals at 82 nets and at 2 ps below release 2.2; the
+       comparison of every start net's wires with release 2.2's (``make
+       spares-held-wires``). In run r69 only the 82 tie nets were routed again, all
+       84,074 start nets were byte-equal, and setup at SS and hold at FF moved by
+       0.01 ps
+   * - G5
+     - The frozen table kept ports, pins, pin order, outline and placement but not the
+       netlist, so a stray repair buffer or a functional net reconnected by mistake
+       would pass, though the release may add spares and ties only
+     - Minor
+     - The frozen table keeps ``netlist`` as well, with the prefix ``spare_`` of the
+       spare and tie cells as its only exception, and a reason
+     - Sign-off's frozen check with ``netlist`` kept, on the release 2.3 layout: 0
+       changes beside the 861 spare and tie cells in run r69

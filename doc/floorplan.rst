@@ -399,6 +399,76 @@ core chains of about 1,360 flops (13.6 us of shift at 100 MHz) and a fabric chai
 synchronizer's first stage is never the last flop of a chain. ``scan_en`` is buffered as
 a tree by the placement repair.
 
+Spare cells
+-----------
+
+Release 2.3 adds spare cells to the routed layout of release 2.2, so that a functional
+fix found at chip level can be made in metal alone. They stand in clusters on a regular
+grid of squares, one cluster a square, laid over the rows of the L from the lower-left
+corner of the rows at (2.16, 2.16) um.
+
+The pitch is 19.98 um, which is 74 rows of 0.27 um and 370 sites of 0.054 um, so every
+square starts on a row and a site. A cell in the corner of a square lies 14.1 um from
+its centre, which keeps a standard cell within about 15 um of a cluster. Pitches of 60
+to 84 rows were compared by the largest distance from a cell to the cluster of its
+square, and those above about 20.5 um left cells more than 15 um away. The grid has 14
+columns and 9 rows, of which 90 squares hold rows. A square whose rows cover less than
+15% of it (``SPARE_ECO_MIN_ROW_SHARE``) holds only the edges of a macro channel or the
+notch corner, and is left to its neighbours. That drops 8 squares and leaves 82
+clusters. Each cluster is packed from the centre of its square's free sites, at least
+0.05 um from the wires of release 2.2 on M1 and M2 (``SPARE_ECO_WIRE_CLEARANCE``),
+because the spare flop and clock gate carry M2 shapes of their own. In run r69 every
+square had room for its cluster, and the largest distance from a standard cell to the
+centre of a cluster is 16.8 um, from a tile cache cell at (222.7, 40.4) um in the
+corner of square (11, 1), whose cluster stands 4.5 um off the square's centre, where its
+free sites are.
+
+The mix follows the functions that the synthesized netlist uses most. Inverters
+(11,891) lead after the flops, then AND-OR and OR-AND cells, two-input AND and OR, and
+XOR and XNOR (2,521 together). A fix is made of inverting gates, so the AND-OR and
+OR-AND cells are served by AOI21 and OAI21 with an inverter, and AND2 and OR2 by NAND2
+and NOR2. Every spare is of the R flavour at the drive that an ECO usually takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each cluster
+     - In all
+   * - ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 1 each
+     - 82 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 82 each
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 82 each
+   * - ``XOR2x2``
+     - 1
+     - 82
+   * - ``SDFHx1``, the design's scan flop
+     - 1
+     - 82
+   * - ``ICGx1``
+     - 1 in each odd-numbered cluster
+     - 41
+   * - ``TIELOx1``, the cluster's tie cell
+     - 1
+     - 82
+   * - Total
+     - 10 or 11
+     - 861, 1.07% of the 80,198 placed cells
+
+Every spare and tie cell is named ``spare_cNN_FUNCTION_K`` (for example
+``spare_c07_nand2_1``), the tie cell ``spare_cNN_tie`` and its net ``spare_cNN_tie_lo``,
+so that scripts, DEF readers and the sign-off configuration find them by the prefix
+``spare_``. Every input of a cluster is on its tie net and every output is open. The
+spare flops have their clock, data, scan input and scan enable tied low and stand in no
+chain. With them the block has 81,059 placed cells, well inside the limit of 100,000.
+*Mythen-GDC integration notes*, section "Spare cells", gives the spare map and the
+rules of a metal-only change.
+
 Checks
 ------
 

@@ -10,24 +10,25 @@ bumps, and carries full scan in eight chains. It is built with two bicubic lanes
 What is seen at the ports is specified in *Mythen-GDC interface*, and the outline,
 grid and clock tree are derived in *Mythen-GDC floorplan* and *Mythen-GDC clock tree*.
 
-These notes describe release 2.2, the routed layout of release 2.1 (tag ``v2.1``) with
-a second change made as an ECO: each clock pin of the two ingress packet buffers and of
-the fit engine's equation macro has a clock gate of its own, which passes an edge only in
-the cycles in which that port is enabled. Release 2.1 had given each of the vertex
-table's two SRAMs a gate of its own in the same way. Ports, pins, outline, placement and
-every other net of releases 2.0 and 2.1 are kept, so the pins, bumps, budgets and scan
-chains below hold for all three.
+These notes describe release 2.3, the routed layout of release 2.2 (tag ``v2.2``) with
+82 clusters of spare cells added as a third ECO, for a functional fix in metal alone
+(section "Spare cells"). Release 2.2 had given each clock pin of the two ingress packet
+buffers and of the fit engine's equation macro a clock gate of its own, and release 2.1
+each of the vertex table's two SRAMs. Ports, pins, outline, placement and every net of
+release 2.2 are kept, each net with its wiring, so the pins, bumps, budgets and scan
+chains below hold for releases 2.0 to 2.3.
 
-Release 2.2 is not signed off. Every check of its sign-off passes but the mutant draw,
-which catches 25 of 30 against a bar of 26, because sign-off cannot show that its mutant
-18 changes no output (*Mythen-GDC verification*, section "Mutants"). It is handed off
-from its routed database with that item open, under the tag ``v2.2``. Release 2.1 is
-signed off at tag ``v2.1`` (runs r58 and r59), and its notes stand at that tag.
+Release 2.1 is the last release that is signed off, at tag ``v2.1`` (runs r58 and r59),
+and its notes stand at that tag. Release 2.2 is handed off at tag ``v2.2`` and not signed
+off, because sign-off cannot show that its mutant 18 changes no output (*Mythen-GDC
+verification*, section "Mutants"). Release 2.3 keeps release 2.2's RTL, so its mutant
+draw and that open item are the same (*Mythen-GDC releases*).
 
-Every figure in these notes comes from run r62, the sign-off runs and own checks of the
-release 2.2 layout, unless it names another run. On the reference warp each lane
-sustains 0.8768 samples a cycle, 1.7536 for the block, which is 1.93 Gsample/s at 1.1 GHz
-(mirrored warp 1.7765).
+The figures of these notes that the spare cells change (timing, drop, power and cell
+counts) come from run r69, the first sign-off of the release 2.3 layout, and the rest
+from run r62 on release 2.2, unless a figure names another run. On the reference warp
+each lane sustains 0.8768 samples a cycle, 1.7536 for the block, which is 1.93
+Gsample/s at 1.1 GHz (mirrored warp 1.7765).
 
 Release 1.0.1 (tag ``v1.0.1``) is the same block with one lane, in a smaller outline
 (257.04 x 160.92 um) on another bump offset, and its integration notes stand at that
@@ -263,7 +264,10 @@ reset the interconnect's side of the AXI port with ``fabric_rst_n``.
 Scan chains
 -----------
 
-Every flop is a scan flop. The chains are stitched again after the clock tree is built,
+Every functional flop is a scan flop in a chain. The 82 spare flops of release 2.3 stand
+in no chain, with their clock, data, scan input and scan enable tied low, and their
+faults are untestable until a metal change uses them. The chains are stitched again
+after the clock tree is built,
 in the order of a walk down each domain's tree, so that neighbours in a chain share most
 of their clock path. The chain lengths below are from that stitch in the final layout of
 run r62, which the ECOs leave unchanged.
@@ -378,12 +382,113 @@ Sign-off requires the clock of every register on a port path to arrive within 5%
 the period of the mean arrival, which is 45.45 ps on ``core_clk`` and 62.5 ps on
 ``fabric_clk``.
 
+Spare cells
+-----------
+
+Release 2.3 carries 82 clusters of spare cells for a functional fix in metal alone,
+on a grid of 19.98 um over the rows of the L (*Mythen-GDC floorplan*, section "Spare
+cells"). Each cluster holds one each of ``INVx2``, ``BUFx2``, ``BUFx4``, ``NAND2x1``,
+``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2`` and ``SDFHx1``, an ``ICGx1`` in every
+odd-numbered cluster, and a ``TIELOx1`` tie cell, all of the R flavour: 779 spares and
+82 tie cells in all. Every spare input is on its cluster's tie net, every output is
+open, and the spare flops have their clock tied low and stand in no scan chain.
+``doc/spare_map.txt``, written by ``scripts/spare_map.py`` from the final DEF of run r69
+(``make spare-map``), gives each cluster's square, the centre and bounding box of its
+cells, its tie net and its cells. The first lines read:
+
+.. code-block:: text
+
+   # cluster, square (column row), centre of its cells (um), bounding box (um), tie net, cells
+   spare_c01   0  0  (  12.12,   12.29)  (11.45, 11.61) (12.80, 12.96)  spare_c01_tie_lo (23 pins)  ...
+   spare_c02   1  0  (  31.99,   11.75)  (30.83, 11.07) (33.16, 12.42)  spare_c02_tie_lo (20 pins)  ...
+
+A metal-only change on this layout follows these rules:
+
+* It may change the routing layers and vias, and move spare pins from their tie net to
+  functional nets. It may not add, move or resize a cell, fill and tap cells included.
+* Its sign-off configuration starts its ``[frozen]`` table from the release 2.3 final
+  DEF and keeps ``base_layers`` as well as ``ports``, ``pins``, ``pin_order`` and
+  ``outline``.
+* Find the spares by the prefix ``spare_``. Neither DEF nor a database written from
+  it keeps dont_touch or any property, so a name is all that marks them.
+* Clear dont_touch on each spare before rewiring it (``unset_dont_touch``), and set it
+  again afterwards. The database refuses to disconnect or connect a pin of a dont_touch
+  instance.
+* An input of a used spare that the fix does not need stays on its tie net. A spare
+  flop that takes a functional clock must be added to the clock's timing and stands in
+  no scan chain, which lowers the test coverage by its faults.
+* Route the changed nets with every other net held, as the spare stage routed the tie
+  nets (``flow/spare_eco/hold_route.tcl``), so that no other wire moves, and compare
+  every other net's wiring with the start's (``scripts/compare_held_wires.py``).
+
+No metal-only ECO script has been written, because no change has called for one.
+
+Fabric read latency
+-------------------
+
+The reference warp keeps the specification's 0.8 samples a cycle per lane up to an AXI
+read latency of 239 ``fabric_clk`` cycles (298.75 ns). Latency here is counted from the
+edge that samples ``axi_arvalid`` and ``axi_arready`` high to the edge that first samples
+``axi_rvalid`` high for that burst, on an idle read data channel. The testbench's memory
+model holds it at 80 cycles (100 ns), at which every figure of these notes is measured.
+Bursts that queue behind earlier ones wait longer, so at 80 cycles the slowest first beat
+comes 184 cycles after its handshake.
+
+The table comes from ``make fabric-latency`` in run r68. It runs the reference warp on
+the RTL of releases 2.2 and 2.3 from copies of the locked testbench whose only change is
+the memory model's latency, and requires the copy at 80 cycles to give the locked
+figures exactly. Only the reference warp at a fixed latency is run, with no spread,
+``axi_arready`` stall or gap between beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency (cycles)
+     - Latency (ns)
+     - Lane rate
+     - Samples a cycle
+   * - 80
+     - 100.0
+     - 0.8768
+     - 1.7536
+   * - 120
+     - 150.0
+     - 0.8702
+     - 1.7405
+   * - 160
+     - 200.0
+     - 0.8602
+     - 1.7205
+   * - 200
+     - 250.0
+     - 0.8521
+     - 1.7043
+   * - 224
+     - 280.0
+     - 0.8423
+     - 1.6846
+   * - 239
+     - 298.75
+     - 0.8023
+     - 1.6045
+   * - 240
+     - 300.0
+     - 0.7991
+     - 1.5983
+   * - 320
+     - 400.0
+     - 0.6206
+     - 1.2412
+
+The rate falls slowly up to about 224 cycles and then by about 0.003 a cycle. Allow
+margin below 239 cycles for the fabric's own spread.
+
 Hand-off views
 --------------
 
-``make views`` builds the views from the release 2.2 layout into ``build/ports/views``
-(or the folder that ``PORTS`` names), then reads each of them back. It runs ``make
-ports-final`` first if the layout is not up to date.
+``make views`` builds the views from the release 2.3 layout into ``build/spares/views``
+(or the folder that ``SPARES`` names), then reads each of them back. It runs ``make
+spares-final`` first if the layout is not up to date.
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +538,10 @@ with both supply pins and the same pins and directions as the slow timing view. 
 timing session links the netlist on that corner's libraries, reads the SPEF and
 requires parasitics on every net that has a load, compares the mode's timing view's
 pins with the netlist's, and reads the mode's SDC. It fails on any object query that
-matches nothing and on any finding of ``check_setup``. Last, the mean arc delay of
-each mode's three timing views must fall from slow to typical to fast. In run r62 all
-seven sessions passed. ``make views-check-bad`` shows the read-back failing on a broken
+matches nothing and on any finding of ``check_setup``, but for the clock pins of the
+spare flops named ``spare_`` whose clock is on a tie net, which it lists. Last, the mean
+arc delay of each mode's three timing views must fall from slow to typical to fast. In
+run r72 all seven sessions passed, each leaving out the 82 spare flops' clock pins. ``make views-check-bad`` shows the read-back failing on a broken
 abstract and a broken SDC (``tests/cases/views_bad``).
 
 The macros have only a typical timing view. Every corner's Liberty view of the block
@@ -584,18 +690,68 @@ whole block at TT over the workload window, of which the macros take 37.95 mW (5
 the same activity, 0.8% more.
 
 These power and drop figures are estimates. They rest on the specification's stated
-macro power and on typical-only macro views. Every macro counts as enabled, with its
-Liberty view's power at 1.1 GHz plus an added part from the limits, which state 3.5 mW
-for each enabled 256x64 bank and 2.0 mW for each two-port macro. A 256x64 bank's view
-gives 3.09 mW, and the added 0.41 mW brings it to 3.5 mW. A two-port macro whose clock
-pins are gated can fall to its 0.129 mW of leakage, and the added 1.87 mW keeps it at
-2.0 mW or more.
+macro power and on typical-only macro views. Sign-off counts each macro as its Liberty
+view's power over the workload window plus one added figure for each master, which the
+limits give as 0.41 mW for ``fakeram_256x64`` and 1.87 mW for ``fakeregfile_64x64``.
+The added figures were set so that a 256x64 bank clocked in every cycle counts the
+specification's 3.5 mW (the view gives 3.09 mW at 1.1 GHz) and a two-port macro never
+counts less than 2.0 mW. How much each macro counts then depends on how often its clock
+pin takes an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Clocked
+     - Counted at full load (run r62)
+   * - Tile cache banks (8 x ``fakeram_256x64``)
+     - through the warp's root gate, in nearly every cycle of the full-load window
+     - 3.52 to 3.54 mW each
+   * - Vertex table pair (2 x ``fakeram_256x64``)
+     - by a gate of its own, in under 5% of full-load cycles
+     - 0.55 and 1.35 mW, 1.90 mW together
+   * - Equation macro (``fakeregfile_64x64``)
+     - each port by a gate of its own
+     - 3.78 mW
+   * - Ingress buffers (2 x ``fakeregfile_64x64``)
+     - each port by a gate of its own
+     - 2.03 mW each
+
+A gated 256x64 macro therefore counts its leakage and the added 0.41 mW, plus 2.69 pJ
+for each cycle in which it is enabled. That is more than 3.5 mW scaled by its share of
+enabled cycles, but less than 3.5 mW, so the vertex table pair counts 1.90 mW and not
+7.0 mW. To show
+the drop bar under the strictest reading, in which every 256x64 macro draws at least
+3.5 mW whatever its enable, ``make power-bound`` runs sign-off's power and drop checks
+once more on the release 2.3 layout, from copies of the configuration and of the limits
+whose only change adds 3.37 mW (3.5 mW less the view's leakage) to the figure of
+``fakeram_256x64``. In run r71 it reads the figures below, beside the locked ones of run
+r69 on the same layout. The drop stays within the 2.4% bar on both rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at full load, TT
+     - Locked limits (r69)
+     - Every 256x64 macro at 3.5 mW or more (r71)
+   * - Power as sign-off counts it
+     - 66.66 mW
+     - 100.36 mW
+   * - Of which the macros
+     - 37.95 mW
+     - 71.65 mW
+   * - Static drop, VDD
+     - 0.78% (5.45 mV) at tile cache bank 5
+     - 1.36% (9.52 mV) at tile cache bank 5
+   * - Static drop, VSS
+     - 0.79% (5.52 mV) at the equation macro
+     - 1.35% (9.44 mV) at tile cache bank 7
 
 Figures of the sign-off run
 ---------------------------
 
 Timing is measured by the sign-off command on the extracted wires with 5% OCV, one
-corner at a time, in run r62.
+corner at a time, in run r69.
 
 .. list-table::
    :header-rows: 1
@@ -606,19 +762,19 @@ corner at a time, in run r62.
      - FF
    * - Setup, functional mode
      - +36.1
-     - +171.0
-     - +232.9
+     - +172.8
+     - +233.8
    * - Hold, functional mode
-     - +13.6
-     - +10.8
+     - +13.5
+     - +11.0
      - +6.0
    * - Setup, shift mode
      - +589.1
      - +700.8
      - +758.6
    * - Hold, shift mode
-     - +13.6
-     - +10.8
+     - +13.5
+     - +11.0
      - +6.0
 
 .. list-table::
@@ -627,11 +783,11 @@ corner at a time, in run r62.
    * - Clock figure
      - Value
    * - Mean clock arrival at the registers, ``core_clk``, SS / TT / FF
-     - 330.6 / 243.6 / 194.8 ps
+     - 330.7 / 243.7 / 194.8 ps
    * - Mean clock arrival at the registers, ``fabric_clk``, SS / TT / FF
      - 239.8 / 177.2 / 142.2 ps
    * - Clock skew (sign-off's figure)
-     - 24.4 ps
+     - 23.9 ps
    * - Port skew, worst register against the mean arrival, worst of both clocks
      - 10.7 ps (at most 45.45 ps for ``core_clk``, 62.5 ps for ``fabric_clk``)
    * - Clock slew, worst clock pin at TT
@@ -642,10 +798,12 @@ corner at a time, in run r62.
 
    * - Block figure
      - Value
-   * - Placed cells
-     - 80,198
-   * - Flops, every one in a scan chain
-     - 12,596
+   * - Placed cells, spares included
+     - 81,059
+   * - Spare and tie cells
+     - 861 (779 spares, 82 tie cells)
+   * - Flops in a scan chain, and spare flops on no chain
+     - 12,596 and 82
    * - Lane rate on the reference warp (mirrored warp)
      - 0.8768 (0.8883), at least 0.8
    * - Samples a cycle on the reference warp (mirrored warp)
@@ -657,26 +815,29 @@ netlist and SPEF has not been run, so check hold across the boundary there.
 Known limits
 ------------
 
-* The block's hold margin at FF is 6.0 ps in run r62, against 7.0 ps in release 1.0.1
-  (its closing run r38). Setup at SS has 36.1 ps to spare in run r62, more than in
-  release 1.0.1 (14.1 ps).
-* The block has 80,198 placed cells in run r62, against the specification's estimate
-  of about 50,000. The second lane and the exact arithmetic of the coordinate
-  generator account for most of the difference (*Mythen-GDC plan*, section "Two-lane
-  build").
+* The block's hold margin at FF is 6.0 ps in run r69, against 7.0 ps in release 1.0.1
+  (its closing run r38). Setup at SS has 36.1 ps to spare, more than in release 1.0.1
+  (14.1 ps).
+* The block has 81,059 placed cells in run r69, 861 of them spare and tie cells,
+  against the specification's estimate of about 50,000. The second lane and the exact
+  arithmetic of the coordinate generator account for most of the difference
+  (*Mythen-GDC plan*, section "Two-lane build").
+* A standard cell can stand up to 16.8 um from the nearest spare cluster (run r69), a
+  little more than the plan's 15 um, where a cluster had to go off its square's centre.
 * Built with three lanes, the block misses the specification's lane rate on the
   reference warp (0.7586 against 0.8, run r41), so three lanes are not offered.
 * Forced fill cycles take 5.4% of the reference warp (run r41) and are the largest
   remaining loss of throughput.
 * The eight tile cache banks are clocked in nearly every cycle at full load, about 22%
-  of them with the enable low, and draw their Liberty view's clock power then (see
+  of them with the enable low, and the kit's view charges its clock power then. A
+  compiled SRAM gates its own clock with its chip enable, so no gate was added (see
   Power).
 * Power, macro power and IR drop are estimates, for the reasons under Power.
 * Every corner's timing uses the macros' typical view with a doubled derate.
 * The GDS holds the macros as empty cells.
 * No capture test patterns exist, and ``scan_en`` switching is not timed.
-* Sign-off's mutant draw catches 25 of 30 in run r62, one below its bar, so release 2.2
-  is not signed off. Mutant 18 adds clock edges to the equation macro's read pin while
+* Sign-off's mutant draw catches 25 of 30 in runs r62 and r69, one below its bar, so
+  releases 2.2 and 2.3 are not signed off. Mutant 18 adds clock edges to the equation macro's read pin while
   its read enable is low and changes no output, which sign-off's proof cannot show. Of
   the other survivors, mutant 9 is proved equivalent at two lanes and mutant 22 is
   caught by the project's reset check. Mutant 25 is proved equivalent by the project's

@@ -531,8 +531,12 @@ from the specification's limits. For a 256x64 bank the view gives 3.09 mW (2.69 
 cycle on its clock pin and 0.13 mW of leakage), and the added 0.41 mW brings it to the
 specification's 3.5 mW. For a two-port macro the view already gives about 6 mW from its
 two clock pins, above the specification's 2.0 mW, so nothing is added and that figure
-stays pessimistic. Every macro counts as enabled. These figures rest on stated macro
-power and a typical-only macro view, so the drop is an estimate.
+stays pessimistic. A macro behind a clock gate of its own counts only the cycles in
+which it is enabled, so since release 2.1 the vertex table pair counts 1.90 mW together
+rather than 3.5 mW each (*Mythen-GDC integration notes*, section "Power", gives each
+macro's figure and a bound that counts every 256x64 macro at 3.5 mW or more). These
+figures rest on stated macro power and a typical-only macro view, so the drop is an
+estimate.
 
 Verification
 ------------
@@ -781,10 +785,30 @@ and 2.1 stay in ``signoff/`` and are signed off at their tags, but with the addi
 their power figures on the main line rise by 5.6 mW, so ``make signoff`` runs only that of
 release 2.2.
 
-The tile cache banks stay on their unit's root gate. At full load they are clocked in
-nearly every cycle with the enable low in about 22% of them, so port gates there would
-save about 5.3 mW. Their read paths keep 78.7 to 117.0 ps at SS and their chip enables
-over 500 ps (run r61), which leaves room for a bank gate job.
+The tile cache banks stay on their unit's root gate. They are clocked only while the
+warp runs (run r57), so they draw no clock power at idle or fit-only. At full load their
+enable is low in about 22% of clocked cycles, and the kit's macro view charges 2.69 pJ a
+cycle on the clock pin whatever the enable, so port gates would lower the view's figure
+by about 0.65 mW a bank (5.2 mW in all). A compiled SRAM of this size gates its own clock
+with its chip enable, so on silicon the saving would be the 25 fF clock pin and the wire
+to it, a few microwatts a bank. The bank gate job is therefore closed without a release.
+The banks' read paths keep 78.7 to 117.0 ps at SS and their chip enables over 500 ps
+(run r61).
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 adds spare cells for metal-only fixes, as a third ECO on the routed database
+of release 2.2 before fill, with no RTL change. Clusters of spare gates, a spare scan flop
+and, in every second cluster, a spare clock gate stand on a regular grid over the
+standard-cell area, each input tied low through a tie cell of its cluster and each output
+open. Only the new cells are legalized and only the tie nets are routed, with every wire of
+release 2.2 held. *Mythen-GDC floorplan*, section "Spare cells", derives the grid and the
+mix, and *Mythen-GDC integration notes* give the spare map and the rules of a metal-only
+change. Release 2.3 has its own sign-off configuration, ``signoff/mythen_gdc_spares.toml``,
+with the same limits and a ``[frozen]`` table against release 2.2 that keeps ports, pins,
+pin order, outline, placement and netlist, with the spare prefix ``spare_`` as the only
+exception.
 
 Release 1.0.1
 ~~~~~~~~~~~~~

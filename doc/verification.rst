@@ -434,8 +434,13 @@ mutants and the same five survive (runs r57 and r58).
 On the twice-patched copy of release 2.2 the draw holds the six new port gates, and
 mutant 18 falls on one of them. Mutants 1, 9, 22 and 25 survive again, so the main draw
 catches 25 of 30, one below its bar. The control draw catches 19 of 20, or 18 when
-sign-off's proof of mutant 110 runs out of time, as in the first sign-off of run r62. Mutant 18 is listed below. It stands in ``tb/pending`` as
-a tool row, since the testbench is locked and no output shows it.
+sign-off's proof of mutant 110 runs out of time, as in the first sign-off of run r62.
+Mutant 18 is listed below. It stands in ``tb/pending`` as a tool row, since the
+testbench is locked and no output shows it. Release 2.3 keeps the twice-patched RTL, so
+its configuration draws the same mutants with the same survivors (run r69), and the row
+stands under its name as well. Its reason adds that a longer ``patience`` does not
+lengthen the mutant proofs, whose CPU limits stay fixed (run r65), so mutants 9 and 25,
+which the project's own proofs show equivalent, are counted as survivors too.
 
 .. list-table::
    :header-rows: 1

@@ -66,3 +66,8 @@ r64,88d2f3b,sign-off,36.1,0.0,6.0,0,0,12470,80198,release run of 2.2: signoff ru
 r65,a050fb1,mutants,,,,,,,,"mutant 18 tried again with sign-off 1.6d: still 25 of 30, open only as the tool row; patience 16 and 48 leave every proof at its CPU limit of 20 s and 28 s and change nothing; an assertion bound into the two-port macros catches mutant 18 in all twelve runs but sign-off's design check refuses it (bench/inside), so it is not part of the bench"
 r66,6c6a8fb,sign-off,36.1,0.0,6.0,0,0,12470,80198,closing run of the release 2.2 hand-off: make signoff from a clean clone in 71 min; SIGNOFF OPEN (29 passed; record 26 of 26; open only the mutant 18 tool row); every own check passes and every bad input fails as it must; figures equal to r63; release 2.0 and 2.1 DEFs equal to the tag's build
 r67,6c6a8fb,sign-off,36.1,0.0,6.0,0,0,12470,80198,release run of 2.2: signoff run --release on the layout of r66; SIGNOFF FAIL (29 passed; failed only the mutants with mutant 18 open as a tool row); tag v2.2 set on 6c6a8fb as a hand-off that is not signed off
+r68,1bce95d,bench,,,,,,,,"fabric read latency sweep (make fabric-latency) on the twice-patched RTL: the reference warp keeps 0.8 per lane up to 239 fabric cycles from the address handshake to the first beat (0.8023), 0.7991 at 240; the copy at 80 cycles gives the locked 0.8768 and 1.7536"
+r69,8f377c6,sign-off,36.1,0.0,6.0,0,0,12580,81059,"release 2.3 spare cell ECO (82 clusters, 861 spare and tie cells, 1.07%) and its first whole sign-off: SIGNOFF FAIL only on record (no row yet) with the mutant 18 tool row open; frozen 861 added, 0 removed, resized or moved, 82 tie nets rerouted; every start net byte-equal; setup SS and hold FF within 0.01 ps of r62; power 66.656 mW"
+r70,8f377c6,sign-off,36.1,0.0,6.0,0,0,12580,81059,"the same sign-off with --record, which wrote the row of mythen_gdc-spares in runs/signoff.csv"
+r71,8f377c6,power,,,,,,,,"bound with every 256x64 macro at 3.5 mW or more (make power-bound, limits' copy with 3.37 mW added to fakeram_256x64): 100.36 mW, drop VDD 1.36% and VSS 1.35% against 2.4%"
+r72,c43fb43,own checks,,,,,,,,"every own check of release 2.2 and the spare checks on the release 2.3 layout: all pass and every bad input fails; clock gated flops 98.81% with the spare flops counted; scan shift 14316 bits with 82 spare flops and 41 spare gates left out; views 7 sessions pass; gate-level beats equal to release 2.2"

@@ -71,3 +71,27 @@ mythen_gdc-ports,setup_slack_ns,0.036091
 mythen_gdc-ports,synth_cells,71221
 mythen_gdc-ports,timed_endpoints,56112
 mythen_gdc-ports,wire_length_um,529592
+mythen_gdc-spares,bench_fit_cycles,78001
+mythen_gdc-spares,bench_fit_end_ns,70908.8
+mythen_gdc-spares,bench_fit_start_ns,4.999
+mythen_gdc-spares,bench_idle_end_ns,3658.27
+mythen_gdc-spares,bench_idle_start_ns,22.27
+mythen_gdc-spares,bench_lane_rate,0.8768
+mythen_gdc-spares,bench_mirror_lane_rate,0.8883
+mythen_gdc-spares,bench_mirror_samples_per_cycle,1.7765
+mythen_gdc-spares,bench_samples_per_cycle,1.7536
+mythen_gdc-spares,bench_warp_end_ns,91167.7
+mythen_gdc-spares,bench_warp_start_ns,74183
+mythen_gdc-spares,cell_area_um2,12580.4
+mythen_gdc-spares,core_area_um2,45378.8
+mythen_gdc-spares,die_area_um2,47291.7
+mythen_gdc-spares,excepted_endpoints,719
+mythen_gdc-spares,exceptions,10
+mythen_gdc-spares,hold_slack_ns,0.006045
+mythen_gdc-spares,max_delays_ns,0.909
+mythen_gdc-spares,period_ns,0.909
+mythen_gdc-spares,power_mw,66.6559
+mythen_gdc-spares,setup_slack_ns,0.036079
+mythen_gdc-spares,synth_cells,71221
+mythen_gdc-spares,timed_endpoints,56112
+mythen_gdc-spares,wire_length_um,530418
