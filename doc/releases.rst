@@ -22,8 +22,8 @@ and such a release is not signed off.
      - Closing, release run
      - Verdict
    * - 2.3
-     - ``v2.3``, named in the tag's message
-     - named in the tag's message
+     - ``v2.3``, 4447d23
+     - r73, r74
      - Not signed off, handed off with the mutant 18 tool row open
    * - 2.2
      - ``v2.2``, 6c6a8fb
@@ -96,10 +96,22 @@ to the 82 tie nets.
      - c43fb43
      - Every own check on the release 2.3 layout
      - Every check passes, every bad input fails
+   * - r73
+     - 4447d23
+     - Closing run, 67 minutes
+     - ``SIGNOFF OPEN`` (29 passed, open only the mutant draw)
+   * - r74
+     - 4447d23
+     - Release run on the layout of r73
+     - ``SIGNOFF FAIL`` on the mutant draw alone
 
 Release 2.3 keeps release 2.2's RTL, so sign-off's mutant draw is the same and catches 25
 of 30, with mutant 18 as a tool row under the release 2.3 configuration too. Like release
-2.2 it can therefore be handed off but not signed off. The figures against release 2.2:
+2.2 it is therefore handed off and not signed off, under the tag ``v2.3`` on commit
+4447d23, whose message says so. On that commit the closing run r73 ended ``SIGNOFF OPEN``
+with every other check passing, the figures of r70 and every own check passing and
+failing on its bad input, and the release run r74 ended ``SIGNOFF FAIL`` on the mutant
+draw alone. The figures against release 2.2:
 
 .. list-table::
    :header-rows: 1

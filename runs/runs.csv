@@ -71,3 +71,5 @@ r69,8f377c6,sign-off,36.1,0.0,6.0,0,0,12580,81059,"release 2.3 spare cell ECO (8
 r70,8f377c6,sign-off,36.1,0.0,6.0,0,0,12580,81059,"the same sign-off with --record, which wrote the row of mythen_gdc-spares in runs/signoff.csv"
 r71,8f377c6,power,,,,,,,,"bound with every 256x64 macro at 3.5 mW or more (make power-bound, limits' copy with 3.37 mW added to fakeram_256x64): 100.36 mW, drop VDD 1.36% and VSS 1.35% against 2.4%"
 r72,c43fb43,own checks,,,,,,,,"every own check of release 2.2 and the spare checks on the release 2.3 layout: all pass and every bad input fails; clock gated flops 98.81% with the spare flops counted; scan shift 14316 bits with 82 spare flops and 41 spare gates left out; views 7 sessions pass; gate-level beats equal to release 2.2"
+r73,4447d23,sign-off,36.1,0.0,6.0,0,0,12580,81059,"closing run of the release 2.3 hand-off: make signoff from a clean clone in 67 min; SIGNOFF OPEN (29 passed; goals 10 of 10; record 26 of 26; open only the mutant 18 tool row); every own check passes and every bad input fails as it must; release 2.0, 2.1 and 2.2 DEFs equal to their tags, release 2.3 DEF equal to the working build"
+r74,4447d23,sign-off,36.1,0.0,6.0,0,0,12580,81059,"release run of 2.3: signoff run --release on the layout of r73; SIGNOFF FAIL (29 passed; failed only the mutants with mutant 18 open as a tool row); tag v2.3 set on 4447d23 as a hand-off that is not signed off"
