@@ -41,14 +41,16 @@ fabric-latency: $(LATENCY_DESIGN)
 	echo "fabric-latency: $$(( $$(date +%s) - start )) s"
 
 # A sed that also rewrites the backpressure run's latencies, and a workload log that lost
-# its samples_per_cycle figure
+# its samples_per_cycle figure, kept as text and named as a run's log in the build folder
 fabric-latency-bad: $(LATENCY_DESIGN)
 	@mkdir -p $(LATENCY_DIR)
 	@if $(call latency_copy,$(LATENCY_DIR)/bad_edit,120,-f $(LATENCY_BAD)/broad_edit.sed) > $(LATENCY_DIR)/bad_edit.log 2>&1; then \
 	  cat $(LATENCY_DIR)/bad_edit.log; echo "FAIL fabric-latency-bad: a copy with the backpressure latencies changed passed"; exit 1; fi
 	@grep -F 'FAIL fabric_latency: ' $(LATENCY_DIR)/bad_edit.log | grep -F "latency_min = 20;" || { cat $(LATENCY_DIR)/bad_edit.log; \
 	  echo "FAIL fabric-latency-bad: no FAIL line on the backpressure latency"; exit 1; }
-	@if python3 scripts/fabric_latency.py table $(LATENCY_FIGURES) --out $(LATENCY_DIR)/bad_figure.txt $(LATENCY_BAD)/no_figure \
+	@rm -rf $(LATENCY_DIR)/no_figure && cp -r $(LATENCY_BAD)/no_figure $(LATENCY_DIR)/no_figure && \
+	  mv $(LATENCY_DIR)/no_figure/workload_log.txt $(LATENCY_DIR)/no_figure/workload.log
+	@if python3 scripts/fabric_latency.py table $(LATENCY_FIGURES) --out $(LATENCY_DIR)/bad_figure.txt $(LATENCY_DIR)/no_figure \
 	    > $(LATENCY_DIR)/bad_figure.log 2>&1; then \
 	  cat $(LATENCY_DIR)/bad_figure.log; echo "FAIL fabric-latency-bad: a log with no samples_per_cycle figure passed"; exit 1; fi
 	@grep -F 'FAIL fabric_latency: ' $(LATENCY_DIR)/bad_figure.log | grep -F 'no FIGURE samples_per_cycle' || { \

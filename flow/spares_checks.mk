@@ -69,7 +69,9 @@ check-bad-scan-gate-spares:
 
 # Views of a small block with spares, one functional flop unclocked and one spare flop with its clock open
 check-bad-views-spares:
-	$(call spares_expect_failure,$(SPARES_CHECKS_DIR)/views_spares.log,python3 scripts/views_check.py --views $(SPARES_VIEWS_CASE) \
+	@rm -rf $(SPARES_CHECKS_DIR)/views_case && mkdir -p $(SPARES_CHECKS_DIR) && cp -r $(SPARES_VIEWS_CASE) $(SPARES_CHECKS_DIR)/views_case && \
+	  mv $(SPARES_CHECKS_DIR)/views_case/mythen_gdc_spef.txt $(SPARES_CHECKS_DIR)/views_case/mythen_gdc.spef
+	$(call spares_expect_failure,$(SPARES_CHECKS_DIR)/views_spares.log,python3 scripts/views_check.py --views $(SPARES_CHECKS_DIR)/views_case \
 	  --work $(SPARES_CHECKS_DIR)/views_spares --corners slow --modes func --layout '$(LAYOUT)' --faults '$(LOG_FAULTS)',$(SPARES_VIEWS_CASE)/expected.txt)
 	@echo "PASS $@ failed as expected"
 

@@ -17,7 +17,7 @@ FIGURES = ["setup_slack_func_SS_ns", "setup_slack_func_TT_ns", "setup_slack_func
            "cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted",
            "synth_cells", "placed_cells", "cell_area_um2", "macro_area_um2", "die_area_um2", "utilisation_pct",
            "wire_length_um", "vias"]
-OWN_LINE = re.compile(r"^(signoff: make |PASS |FAIL |.*Verdict: |.*, as it must|.*failed as expected)")
+OWN_LINE = re.compile(r"^(signoff: make |signoff: failed|PASS |FAIL |.*, as it must|.*failed as expected)")
 
 
 def fail(message):
