@@ -130,9 +130,11 @@ words arrive and counted only when its last word has passed these checks:
 * ``src_base`` and ``src_stride`` multiples of 16;
 * for ``reuse``, the front flag set or a command without ``reuse`` ahead in the queue.
 
-The coordinate generator checks the region against the mesh when it starts the
-command, and drops it there. ``warp_valid`` is 1 while the queue holds a command,
-and the ``warp_*`` outputs show the oldest one.
+The coordinate generator checks the region against the mesh when it takes the
+command, and drops it there. A command without ``reuse`` swaps its mesh in first,
+also when its region fails, so its ``swap_done`` always releases a held header.
+``warp_valid`` is 1 while the queue holds a command, and the ``warp_*`` outputs show
+the oldest one.
 
 Status
 ~~~~~~
@@ -146,9 +148,9 @@ Both status outputs come from registers.
      - Set by
      - Cleared by
    * - ``status_busy``
-     - A packet word transferred, a word in the input buffer, a packet in progress, a
-       cell in a buffer, a command in the queue, or the busy output of any other
-       unit, each seen in the cycle before
+     - A packet word transferred, a word in the input buffer, a packet whose last word
+       has not been transferred, a cell in a buffer, a command in the queue, or the
+       busy output of any other unit, each seen in the cycle before
      - None of these
    * - ``status_error``
      - An ingress error event or the error pulse of any other unit
@@ -315,8 +317,10 @@ Clock gating
 
 Every unit holds its own root gate (``gdc_clock_gate``) with an enable flop on the
 ungated clock. The flop's input is the reset, the unit's ``wake`` input or its own
-next busy state. A unit takes a handshake only while its enable flop is 1, so a
-request that wakes a closed unit is taken one cycle later. The ingress keeps its
+next busy state. The busy state of the ingress includes a packet whose last word has
+not been transferred, so its gate stays open from a header to the packet's last word.
+A unit takes a handshake only while its enable flop is 1, so a request that wakes a
+closed unit is taken one cycle later. The ingress keeps its
 input buffer, parser check registers, ``pkt_ready`` and status on the ungated clock.
 The vertex table keeps its table select and the clear request on the ungated clock,
 because ``swap`` and ``clear_back`` are pulses, and clocks its macros from the
@@ -365,8 +369,10 @@ equals every lane's ``lane_valid``.
 
 The top level ORs the busy outputs of every unit into the ingress status, and the
 error pulses of the fit engine, vertex table, coordinate generator, tile cache and
-refill unit. The lanes have no error events. The abort of a warp by a fabric reset is
-reported by the coordinate generator.
+refill unit. The lanes have no error events. The abort of a running warp by a fabric
+reset is reported by the coordinate generator. Beats that an abort drops after their
+warp has finished there are reported by a top-level term, described in *Mythen-GDC
+lanes and pixel output*, "Abort".
 
 Resets
 ------

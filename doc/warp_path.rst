@@ -176,7 +176,7 @@ For each footprint the planner then works through these steps in order:
 #. The rows from ``max(high + 1, line)`` to ``min(bottom, line + 59)`` are taken in
    order (from ``line`` on a strip's first row). Each waits until its slot
    ``r mod 64`` is free, gets the base ``min(floor(max(left - 24, 0) / 12),
-   floor(max(src_width - 192, 0) / 12))`` in units of 12 samples, and is sent to the tile cache with its byte
+   ceil(max(src_width - 192, 0) / 12))`` in units of 12 samples, and is sent to the tile cache with its byte
    address ``src_base + r*src_stride + 16*base``. The product ``r*src_stride`` is
    formed one bit a cycle when a row does not follow the previous one, and by adding
    the stride otherwise.
@@ -197,6 +197,12 @@ a row that a beat in flight still needs, and the next strip's first rows go into
 the slots freed during the current strip's last rows without waiting for the strip
 to end. The release queue holds 4 rows, and ``row_done`` pulses that arrive
 before their release is queued are counted.
+
+No beat waits for a row that only zeroed windows touch, so its slot can be released
+while its fill is still outstanding. The tile cache therefore keeps a
+pending bit per slot (``row_pending``), set at the allocation and cleared when the
+row becomes valid, and an allocation also waits while the bit of its slot is set.
+Otherwise the old fill would mark the new row valid before the new row has arrived.
 
 Pixel walk
 ----------
@@ -379,6 +385,10 @@ Ring and fill state
      - tile cache
      - 64
      - warp start, abort, allocation of the slot
+   * - Row pending bits
+     - tile cache
+     - 64
+     - warp start, abort, row valid
    * - Holding register, outstanding rows
      - tile cache
      - 1, 8
@@ -476,6 +486,10 @@ All signals run on ``core_clk``. A valid/ready pair follows the rules of the por
      - cache
      - 1
      - No beat, fetch or fill is held in the cache
+   * - ``row_pending``
+     - cache
+     - 64
+     - Slots whose fill has been allocated and whose row is not yet valid
 
 Ports
 -----
@@ -510,7 +524,7 @@ with one field per lane carry lane 0 in the low bits.
    * - ``swap``, ``swap_done``
      - out
      - 1, 1
-     - Same pulse, when a command without ``reuse`` starts
+     - Same pulse, when a command without ``reuse`` is taken
    * - ``warp_valid``, ``warp_ready``
      - in, out
      - 1, 1
@@ -533,7 +547,8 @@ with one field per lane carry lane 0 in the low bits.
      - in
      - 1, 1
      - From the refill unit
-   * - ``alloc_*``, ``ring_clear``, ``request_*``, ``row_done``, ``cache_idle``
+   * - ``alloc_*``, ``ring_clear``, ``request_*``, ``row_done``, ``cache_idle``,
+       ``row_pending``
      - 
      - 
      - To and from the tile cache, see above
@@ -553,7 +568,8 @@ with one field per lane carry lane 0 in the low bits.
      - out
      - 1 each
      - Beats, fetches or credits outstanding; pulse for a beat with ``fill_error``
-   * - ``alloc_*``, ``ring_clear``, ``request_*``, ``row_done``, ``cache_idle``
+   * - ``alloc_*``, ``ring_clear``, ``request_*``, ``row_done``, ``cache_idle``,
+       ``row_pending``
      - 
      - 
      - To and from the coordinate generator, see above
@@ -589,6 +605,11 @@ with one field per lane carry lane 0 in the low bits.
      - in
      - 1
      - One pulse for each beat that leaves the output FIFO
+   * - ``abort_owed_one``, ``abort_owed_more``
+     - out
+     - 1, 1
+     - One-cycle pulse after the first cycle of ``abort``: one beat, or more than one,
+       had its credit taken and not returned
 
 Warp start
 ----------
@@ -600,10 +621,12 @@ seen. A command with ``reuse`` is
 checked against the warp-side mesh. It is dropped with an error pulse when no mesh
 has been swapped in yet. A command without ``reuse`` waits for ``mesh_complete`` and
 is then checked against ``cfg_*``. Checking means that the region lies inside the
-mesh, ``x0 + width_m1 < (cols_m1 + 1) << log2`` and likewise for rows. A command that
-fails is dropped with an error pulse and no swap. A command that passes raises
-``warp_ready``, and without ``reuse`` also ``swap`` and ``swap_done``, in the same
-cycle, and the warp-side configuration takes ``cfg_*``. The source size, base and
+mesh, ``x0 + width_m1 < (cols_m1 + 1) << log2`` and likewise for rows. A command
+raises ``warp_ready``, and without ``reuse`` also ``swap`` and ``swap_done``, in the
+same cycle, and the warp-side configuration then takes ``cfg_*`` whether or not the
+region passed. A command that fails is dropped with an error pulse, so a failed
+command without ``reuse`` leaves its mesh swapped in and a failed ``reuse`` command
+changes no table. The source size, base and
 stride are checked by the ingress unit. The coordinate generator then clears the
 ring for one cycle and starts the passes in the next.
 

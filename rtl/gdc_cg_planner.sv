@@ -39,6 +39,9 @@ module gdc_cg_planner (
   // output rows whose reads have all issued
   input  logic                row_done,
 
+  // slots whose fill is still outstanding
+  input  logic [63:0]         row_pending,
+
   output logic [63:0][9:0]    slot_base,
   output logic                done
 );
@@ -218,7 +221,7 @@ module gdc_cg_planner (
   assign left_margin = (footprint_left[footprint_read] > 13'd24) ? footprint_left[footprint_read] - 13'd24 : 13'd0;
   assign left_base = 10'(({13'd0, left_margin} * 26'd5462) >> 16);
   assign width_margin = (source_width > 13'd192) ? source_width - 13'd192 : 13'd0;
-  assign top_base = 10'(({13'd0, width_margin} * 26'd5462) >> 16);
+  assign top_base = 10'((({13'd0, width_margin} + 26'd11) * 26'd5462) >> 16);
   assign row_base = (left_base < top_base) ? left_base : top_base;
 
   // allocate rows
@@ -255,9 +258,13 @@ module gdc_cg_planner (
   logic        release_full;
   logic        record_full;
   logic [63:0] occupied;
+  logic [63:0] slot_blocked;
   logic [9:0]  base_table [64];
 
   assign strip_count_m1 = 5'(region_width_m1 >> 7);
+
+  // A released slot is taken again only after the fill of its previous row has landed.
+  assign slot_blocked = occupied | row_pending;
 
   // compute the release line and ranges
   logic        strip_first;
@@ -326,7 +333,7 @@ module gdc_cg_planner (
         PLAN_ALLOCATE: begin
           if (take_row > take_end) begin
             plan_state <= PLAN_RECORD;
-          end else if (!occupied[take_row[5:0]]) begin
+          end else if (!slot_blocked[take_row[5:0]]) begin
             if (offset_row == take_row) begin
               alloc_valid <= 1'b1;
               alloc_slot <= take_row[5:0];

@@ -229,7 +229,7 @@ module gdc_cg_walk #(
           placed <= '0;
           if (walk_row != region_height_m1) begin
             walk_row <= walk_row + 12'd1;
-          end else if ({walk_strip, 7'd0} + 12'd128 <= region_width_m1) begin
+          end else if (walk_strip != region_width_m1[11:7]) begin
             walk_row <= '0;
             walk_strip <= walk_strip + 5'd1;
           end else begin

@@ -63,7 +63,8 @@ module gdc_coord_gen #(
   output logic [LANES-1:0][5:0]         request_phase_v,
   output logic [LANES-1:0]              request_keep,
   input  logic                          row_done,
-  input  logic                          cache_idle
+  input  logic                          cache_idle,
+  input  logic [63:0]                   row_pending
 );
 
   // root clock gate
@@ -127,7 +128,7 @@ module gdc_coord_gen #(
                          && {1'b0, warp_y0} + {1'b0, warp_height_m1} < mesh_height;
 
   // Check the region a cycle before the command is taken, to keep the compare off the
-  // swap path. The command holds its fields until it is taken.
+  // accept path. The command holds its fields until it is taken.
   logic region_checked;
   logic region_fits;
 
@@ -149,7 +150,10 @@ module gdc_coord_gen #(
   assign accept = command_seen && command_usable;
   assign drop = command_seen && !command_usable;
   assign warp_ready = command_seen;
-  assign swap = accept && !warp_reuse;
+
+  // Swap for every command without reuse, also one dropped for its region, so that the
+  // closed mesh never holds back the packet port.
+  assign swap = command_seen && !warp_reuse;
   assign swap_done = swap;
 
   logic finished;
@@ -316,6 +320,7 @@ module gdc_coord_gen #(
     .record_line      (record_line),
     .record_take      (record_take),
     .row_done         (row_done),
+    .row_pending      (row_pending),
     .slot_base        (slot_base),
     .done             (planner_done)
   );

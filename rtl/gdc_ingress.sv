@@ -187,7 +187,10 @@ module gdc_ingress (
   assign word_type = word[63:60];
 
   // Open the root gate
-  assign work_next = (input_count_next != 2'd0) | (state_q != PARSE_HEADER) | (buffer_count_q != 2'd0) | (warp_count_q != 2'd0);
+  // A packet whose last word has not arrived counts as work. The parser may have emptied
+  // the buffer and popped its header while state_q still reads PARSE_HEADER.
+  assign work_next = (input_count_next != 2'd0) | (state_q != PARSE_HEADER) | (buffer_count_q != 2'd0) | (warp_count_q != 2'd0)
+                     | ~port_at_header_q;
   assign busy_next = work_next | received_all | clear_back_q | clear_back_set | mesh_complete_q;
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,8 @@ module gdc_pixel_out #(
   input  logic                pix_ready,
   output logic [10*LANES-1:0] pix_data,
   output logic [LANES-1:0]    pix_keep,
-  output logic                pix_last
+  output logic                pix_last,
+  output logic                abort_delivered
 );
 
   // The output register holds one beat, so the store holds OUT_DEPTH - 1.
@@ -178,6 +179,15 @@ module gdc_pixel_out #(
       credit <= 1'b0;
     end else begin
       credit <= pix_valid & pix_ready & ~abort;
+    end
+  end
+
+  // note a beat that leaves during an abort
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      abort_delivered <= 1'b0;
+    end else begin
+      abort_delivered <= pix_valid & pix_ready & abort;
     end
   end
 

@@ -29,6 +29,7 @@ module gdc_tc_fill (
   output logic [7:0][63:0]    write_data,
 
   output logic [63:0]         row_valid,
+  output logic [63:0]         row_pending,
   output logic                error,
   output logic                idle
 );
@@ -247,6 +248,8 @@ module gdc_tc_fill (
   end
 
   // mark a row valid once all 32 words are written
+  // A slot stays pending from its allocation until its row is valid. The planner does not
+  // allocate a pending slot again, because the old fill would then mark the new row valid.
   logic [5:0] row_words [2];
 
   always_ff @(posedge clk) begin
@@ -254,6 +257,7 @@ module gdc_tc_fill (
       row_words[0] <= '0;
       row_words[1] <= '0;
       row_valid <= '0;
+      row_pending <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         logic [5:0] words;
@@ -265,6 +269,7 @@ module gdc_tc_fill (
         end
         if (words == 6'd32) begin
           row_valid[row_slot[p]] <= 1'b1;
+          row_pending[row_slot[p]] <= 1'b0;
           row_words[p] <= '0;
         end else begin
           row_words[p] <= words;
@@ -272,6 +277,7 @@ module gdc_tc_fill (
       end
       if (alloc_valid && alloc_ready) begin
         row_valid[alloc_slot] <= 1'b0;
+        row_pending[alloc_slot] <= 1'b1;
       end
     end
   end

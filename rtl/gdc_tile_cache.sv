@@ -36,6 +36,7 @@ module gdc_tile_cache #(
   input  logic [LANES-1:0]              request_keep,
   output logic                          row_done,
   output logic                          cache_idle,
+  output logic [63:0]                   row_pending,
 
   // refill
   output logic                          fetch_valid,
@@ -56,7 +57,9 @@ module gdc_tile_cache #(
   output logic [LANES-1:0]              beat_keep,
   output logic [LANES-1:0]              beat_last,
   input  logic                          credit,
-  input  logic                          abort
+  input  logic                          abort,
+  output logic                          abort_owed_one,
+  output logic                          abort_owed_more
 );
 
   // root clock gate
@@ -365,6 +368,7 @@ module gdc_tile_cache #(
     .write_address  (write_address),
     .write_data     (write_data),
     .row_valid      (row_valid),
+    .row_pending    (row_pending),
     .error          (error),
     .idle           (fill_idle)
   );
@@ -541,6 +545,18 @@ module gdc_tile_cache #(
       credits <= 6'(OUT_DEPTH);
     end else begin
       credits <= beat_start ? credits_spent : credits_kept;
+    end
+  end
+
+  // Count the beats started but not yet transferred when an abort arrives. The count
+  // is taken in the first abort cycle only, since the abort then resets the credits.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      abort_owed_one <= 1'b0;
+      abort_owed_more <= 1'b0;
+    end else begin
+      abort_owed_one <= abort && credits_kept == 6'(OUT_DEPTH - 1);
+      abort_owed_more <= abort && credits_kept < 6'(OUT_DEPTH - 1);
     end
   end
 

@@ -115,6 +115,7 @@ module mythen_gdc #(
   logic [LANES-1:0]              request_keep;
   logic                          row_done;
   logic                          cache_idle;
+  logic [63:0]                   row_pending;
 
   // Refill
   logic                          fetch_valid;
@@ -156,6 +157,10 @@ module mythen_gdc #(
   logic                          refill_error;
   logic                          beat_busy;
   logic                          pixel_busy;
+  logic                          abort_owed_one;
+  logic                          abort_owed_more;
+  logic                          abort_delivered;
+  logic                          abort_error;
 
   gdc_ingress u_ingress (
     .clk             (core_clk),
@@ -193,7 +198,7 @@ module mythen_gdc #(
     .warp_src_width  (warp_src_width),
     .warp_src_height (warp_src_height),
     .unit_busy       (fit_busy | table_busy | coord_busy | cache_busy | refill_busy | (|lane_busy) | beat_busy | pixel_busy),
-    .unit_error      (fit_error | table_error | coord_error | cache_error | refill_error),
+    .unit_error      (fit_error | table_error | coord_error | cache_error | refill_error | abort_error),
     .status_busy     (status_busy),
     .status_error    (status_error)
   );
@@ -300,7 +305,8 @@ module mythen_gdc #(
     .request_phase_v   (request_phase_v),
     .request_keep      (request_keep),
     .row_done          (row_done),
-    .cache_idle        (cache_idle)
+    .cache_idle        (cache_idle),
+    .row_pending       (row_pending)
   );
 
   gdc_tile_cache #(
@@ -336,6 +342,7 @@ module mythen_gdc #(
     .request_keep      (request_keep),
     .row_done          (row_done),
     .cache_idle        (cache_idle),
+    .row_pending       (row_pending),
     .fetch_valid       (fetch_valid),
     .fetch_ready       (fetch_ready),
     .fetch_address     (fetch_address),
@@ -352,7 +359,9 @@ module mythen_gdc #(
     .beat_keep         (beat_keep),
     .beat_last         (beat_last),
     .credit            (credit),
-    .abort             (abort)
+    .abort             (abort),
+    .abort_owed_one    (abort_owed_one),
+    .abort_owed_more   (abort_owed_more)
   );
 
   gdc_refill u_refill (
@@ -444,8 +453,13 @@ module mythen_gdc #(
     .pix_ready(pix_ready),
     .pix_data (pix_data),
     .pix_keep (pix_keep),
-    .pix_last (pix_last)
+    .pix_last (pix_last),
+    .abort_delivered(abort_delivered)
   );
+
+  // An abort sets the error bit when it drops a beat that was started and not transferred,
+  // also after the warp has ended in the coordinate generator.
+  assign abort_error = abort_owed_more | (abort_owed_one & ~abort_delivered);
 
   // Check that the flags stay aligned with the lanes
   always_ff @(posedge core_clk) begin
