@@ -15,15 +15,15 @@ Input buffer and ``pkt_ready``
 
 Packet words enter a buffer of two words. ``pkt_ready`` comes straight from a
 register and is 1 whenever the buffer will have a free word in the next cycle. The
-buffer shifts, so the word at its head always comes from a register. With the parser
-taking one word a cycle, packets stream at one word a cycle.
+buffer shifts, so the word at its head always comes from a register.
 
 After a configuration or cell header is accepted, ``pkt_ready`` stays low until the
 parser has taken that header. A header that is held for a swap (see "Mesh
 bookkeeping") is therefore the last word accepted, and ``pkt_ready`` stays low until
 the swap. Because ``pkt_ready`` is registered, the header itself is always accepted,
-so you see ``pkt_ready`` fall in the cycle after the held header is transferred. This
-costs one or two idle cycles after every configuration and cell header.
+so you see ``pkt_ready`` fall in the cycle after the held header is transferred. The
+parser spends one cycle more than its length on each packet, so a stream loses one
+cycle a packet and up to two more after each configuration or cell header.
 
 ``pkt_ready`` is 0 while ``core_rst_n`` is low and rises at the first clock edge that
 samples ``core_rst_n`` high.

@@ -409,7 +409,8 @@ Accuracy
 On the model, cells of 16 correspondences from random homographies (scale and shear
 up to 30%, perspective up to 10% across the cell, translation up to 40 pixels), with
 the displacements rounded to 1/16 pixel, give a worst corner error of about 0.035
-pixel (median) and below 0.2 pixel (maximum over 200 cells) at every cell size. With
+pixel (median) and a maximum over 200 cells of about 0.2 pixel (up to 0.26) at every
+cell size. With
 0.1 pixel of noise and two outliers of 8 to 30 pixels among 16 correspondences, the
 Huber passes (threshold 1 pixel) bring the median corner error of 128 and 256 pixel
 cells from 26 and 15 pixels to 2.3 and 1.7 pixels. In 16 and 32 pixel cells the same

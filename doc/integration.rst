@@ -225,9 +225,10 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and synchronous to their own clocks,
-and each must stay low for at least 4 cycles of its clock while that clock runs. The
-first rising edge that samples a reset low opens the root clock gates, and the effects
-of the reset hold from the second. Each reset pin is timed as data on its own clock
+and each must stay low for at least 4 cycles of its clock while that clock runs.
+``fabric_rst_n`` must also stay low for at least 5 ``core_clk`` cycles. The first rising edge that samples a reset
+low opens the root clock gates, and the effects of the reset may begin there and hold
+from the second. Each reset pin is timed as data on its own clock
 (360 ps of input delay), so drive it from a reset synchronizer of that clock.
 
 At power-up, hold both resets low together for at least 4 cycles of the slower clock
@@ -249,8 +250,9 @@ consistent through a handshake:
        outstanding burst. Packets are accepted from the first cycle after the reset
        ends, and a warp waits until the drain is over
    * - ``fabric_rst_n``
-     - ``axi_arvalid`` and ``axi_rready`` are 0 while it is low. A running warp is
-       aborted within 3 ``core_clk`` cycles and sets ``status_error``. The fit and the
+     - ``axi_arvalid`` and ``axi_rready`` are 0 while it is low. Every warp taken from
+       the queue whose last beat has not been transferred is aborted within 3
+       ``core_clk`` cycles and sets ``status_error``. The fit and the
        packet port carry on. Once both sides of the FIFOs are out of reset, the next
        queued warp starts, and no beat of a burst requested before the reset is used
 
@@ -844,5 +846,5 @@ Known limits
   unit proof of the planner, while sign-off's own proof of it runs out of time. Mutant 1
   changes only when the planner starts a row (*Mythen-GDC verification*, section
   "Mutants").
-* A fabric reset aborts a running warp, which is not resumed. The host sends its warp
-  packet again if it needs that output.
+* A fabric reset aborts a running warp, which is not resumed. If you need that output,
+  send it again with ``reuse`` set, since its swap stays.

@@ -12,7 +12,7 @@ arithmetic*, and the structure behind the ports is in *Mythen-GDC plan*.
 Ports
 -----
 
-``LANES`` is the number of output samples per beat (1 to 3, built with 1).
+``LANES`` is the number of output samples per beat (1 or 2, built with 2).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,8 @@ Ports
      - in
      - 1
      - fabric_clk
-     - AXI port reset, active low, synchronous, at least 4 cycles
+     - AXI port reset, active low, synchronous, at least 4 cycles and 5 ``core_clk``
+       cycles
    * - ``scan_en``
      - in
      - 1
@@ -316,21 +317,28 @@ or height of the source, or a ``src_base`` or ``src_stride`` that is not a multi
 two. It starts once the warp engine is idle and, unless ``reuse`` is set, the back
 mesh is complete. It then swaps the vertex tables and moves the back mesh's
 configuration to the warp side, so a later configuration packet never changes a warp
-in progress. A ``reuse`` command with no front mesh is dropped with the error bit.
+in progress. A command without ``reuse`` whose region lies outside its mesh still
+makes this swap before it is dropped, so the mesh no longer holds back the packet port
+and a later ``reuse`` command can warp it. A ``reuse`` command with no front mesh is
+dropped with the error bit. Send at most two warp packets ahead of the cells of the
+mesh that the oldest one waits for.
 
 Source image in memory
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Source row ``r`` starts at byte ``src_base + r*src_stride``. Each 64-bit word holds
 six samples: sample ``6w + k`` of the row lies in bits ``10k+9:10k`` of word ``w``,
-at byte ``8w`` from the row start, and bits 63:60 are ignored.
+at byte ``8w`` from the row start, and bits 63:60 are ignored. A warp may read its
+source after its last pixel beat, until it ends, so keep the source in memory until
+``status_busy`` is 0 or the next warp's first beat.
 
 Mesh life cycle
 ---------------
 
 A configuration packet starts a mesh. Its cells may arrive in any order. Once every
-cell of the configured mesh has been received, the mesh is closed: until the warp
-that uses it has swapped it in, it holds back the next configuration or cell packet
+cell of the configured mesh has been received, the mesh is closed: until a warp
+without ``reuse`` has swapped it in (a warp whose region lies outside the mesh too), it
+holds back the next configuration or cell packet
 (its header word is taken, and ``pkt_ready`` then stays low until the swap). So send each mesh's warp packet before the
 next mesh's packets. Warp packets are never held back this way. The mesh is complete
 when the fit engine has also written the corner values of its last cell to the back
@@ -440,6 +448,10 @@ strip, with tap rows and columns clamped to the source as above:
 * A window row with any tap column outside its source row's ``base .. base + 191`` is
   read as four zero samples and sets the error bit.
 
+The windows of a strip stay within their rows' spans up to a horizontal scale of about
+1.2 source samples a pixel, less with rotation. Beyond it the right part of every strip
+reads zeros and sets the error bit.
+
 Each source row taken is read from memory once per strip, as 32 words from sample
 ``base`` on: 16 beats, split in two bursts where they would cross 4 KB.
 
@@ -471,13 +483,14 @@ packet or ``core_rst_n``:
      - Mesh discarded
    * - Warp region outside the mesh, bad source size, base or stride; ``reuse`` with
        no front mesh
-     - Command dropped
+     - Command dropped, after its swap where the region is outside and ``reuse`` is
+       clear
    * - Window row clamped to the release line or to 60 rows, or outside its row's
        base column span
      - Pixel computed from the changed window
    * - Nonzero ``axi_rresp``
      - Data used as returned
-   * - Fabric reset during a warp
+   * - Fabric reset while a warp taken from the queue has a beat not yet transferred
      - Warp aborted
 
 Contention
@@ -517,8 +530,9 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, synchronous to its clock and at least
-4 cycles long. Its effects below hold from the second rising edge that samples it low,
-because the first edge opens the root clock gates. Either reset reaches the other domain through a synchronizer. At power-up
+4 cycles long. ``fabric_rst_n`` must also stay low for at least 5 ``core_clk`` cycles.
+The effects of a reset below may begin at the first rising edge that samples it low
+and hold from the second, because the first edge opens the root clock gates. Either reset reaches the other domain through a synchronizer. At power-up
 both resets must be low together for at least 4 cycles of the slower clock, so that
 both sides of the refill FIFOs start from a known state.
 
@@ -538,9 +552,11 @@ both sides of the refill FIFOs start from a known state.
        finishes draining; a warp waits for the drain. The mesh state, both vertex
        tables and the queue are empty
    * - ``fabric_rst_n``
-     - ``axi_arvalid`` and ``axi_rready`` are 0. A running warp is aborted: no pixel
-       beat of it is offered more than 3 ``core_clk`` cycles after ``fabric_rst_n``
-       falls, and the error bit is set. The fit and the packet port carry on
+     - ``axi_arvalid`` and ``axi_rready`` are 0. A fabric reset aborts every warp taken
+       from the queue whose last beat has not been transferred, and sets the error bit.
+       ``pix_valid`` carries no beat of such a warp from 3 ``core_clk`` cycles after
+       ``fabric_rst_n`` falls. Commands still in the queue run after it. The fit and
+       the packet port carry on
      - The warp engine returns to idle once both sides of the refill FIFOs are out of
        reset, and the next queued warp starts then. No beat of a burst requested
        before the reset is used after it
