@@ -63,10 +63,15 @@ You regenerate every case folder under ``tests/cases`` with::
 
 Name one or more cases to write only those, add ``--log`` to print the model's events
 (drops, fallbacks, swaps, warps and window clamps), or give ``--output`` to write
-elsewhere. All eight cases take about 7 seconds. The generator prints one line per
+elsewhere. All thirteen cases take about 7 seconds. The generator prints one line per
 case with its packet words, beats, read beats, final status and the worst vertex error
 against the true mapping, and one line per warp with the source rows and base columns
 of each strip and the three clamp counts.
+
+The sources of ``widest`` and ``downscale`` are wide, so their ``source.memh`` holds only
+the words that the warps fetch (the 32 words from each taken row's base column). Every
+other word reads as zero, and the model's results are the same, because no window reads
+outside the rows and spans that it takes.
 
 The unit checks run in under a second::
 
@@ -148,6 +153,31 @@ quarter of the cell and the rest anywhere. The Huber threshold is 8 (half a pixe
        C: rotation by 1 degree, offset by (66, 44) into the 120 x 96 source, so
        that warp C reaches past its right edge and the ``reuse`` warp past its
        right and bottom edges
+   * - ``dropped_warp``
+     - 2 x 2 cells of 16, a warp of 33 x 32, one column wider than the mesh, which
+       swaps mesh A in and is dropped, a ``reuse`` warp of 32 x 16 at (0, 8) on mesh A,
+       then mesh B (6 correspondences a cell) and its warp of 32 x 32
+     - A: rotation by 1 degree. B: rotation by -2 degrees, in a 120 x 96 source
+   * - ``right_edge``
+     - One cell of 16 with 16 correspondences and three warps of 16 x 4 on sources 256,
+       203 and 193 samples wide, each with a stride of 512 bytes
+     - A translation by 240 columns, so that the taps reach the last source column,
+       which only a base column rounded up holds
+   * - ``widest``
+     - 16 x 1 cells of 256, a warp of 4096 x 1 at (0, 100) in 32 strips, and a
+       ``reuse`` warp of 16 x 2 at (4080, 100)
+     - A translation by (2, 1) in a source of 4116 x 270 samples, 16 rows of it written
+   * - ``downscale``
+     - 4 x 2 cells of 128, a warp of 244 x 1 at (171, 237) and 15 ``reuse`` warps 129
+       to 300 columns wide and 1 to 3 rows high at random places, each on a source
+       width of ``192 + 12m`` that reaches its right columns
+     - A horizontal scale of 2 with the source row rising along x (``sx = 2x``,
+       ``sy = 0.05x + 0.6y + 100``) in a 1032 x 288 source
+   * - ``short_warps``
+     - 2 x 2 cells of 16 with 16 correspondences, a warp of 32 x 32, a ``reuse`` warp
+       of 8 x 4 at (12, 10), whose 16 beats at two lanes fit the output FIFO, and a
+       ``reuse`` warp of 16 x 8 at (4, 20)
+     - Rotation by 1.5 degrees with a 3-row rise, in a 96 x 80 source
 
 In ``outside`` the empty row makes the source rows run backwards between output rows
 16 and 32, so windows there are clamped to the release line. Below the empty row the
@@ -227,12 +257,50 @@ Results
      - 2048
      - 3232
      - 0
+   * - ``dropped_warp``
+     - 107
+     - 2
+     - 1536, 768, 528
+     - 256
+     - 896
+     - 1
+   * - ``right_edge``
+     - 27
+     - 3
+     - 192, 96, 72
+     - 32
+     - 288
+     - 0
+   * - ``widest``
+     - 279
+     - 2
+     - 4128, 2064, 1388
+     - 2048
+     - 2128
+     - 0
+   * - ``downscale``
+     - 185
+     - 16
+     - 4591, 2300, 1550
+     - 122
+     - 5024
+     - 1
+   * - ``short_warps``
+     - 78
+     - 3
+     - 1184, 592, 412
+     - 512
+     - 928
+     - 0
 
 In ``outside`` warp 1 clamps 2944 tap rows to the release line and 680 to the 60-row
-limit, and 30 window rows miss their base span. No other warp clamps a window. Tap
-columns are clamped to the left edge of the source in ``outside`` and ``malformed``,
-to the right edge in warp C and the ``reuse`` warp of ``small``, tap rows to the top
-edge in ``malformed`` and to the bottom edge in that ``reuse`` warp.
+limit, and 30 window rows miss their base span. In ``downscale`` a strip of 128
+pixels covers about 256 source columns, so every warp reads zeros in the right part of
+each strip (184 to 576 window rows a warp miss their span). No other warp clamps a
+window. Tap columns are clamped to the left edge of the source in ``outside`` and
+``malformed``, to the right edge in warp C and the ``reuse`` warp of ``small`` and in
+every warp of ``right_edge``, tap rows to the top edge in ``malformed`` and to the
+bottom edge in that ``reuse`` warp.
 
 On ``workload`` the fit gives vertices within 0.54 pixel of the true mapping for mesh
 A (median 0.07 pixel). The worst vertices border the cells with outliers, and away
@@ -261,8 +329,10 @@ The model settles the following points, where the interface leaves a choice.
 * The fit-side configuration stays after a swap, so cells sent without a new
   configuration start a new mesh with the same size. No case sends such cells.
 * A warp command is checked against the mesh it would use when it reaches the head
-  of the queue. A command whose region lies outside the back mesh is dropped before
-  the swap and leaves both tables as they are.
+  of the queue. A command without ``reuse`` whose region lies outside the back mesh
+  swaps that mesh in as any warp does, and is then dropped with no pixel and no read.
+  A ``reuse`` command outside the front mesh is dropped and leaves both tables as they
+  are. ``dropped_warp`` depends on this.
 * Vertex sums are held as 32-bit two's complement values, as in the vertex table,
   and wrap. The generator logs any wrap, and no case has one.
 * The highest base column rounds up (``top_base`` in the interface), so the last

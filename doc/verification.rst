@@ -681,6 +681,175 @@ Known gaps
 * The bench does not count taps clamped to the edges of the source, which set no
   status bit. *Mythen-GDC reference model* lists the warps that reach each edge.
 * The error responses rest on the fill's timing, as described under Error response.
+* The cases of the directed testbench are not among sign-off's runs, so coverage,
+  mutants and the gate-level runs do not see them, and the directed testbench runs at
+  the built lane count only.
+
+Directed testbench
+------------------
+
+Some rules of *Mythen-GDC interface* need stimulus that the top-level testbench cannot
+give: a packet source that pauses right after a header, a sink that holds
+``pix_ready`` low through a fabric reset at a chosen time, and a memory whose latency
+changes from one request to the next while the sink is always ready. The directed
+testbench ``gdc_directed_tb`` in ``tests/directed/`` gives them. Like the top-level
+testbench it is written from the interface alone, holds ``mythen_gdc`` once as
+``dut`` with the macro and cell models, and reuses the AXI memory model, both
+monitors and the case formats of ``tests/cases``. It compares every transferred beat
+with the case's expected beats. At the end of a scenario it checks, as the top-level
+testbench does, that ``status_busy`` stays low for 64 cycles, that ``status_error``
+has its expected value, that no AXI beat is outstanding and that the AXI read beats
+equal the case's count.
+
+In every scenario it also watches ``status_busy`` at every ``core_clk`` edge, by the
+rule of *Mythen-GDC interface*, section "Status", that it is 1 from the header of any
+packet until the work that the packet started has ended:
+
+* From the edge after a header is transferred until the packet's last word is
+  transferred, ``status_busy`` must be 1.
+* Once it has fallen, it must stay 0 until the next packet word is transferred. A rise
+  with no packet word in between shows that it fell while work was left.
+
+You pick a scenario with ``+test=NAME`` and give ``+case=NAME`` and ``+seed=N`` as for
+the top-level testbench. Each run prints lines that begin with ``directed:`` and ends
+with ``BENCH PASS`` or ``BENCH FAIL``. It fails when no packet word, pixel beat or AXI
+beat has moved for 100,000 cycles, and when it runs past a limit set from the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Default case
+     - What it does and checks
+   * - ``stream``
+     - none
+     - The whole stream back to back, with the memory answering 80 ``fabric_clk``
+       cycles after each request and the sink always ready
+   * - ``latency``
+     - downscale
+     - As ``stream``, with each request answered after 1 to 300 ``fabric_clk``
+       cycles, drawn from the seed. Every sample must follow "Warp arithmetic" and
+       "Cache window rules" whatever the latency (*Mythen-GDC warp path*)
+   * - ``busy_pause``
+     - short_warps
+     - The configuration packet, then 20 quiet cycles. Each cell packet but the last,
+       and the first warp packet, pauses for 20 cycles after its header, and each
+       packet is followed by 20 quiet cycles. The last cell packet is sent whole, and
+       the later warps back to back
+   * - ``abort_held``
+     - short_warps
+     - Warp A runs to its end. Warp B is sent with ``pix_ready`` held 0. Once no AXI
+       beat is outstanding and none has moved for 300 cycles, its first beat must be
+       offered, ``status_busy`` must be 1 and ``status_error`` 0. ``fabric_rst_n`` is
+       then low for 6 cycles, and from the fourth ``core_clk`` edge after its fall
+       ``pix_valid`` must be 0. ``status_busy`` must fall with ``status_error`` set,
+       because the reset discarded beats of a warp that were not yet transferred
+       (*Mythen-GDC interface*, "Resets"). With ``pix_ready`` 1 again no beat may
+       come in 200 cycles. Warp C then runs and is compared exactly, and the read
+       beats must equal the case's count, since warp B read all its rows before the
+       reset
+
+``make directed`` runs the following, each with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Case
+     - Rule that the run checks
+   * - ``latency``
+     - downscale
+     - The samples of every warp are exact under any memory latency. At a horizontal
+       scale of 2 each strip takes source rows that only its zeroed windows touch, so
+       their fills can still be in flight when the strip ends and the next strip
+       takes the same ring slots
+   * - ``busy_pause``
+     - short_warps
+     - ``status_busy`` through paused packets and in the quiet cycles after them
+   * - ``abort_held``
+     - short_warps
+     - A fabric reset that discards beats of a warp waiting in the output FIFO sets
+       the error bit, and none of its beats is delivered
+   * - ``stream``
+     - widest
+     - A region of 4,096 columns, the widest that ``width_m1`` and the mesh allow, in
+       32 strips, and then a ``reuse`` warp, which starts only once the warp engine
+       is idle after the first
+   * - ``stream``
+     - right_edge
+     - ``top_base`` rounds up, so the last source column is within reach for source
+       widths 4, 11 and 1 samples above a multiple of 12
+   * - ``stream``
+     - dropped_warp
+     - A warp without ``reuse`` whose region is one column wider than its mesh swaps
+       the mesh in and is dropped with the error bit. A ``reuse`` warp then runs on
+       that mesh, and the next mesh (configuration, four cells and warp) must be taken
+       and warped
+
+The top-level testbench reads these cases as well. ``+test=backpressure
++case=downscale`` meets the rule of the latency run, and ``+test=largest
++case=widest``, ``+test=outside +case=right_edge`` and ``+test=malformed
++case=dropped_warp`` run the other three cases as the ``stream`` scenario does. They
+pass on the current RTL (the backpressure run with every seed from 1 to 12) and take 0.7
+seconds together, against 5.4 seconds for the twelve runs. Sign-off takes at most
+twelve runs, so they are not among its runs.
+
+Running the directed testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make directed FLOW=DIR NUM_CORES=N`` builds the testbench with Verilator at the
+design's lane count and runs it, and then runs each scenario again in the four-state
+simulator, where every register starts unknown. It prints a line per run, and fails
+when the build fails, when a run fails and when a run ends without a verdict. The logs
+are in ``DIR/directed``. ``DIRECTED_RUNS`` (words of ``scenario:case:seed``) replaces
+the list of runs, ``DIRECTED_RTL`` replaces the list of RTL files, for example with a
+copy, and ``DIRECTED_FOUR_STATE=0`` leaves out the four-state runs. With 4 threads the
+target takes about 18 seconds, of which the build takes 10. Each run takes less than
+half a second in Verilator and less than 2 seconds in four states.
+
+``make directed-bad``, which CI runs, applies each patch in ``tests/cases/directed_bad/`` to
+a copy of ``rtl/``. Each patch puts one fault back, and the target fails unless the
+run that must catch it fails with the line below. Each copy takes about 13 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Run
+     - Failure
+   * - ``slot_reuse``
+     - A released ring slot is allocated again while the fill of its previous row is
+       outstanding
+     - latency, downscale
+     - ``beat 64: expected data dc741 keep 11 last 0, seen data d1192``
+   * - ``strip_wrap``
+     - The pixel walk compares the next strip's left column in 12 bits, which wrap at
+       4,096
+     - stream, widest
+     - ``watchdog: no transfer on any port for 100000 cycles, 279 of 279 packet words
+       and 2048 of 2064 beats done, status_busy 1``
+   * - ``top_base_floor``
+     - ``top_base`` rounds down
+     - stream, right_edge
+     - ``beat 5: expected data a2a72 keep 11 last 0, seen data 00000``
+   * - ``drop_without_swap``
+     - A warp without ``reuse`` dropped for its region makes no swap
+     - stream, dropped_warp
+     - ``watchdog: no transfer on any port for 100000 cycles, 76 of 107 packet words
+       and 0 of 768 beats done``
+   * - ``abort_no_error``
+     - An abort sets the error bit only while the coordinate generator runs the warp
+     - abort_held, short_warps
+     - ``status_error not set after a fabric reset discarded the beats of warp B``
+   * - ``busy_gap``
+     - The ingress does not count a packet whose last word has not arrived as work
+     - busy_pause, short_warps
+     - ``status_busy low inside a packet, 2 words sent``
+
+The RTL of release 2.3 fails the same six runs with the same lines, in Verilator and
+in four states. The four top-level runs above fail on it too, the backpressure run on
+downscale with every seed from 1 to 12.
 
 Warp path unit testbench
 ------------------------

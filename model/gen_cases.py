@@ -15,12 +15,13 @@ from gdc_model.casefiles import write_case
 from gdc_model.engine import Engine
 from gdc_model.packets import Stream, cell_header, config_word, correspondence_word, warp_words
 from gdc_model.scenes import CellRows, Perspective, Rotation, correspondences, grid_points, random_points
-from gdc_model.source import Memory, make_image, row_stride
-from gdc_model.warp import MeshConfig, vertex_means
+from gdc_model.source import SAMPLES_PER_WORD, Memory, make_image, row_stride
+from gdc_model.warp import ROW_SAMPLES, MeshConfig, vertex_means
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HUBER = 8
 CASES = {}
+FETCHED_ONLY = set()
 
 
 def case(function):
@@ -28,13 +29,22 @@ def case(function):
     return function
 
 
+def fetched_only(function):
+    """Write only the source words that the warps read, to keep a wide source small."""
+    FETCHED_ONLY.add(function.__name__)
+    return function
+
+
 class Source:
-    def __init__(self, memory, base, width, height, seed):
+    def __init__(self, memory, base, width, height, seed, stride=None, band=None):
         self.base = base
-        self.stride = row_stride(width)
+        self.stride = stride or row_stride(width)
         self.width = width
         self.height = height
-        memory.store_image(base, self.stride, make_image(width, height, seed))
+
+        # a band (first row, rows) leaves the other rows unwritten, so they read as zero
+        first, rows = band or (0, height)
+        memory.store_image(base + first * self.stride, self.stride, make_image(width, rows, seed))
 
     def fields(self):
         return dict(src_base=self.base, src_stride=self.stride, src_width=self.width, src_height=self.height)
@@ -74,6 +84,17 @@ def vertex_error(config, vertices, mapping):
 
 def reference_warp(sense, offset):
     return Rotation(2 * sense, (128, 64), width=256, rise=24, offset=offset)
+
+
+def fetched_words(engine):
+    """Memory word numbers (byte address / 8) of every source word that the warps fetch."""
+    words = set()
+    for warp in engine.warps:
+        command = warp.command
+        for row, base in warp.fetches:
+            first = (command.src_base + row * command.src_stride) // 8 + base // SAMPLES_PER_WORD
+            words.update(range(first, first + ROW_SAMPLES // SAMPLES_PER_WORD))
+    return words
 
 
 # cases
@@ -259,6 +280,90 @@ def small(rng, memory, stream):
     return [mapping_a, mapping_b, mapping_c, mapping_c]
 
 
+@case
+def dropped_warp(rng, memory, stream):
+    source = Source(memory, 0x1000, 120, 96, seed=18)
+    mapping_a = Rotation(1, (16, 16), offset=(24, 14))
+    config = MeshConfig(2, 2, 4, HUBER)
+    cells_a = mesh_cells(config, mapping_a, rng)
+    send_mesh(stream, config, cells_a)
+
+    # one column outside the mesh: mesh A is swapped in, the warp is dropped, and the reuse warp runs on A
+    stream.warp(0, 0, 33, 32, **source.fields())
+    stream.warp(0, 8, 32, 16, reuse=True, **source.fields())
+
+    # the next mesh in the documented order
+    mapping_b = Rotation(-2, (16, 16), offset=(50, 40))
+    cells_b = mesh_cells(config, mapping_b, rng, counts=6)
+    send_mesh(stream, config, cells_b)
+    stream.warp(0, 0, 32, 32, **source.fields())
+    return [mapping_a, mapping_b]
+
+
+@case
+def right_edge(rng, memory, stream):
+    source = Source(memory, 0x40000, 256, 8, seed=19, stride=512)
+    mapping = CellRows(16, [(240, 0)])
+    config = MeshConfig(1, 1, 4, HUBER)
+    send_mesh(stream, config, mesh_cells(config, mapping, rng))
+
+    # source widths 4, 11 and 1 samples above 192 + 12m, whose last columns only a base column rounded up holds
+    stream.warp(0, 0, 16, 4, **source.fields())
+    for width in (203, 193):
+        stream.warp(0, 0, 16, 4, reuse=True, **dict(source.fields(), src_width=width))
+    return [mapping] * 3
+
+
+@case
+@fetched_only
+def widest(rng, memory, stream):
+    source = Source(memory, 0x10000, 4116, 270, seed=20, band=(96, 16))
+    mapping = CellRows(256, [(2, 1)])
+    config = MeshConfig(16, 1, 8, HUBER)
+    send_mesh(stream, config, mesh_cells(config, mapping, rng))
+
+    # the widest region, 32 strips, then a reuse warp that must start after it
+    stream.warp(0, 100, 4096, 1, **source.fields())
+    stream.warp(4080, 100, 16, 2, reuse=True, **source.fields())
+    return [mapping] * 2
+
+
+@case
+@fetched_only
+def downscale(rng, memory, stream):
+    source = Source(memory, 0x10000, 1032, 288, seed=21)
+    mapping = Perspective(2, 0, 0, Fraction(1, 20), Fraction(3, 5), 100, 0, 0)
+    config = MeshConfig(4, 2, 7, HUBER)
+    send_mesh(stream, config, mesh_cells(config, mapping, rng))
+
+    # short regions of two or three strips, on sources 192 + 12m wide that reach their right columns
+    regions = [(171, 237, 244, 1)]
+    while len(regions) < 16:
+        width = rng.randrange(129, 301)
+        height = rng.randrange(1, 4)
+        regions.append((rng.randrange(0, config.width - width + 1), rng.randrange(0, config.height - height + 1),
+                        width, height))
+    for number, (x0, y0, width, height) in enumerate(regions):
+        reach = 2 * (x0 + width) + 2
+        src_width = 192 + 12 * rng.randrange(-(-(reach - 192) // 12), 71)
+        stream.warp(x0, y0, width, height, reuse=number > 0, **dict(source.fields(), src_width=src_width))
+    return [mapping] * len(regions)
+
+
+@case
+def short_warps(rng, memory, stream):
+    source = Source(memory, 0x2000, 96, 80, seed=22)
+    mapping = Rotation(Fraction(3, 2), (16, 16), width=32, rise=3, offset=(30, 20))
+    config = MeshConfig(2, 2, 4, HUBER)
+    send_mesh(stream, config, mesh_cells(config, mapping, rng))
+
+    # a warp that swaps the mesh in, one small enough to wait whole in the output FIFO, and one more
+    stream.warp(0, 0, 32, 32, **source.fields())
+    stream.warp(12, 10, 8, 4, reuse=True, **source.fields())
+    stream.warp(4, 20, 16, 8, reuse=True, **source.fields())
+    return [mapping] * 3
+
+
 def generate(name, output):
     rng = random.Random(name)
     memory = Memory()
@@ -267,6 +372,9 @@ def generate(name, output):
     engine = Engine(memory).run(stream.words)
     if engine.partial:
         raise RuntimeError(f"{name}: stream ends inside a packet")
+    if name in FETCHED_ONLY:
+        kept = fetched_words(engine)
+        memory.words = {word: value for word, value in memory.words.items() if word in kept}
     summary = write_case(os.path.join(output, name), stream, memory, engine)
     tables = [(warp.config, warp.vertices) for warp in engine.warps]
     if engine.complete:

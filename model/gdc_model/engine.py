@@ -166,16 +166,17 @@ class Engine:
                 config = self.config
             self.queue.pop(0)
 
-            # the region is checked before the swap, so a dropped command leaves both tables alone
-            if not command.inside(config):
-                self.drop("warp region outside its mesh")
-                continue
+            # A command without reuse swaps its mesh in even when its region is outside, so that
+            # the next mesh's packets are not held for good. A reuse command changes no table.
             if not command.reuse:
                 self.front = (config, vertex_means(config, self.sums))
                 self.received = set()
                 self.sums = {}
                 self.complete = False
                 self.log.append(f"word {self.words}: swap")
+            if not command.inside(config):
+                self.drop("warp region outside its mesh")
+                continue
             vertices = self.front[1]
             result = run_warp(config, vertices, command, self.memory)
             self.warps.append(result)

@@ -151,6 +151,7 @@ class WarpResult:
     vertices: dict
     rows: list = field(default_factory=list)
     axi_beats: int = 0
+    fetches: list = field(default_factory=list)
     strips: list = field(default_factory=list)
     release_clamps: int = 0
     limit_clamps: int = 0
@@ -209,6 +210,7 @@ def run_warp(config, vertices, command, memory):
                 base = base_column(left, command.src_width)
                 for r in range(first, last + 1):
                     bases[r] = base
+                    result.fetches.append((r, base))
                 strip.rows_taken += last - first + 1
                 strip.bases.add(base)
                 result.axi_beats += BEATS_PER_ROW * (last - first + 1)

@@ -16,7 +16,7 @@ import gen_cases  # noqa: E402
 class CommittedCases(unittest.TestCase):
     def test_short_cases_match_the_generator(self):
         with tempfile.TemporaryDirectory() as folder:
-            for name in ("small", "malformed", "outside"):
+            for name in ("small", "malformed", "outside", "dropped_warp", "right_edge", "short_warps"):
                 gen_cases.generate(name, folder)
                 names = sorted(os.listdir(os.path.join(folder, name)))
                 match, mismatch, missing = filecmp.cmpfiles(os.path.join(folder, name),

@@ -170,6 +170,40 @@ class MeshLifeCycle(unittest.TestCase):
             self.assertTrue(engine.error)
             self.assertEqual(engine.warps, [])
 
+    def test_region_outside_swaps_its_mesh_and_drops(self):
+        stream = Stream()
+        mesh(stream)
+        stream.warp(0, 0, 33, 16, **SOURCE)
+        engine = run(stream)
+        self.assertTrue(engine.error)
+        self.assertEqual(engine.warps, [])
+        self.assertFalse(engine.complete)
+        self.assertEqual(engine.received, set())
+        front = engine.front
+
+        # the swapped mesh serves a reuse warp, and the next mesh is taken
+        stream.warp(0, 0, 32, 16, reuse=True, **SOURCE)
+        stream.config(1, 1, 5, 16)
+        stream.cell(0, points(dx=48))
+        stream.warp(0, 0, 32, 32, **SOURCE)
+        engine = run(stream)
+        self.assertEqual(len(engine.warps), 2)
+        self.assertEqual(engine.warps[0].vertices, front[1])
+        self.assertEqual(engine.warps[1].config.cell_log2, 5)
+
+    def test_reuse_outside_changes_no_table(self):
+        stream = Stream()
+        mesh(stream)
+        stream.warp(0, 0, 32, 16, **SOURCE)
+        mesh(stream)
+        stream.warp(0, 0, 32, 17, reuse=True, **SOURCE)
+        engine = run(stream)
+        self.assertTrue(engine.error)
+        self.assertEqual(len(engine.warps), 1)
+        self.assertIs(engine.front[1], engine.warps[0].vertices)
+        self.assertTrue(engine.complete)
+        self.assertEqual(engine.received, {0, 1})
+
     def test_vertices_average_the_neighbours(self):
         stream = Stream()
         stream.config(2, 1, 4, 16)
