@@ -341,6 +341,11 @@ loss-count:
 	  grep -h '^FIGURE .*lane_rate\|^bench: first warp\|^LOSS' $(LOSS_DIR)/$$run.log; \
 	done
 
+# the reference model's own tests
+.PHONY: model-tests
+model-tests:
+	cd model && python3 -m unittest discover -s tests -t .
+
 # test cases and the fit engine's unit vectors, from the reference model
 cases:
 	python3 model/gen_cases.py
@@ -514,132 +519,11 @@ reset-x-bad:
 	  || { tail -20 $(RESET_X_BAD)/log.txt; echo "reset-x-bad: no failure of the idle gate check"; exit 1; }
 	@echo "reset-x-bad: the reset check failed the open delay line gate, as it must"
 
-# release 2.1: the vertex table's macro clock gates as an ECO on the routed layout of release 2.0
-# The RTL of release 2.0 stays as it is. The patches that the release's list names are applied,
-# in the list's order, to a copy of rtl/ of its own, whose synthesis is the equivalence
-# reference of the ECO layout, and the ECO's stages start from the flow's routed layout before fill.
-# patch_list FILE: the patches that a release's list names, in its order
-patch_list = $(addprefix eco/,$(shell sed -e 's/#.*//' $(1)))
-ECO_PATCH_LIST := eco/release_2.1.patches
-ECO_PATCHES := $(call patch_list,$(ECO_PATCH_LIST))
-ECO_RTL_FILES := $(addprefix $(ECO)/src/,$(RTL_FILES))
-ECO_PATCHED_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
-ECO_SIGNOFF_CONFIG := signoff/mythen_gdc_eco.toml
-ECO_SETTINGS := $(ROUTE_SETTINGS)|GATE_ECO_[A-Z_]*
-
-# the patched copy of the RTL, and a design description that names it
-$(ECO)/src/inputs.sha: FORCE
-	$(call refresh_hash,$@,$(RTL_FILES) $(ECO_PATCH_LIST) $(ECO_PATCHES) design.json,)
-
-$(ECO)/design.json: $(ECO)/src/inputs.sha
-	@rm -rf $(ECO)/src/rtl
-	@mkdir -p $(ECO)/src
-	cp -r rtl $(ECO)/src/rtl
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
-	python3 -c "import json, sys; design = json.load(open('design.json')); \
-	  design['files'] = [sys.argv[1] + '/' + name for name in design['files']]; \
-	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO)/src $@
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO)/src/rtl"
-
-eco-rtl: $(ECO)/design.json
-
-# synthesis of the patched copy, the reference of the ECO layout
-$(ECO)/synth/inputs.sha: FORCE $(ECO)/design.json
-	$(call refresh_hash,$@,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl,$(SYNTH_SETTINGS))
-
-$(ECO)/synth/mythen_gdc.v: $(ECO)/synth/inputs.sha
-	@echo "eco synth: $(words $(ECO_RTL_FILES)) RTL files from $(ECO)/src"
-	@rm -rf $(ECO)/synth/stages $(ECO)/synth/hints
-	$(SYNTHESIZE) $(ECO)/synth $(ECO_RTL_FILES) > $(ECO)/synth/log.txt 2>&1 || (tail -20 $(ECO)/synth/log.txt; exit 1)
-	$(call check_log,$(ECO)/synth/log.txt)
-
-eco-synth: $(ECO)/synth/mythen_gdc.v
-
-# the gates in place of the chains, legalized alone, and their nets routed
-ECO_GATE_INPUTS := $(FLOW)/eco/eco.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/markers.tcl \
-	flow/gate_eco/common.tcl flow/gate_eco/gate.tcl $(FUNC_SDC)
-$(ECO)/layout/gate.sha: FORCE $(FLOW)/eco/eco.def
-	$(call refresh_hash,$@,$(ECO_GATE_INPUTS),$(ECO_SETTINGS))
-
-$(ECO)/layout/2_route.def: $(ECO)/layout/gate.sha
-	@echo "eco gate: from $(FLOW)/eco/eco.odb"
-	LOAD_DB=$(FLOW)/eco/eco.odb RESULTS_DIR=$(ECO)/layout \
-	  $(LAYOUT) flow/gate_eco/gate.tcl > $(ECO)/layout/gate_log.txt 2>&1 || (tail -20 $(ECO)/layout/gate_log.txt; exit 1)
-	$(call check_log,$(ECO)/layout/gate_log.txt)
-	@grep '^gate_eco' $(ECO)/layout/gate_log.txt
-
-# repair on the extracted wires, by buffers and same-footprint cells only
-ECO_REPAIR_INPUTS := $(ECO)/layout/2_route.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/markers.tcl \
-	flow/gate_eco/common.tcl flow/gate_eco/repair.tcl $(FUNC_SDC)
-$(ECO)/layout/repair.sha: FORCE $(ECO)/layout/2_route.def
-	$(call refresh_hash,$@,$(ECO_REPAIR_INPUTS),$(ECO_SETTINGS))
-
-$(ECO)/layout/3_repair.def: $(ECO)/layout/repair.sha
-	@echo "eco repair: from $(ECO)/layout/2_route.odb"
-	LOAD_DB=$(ECO)/layout/2_route.odb RESULTS_DIR=$(ECO)/layout \
-	  $(LAYOUT) flow/gate_eco/repair.tcl > $(ECO)/layout/repair_log.txt 2>&1 || (tail -20 $(ECO)/layout/repair_log.txt; exit 1)
-	$(call check_log,$(ECO)/layout/repair_log.txt)
-	@grep '^gate_eco' $(ECO)/layout/repair_log.txt
-
-# fill, final views, extraction and the merged GDS, as the flow's own final stage makes them
-ECO_FINAL_INPUTS := $(ECO)/layout/3_repair.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/final.tcl flow/checks.tcl \
-	flow/report_timing.tcl flow/report_shift.tcl flow/markers.tcl flow/gds.py $(FUNC_SDC) $(SHIFT_SDC)
-$(ECO)/final/inputs.sha: FORCE $(ECO)/layout/3_repair.def
-	$(call refresh_hash,$@,$(ECO_FINAL_INPUTS),$(ECO_SETTINGS))
-
-$(ECO)/final/mythen_gdc.gds: $(ECO)/final/inputs.sha
-	@echo "eco final: from $(ECO)/layout/3_repair.odb"
-	LOAD_DB=$(ECO)/layout/3_repair.odb RESULTS_DIR=$(ECO)/final \
-	  $(LAYOUT) flow/final.tcl > $(ECO)/final/log.txt 2>&1 || (tail -20 $(ECO)/final/log.txt; exit 1)
-	$(call check_log,$(ECO)/final/log.txt)
-	@grep -E '^(check|final)' $(ECO)/final/log.txt
-	@cat $(ECO)/final/reports/summary.rpt
-	LOAD_DB=$(ECO)/final/mythen_gdc.odb RESULTS_DIR=$(ECO)/final \
-	  $(LAYOUT) flow/report_shift.tcl > $(ECO)/final/shift_log.txt 2>&1 || (tail -20 $(ECO)/final/shift_log.txt; exit 1)
-	$(call check_log,$(ECO)/final/shift_log.txt)
-	@cat $(ECO)/final/reports/shift.rpt
-	GDS_DEF=$(abspath $(ECO)/final/mythen_gdc.def) GDS_OUTPUT=$(abspath $@) GDS_ALLOW_EMPTY='fake.*' \
-	  klayout -zz -r flow/gds.py > $(ECO)/final/gds.log 2>&1 || (tail -20 $(ECO)/final/gds.log; exit 1)
-	@tail -1 $(ECO)/final/gds.log
-
-eco-final: $(ECO)/final/mythen_gdc.gds
-
-# clock arrival at the vertex table macros and the other sinks of each tap, at SS and FF,
-# on the layout of release 2.0 and on the ECO layout, each corner in a session of its own
-ECO_ARRIVALS := $(ECO)/arrivals
-# arrival_step NAME, LAYOUT, PARASITICS, CORNER
-define arrival_step
-	ARRIVAL_CORNER=$(4) ARRIVAL_SPEF=$(3) ARRIVAL_OUTPUT=$(ECO_ARRIVALS)/$(1)_$(4).txt LOAD_DB=$(2) \
-	  $(LAYOUT) flow/gate_eco/arrivals.tcl > $(ECO_ARRIVALS)/$(1)_$(4).log 2>&1 || (tail -20 $(ECO_ARRIVALS)/$(1)_$(4).log; exit 1)
-	$(call check_log,$(ECO_ARRIVALS)/$(1)_$(4).log)
-
-endef
-
-eco-arrivals: $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds
-	@rm -rf $(ECO_ARRIVALS)
-	@mkdir -p $(ECO_ARRIVALS)
-	$(foreach corner,slow fast,$(call arrival_step,before,$(FLOW)/final/mythen_gdc.odb,$(FLOW)/final/mythen_gdc.spef,$(corner)))
-	$(foreach corner,slow fast,$(call arrival_step,after,$(ECO)/final/mythen_gdc.odb,$(ECO)/final/mythen_gdc.spef,$(corner)))
-	python3 scripts/eco_arrivals.py $(ECO_ARRIVALS) > $(ECO_ARRIVALS)/table.txt; status=$$?; cat $(ECO_ARRIVALS)/table.txt; exit $$status
-
-# the arrival check on the tables of an ICGx4 build (run r56), which clocks both macros late at FF
-eco-arrivals-bad:
-	@mkdir -p $(ECO)
-	@if python3 scripts/eco_arrivals.py tests/cases/eco_arrivals_bad > $(ECO)/arrivals_bad.log 2>&1; then \
-	  cat $(ECO)/arrivals_bad.log; echo "eco-arrivals-bad: the arrival check passed a gate that clocks the macros late"; exit 1; fi
-	@grep 'FAIL eco_arrivals: .* later at FF' $(ECO)/arrivals_bad.log || { cat $(ECO)/arrivals_bad.log; exit 1; }
-	@echo "eco-arrivals-bad: the arrival check failed the late gate, as it must"
-
-.PHONY: eco-rtl eco-synth eco-final eco-arrivals eco-arrivals-bad signoff-run-eco reset-x-eco equivalence-eco checks-eco eco-bench
-
-# gate-level checks of the ECO: macro clock edges and the outputs against release 2.0
+# gate-level checks of the gated macro clocks, spare cells for metal-only fixes on the routed
+# layout before fill, and the sign-off of the layout with them
 -include flow/eco_checks.mk
-
-# release 2.2: the two-port macros' port gates, an ECO on the routed layout of release 2.1
--include flow/ports.mk
 -include flow/spares.mk
 -include flow/ports_checks.mk
--include flow/mutant_survivor.mk
 -include flow/spares_signoff.mk
 
 # the project's own checks on the final layout
@@ -652,6 +536,9 @@ CHECKS_DIR := $(FLOW)/checks
 -include flow/latency.mk
 -include flow/spares_checks.mk
 
+# the directed testbench of the port scenarios that the top-level testbench cannot drive
+-include tests/directed/directed.mk
+
 # whole sign-off of each layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -660,51 +547,23 @@ signoff-run: $(FLOW)/final/mythen_gdc.gds
 	  echo $$? > $(FLOW)/signoff.status; } 2>&1 | tee $(FLOW)/signoff.log
 	@exit $$(cat $(FLOW)/signoff.status)
 
-signoff-run-eco: $(ECO)/final/mythen_gdc.gds $(ECO)/synth/mythen_gdc.v
-	@{ signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW) -D eco=$(ECO) --out $(ECO)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	  echo $$? > $(ECO)/signoff.status; } 2>&1 | tee $(ECO)/signoff.log
-	@exit $$(cat $(ECO)/signoff.status)
-
-# no control output unknown after reset, in four states, on the RTL and on its patched copy
+# no control output unknown after reset, in four states, on the RTL
 reset-x:
 	python3 scripts/check_reset_x.py --work $(FLOW)/reset_x
 
-reset-x-eco: $(ECO)/design.json
-	python3 scripts/check_reset_x.py --work $(ECO)/reset_x \
-	  $(foreach patched,$(ECO_PATCHED_FILES),--replace $(patched)=$(ECO)/src/$(patched))
-
-# equivalence of the ECO's final netlist with the patched RTL
-equivalence-eco: $(ECO)/final/mythen_gdc.gds $(ECO)/synth/mythen_gdc.v
-	$(EQUIVALENCE) $(ECO)/equivalence $(ECO)/synth/hints $(ECO)/final/mythen_gdc.v $(ECO_RTL_FILES)
-
-# the project's own checks on the ECO layout
-checks-eco: $(ECO)/final/mythen_gdc.gds
-	$(MAKE) --no-print-directory checks CHECK_TARGETS='$(ECO_CHECK_TARGETS)' CHECKS_DIR=$(ECO)/checks \
-	  FINAL_DEF=$(ECO)/final/mythen_gdc.def FINAL_NETLIST=$(ECO)/final/mythen_gdc.v SPEF=$(ECO)/final/mythen_gdc.spef
-
-# the ECO, on its patched copy of the RTL: the locked testbench's runs
-eco-bench: $(ECO)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only lock,design,bench -j $(NUM_CORES) --out $(ECO)/signoff_bench
-
-# From a clean checkout to the layouts of releases 2.0, 2.1, 2.2 and 2.3, then in three lanes
-# side by side: the whole sign-off of release 2.3; the own checks of its layout with their
-# bad inputs; and the gate-level and RTL checks, the comparison of the release 2.0, 2.1 and
-# 2.2 layouts with those of their tags, pictures, hand-off views and the bounding power run.
-# Releases 2.0 and 2.1 are signed off at their tags, and release 2.2 is handed off at its
-# tag: the limits now add a figure to each two-port macro, so the power of 2.0 and 2.1
-# rises here, and release 2.3 keeps release 2.2's RTL, mutant draw and open row, so their
-# configurations are not run. Each lane goes on past a failure.
-SIGNOFF_FIRST := final eco-final eco-rtl ports-final ports-synth spares-final spare-map
+# From a clean checkout to the layout of release 2.4 with its spare cells, then in three lanes
+# side by side: its whole sign-off; the own checks of its layout with their bad inputs; and
+# the gate-level and RTL checks, the fabric latency table, pictures, hand-off views and the
+# bounding power run. Each lane goes on past a failure.
+SIGNOFF_FIRST := spares-final spare-map
 # The lanes take these as built, so that no two lanes check the stages' hashes at once.
-SIGNOFF_BUILT := $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds $(ECO)/design.json \
-	$(PORTS)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v $(PORTS)/design.json $(PORTS)/layout/3_repair.def \
-	$(SPARES)/layout/2_route.def $(SPARES)/final/mythen_gdc.gds $(SPARES)/final/spare_map.txt
+SIGNOFF_BUILT := $(FLOW)/synth/mythen_gdc.v $(FLOW)/eco/eco.def $(SPARES)/layout/1_place.def $(SPARES)/layout/2_route.def \
+	$(SPARES)/final/mythen_gdc.gds $(SPARES)/final/spare_map.txt
 SIGNOFF_LANE_A := signoff-run-spares
 SIGNOFF_LANE_B := checks-spares checks-bad-inputs check-bad-power-ingress-pair check-spares checks-bad-spares \
-	spares-held-wires spares-held-wires-bad
-SIGNOFF_LANE_C := release-layouts release-layouts-bad equivalence-spares reset-x reset-x-ports \
-	check-macro-clock-spares check-bad-macro-clock-ports check-bad-macro-clock-ports-case spares-bench-compare \
-	ports-bench-compare-bad mutant-survivor-18 mutant-survivor-18-bad fabric-latency fabric-latency-bad \
+	spares-held-wires spares-held-wires-bad directed-bad
+SIGNOFF_LANE_C := equivalence-spares reset-x check-macro-clock-spares check-bad-macro-clock-case \
+	check-bad-macro-clock-ports-case fabric-latency fabric-latency-bad \
 	doc/layout.png doc/lanes.png doc/spares.png views views-check-bad power-bound
 SIGNOFF_LANES := build/signoff_lanes
 SIGNOFF_CHECK_CORES ?= 3
@@ -736,7 +595,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # everything that CI runs, each step going on past a failure of another
-TEST_STEPS := bench eco-bench spares-bench fabric-latency-bad unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
+TEST_STEPS := bench model-tests directed directed-bad fabric-latency-bad unit-fit unit-warp unit-warp-bad unit-reset-gates unit-reset-gates-bad unit-walk-proof unit-walk-proof-bad unit-planner-proof unit-planner-proof-bad reset-x-bad place equivalence check-equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-bad-die
 test:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(TEST_STEPS); do \
@@ -750,6 +609,6 @@ test:
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/grt $(FLOW)/route $(FLOW)/eco $(FLOW)/final \
-	  $(FLOW)/equivalence $(FLOW)/signoff $(FLOW)/reset_x $(ECO)
+	  $(FLOW)/equivalence $(FLOW)/signoff $(FLOW)/reset_x $(SPARES)
 
 FORCE:

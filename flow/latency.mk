@@ -6,7 +6,7 @@ LATENCY_DIR := build/latency
 FABRIC_LATENCIES ?= 80 100 120 140 160 200 240 320
 LATENCY_RESOLUTION ?= 1
 LATENCY_JOBS ?= 4
-LATENCY_DESIGN := $(PORTS)/design.json
+LATENCY_DESIGN := design.json
 LATENCY_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 LATENCY_FIGURES := --floor 0.8 --locked-rate 0.8768 --locked-samples 1.7536 --resolution $(LATENCY_RESOLUTION) \
 	--jobs $(LATENCY_JOBS)

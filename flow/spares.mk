@@ -1,6 +1,6 @@
-# Release 2.3: spare cells for metal-only fixes, a third ECO on the routed layout of release
-# 2.2 before fill, with no RTL change. Its stages place the clusters, route their tie nets
-# while every wire of the start is held, and finish the layout as release 2.2 does.
+# Spare cells for metal-only fixes, placed on the flow's routed layout before fill. The stages
+# place the clusters, route their tie nets while every wire of the start is held, and finish
+# the layout as the flow's own final stage does.
 
 SPARES := build/spares
 
@@ -13,29 +13,35 @@ export SPARE_ECO_GATE_EVERY = 2
 # A spare keeps this far from wires of the start on M1 and M2, so that none of its own M2
 # shapes or pins meets fixed metal when the tie nets are routed.
 export SPARE_ECO_WIRE_CLEARANCE = 0.05
-SPARE_ECO_PLACE_PASSES := 4
-SPARES_SETTINGS := $(PORTS_SETTINGS)|SPARE_ECO_[A-Z_]*
+SPARE_ECO_PLACE_PASSES := 8
+SPARES_SETTINGS := $(ROUTE_SETTINGS)|SPARE_ECO_[A-Z_]*
 
 .PHONY: spares-place spares-route spares-final spare-map spares-held-wires spares-held-wires-bad
 
 # The clusters, legalized alone, and a held route of their tie nets to prove that the router
-# reaches every spare pin. A cell whose pin the router finds shut in by held wires is kept
-# off that place in the next pass.
-SPARES_PLACE_INPUTS := $(PORTS)/layout/3_repair.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/markers.tcl \
+# reaches every spare pin. A cell whose pin the router finds shut in by held wires, or whose
+# own shapes or tie net it finds against a held wire, is kept off that place in the next
+# pass. A tie net against a held wire is put down to the cluster's cells that stand under
+# held wires.
+SPARES_PLACE_INPUTS := $(FLOW)/eco/eco.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/markers.tcl \
 	flow/gate_eco/common.tcl flow/spare_eco/common.tcl flow/spare_eco/place.tcl flow/spare_eco/hold_route.tcl $(FUNC_SDC)
-$(SPARES)/layout/place.sha: FORCE $(PORTS)/layout/3_repair.def
+$(SPARES)/layout/place.sha: FORCE $(FLOW)/eco/eco.def
 	$(call refresh_hash,$@,$(SPARES_PLACE_INPUTS),$(SPARES_SETTINGS))
 
 $(SPARES)/layout/1_place.def: $(SPARES)/layout/place.sha
-	@echo "spares place: from $(PORTS)/layout/3_repair.odb"
+	@echo "spares place: from $(FLOW)/eco/eco.odb"
 	@rm -rf $(SPARES)/layout/shut_in.txt $(SPARES)/layout/probe
 	@for pass in $$(seq 1 $(SPARE_ECO_PLACE_PASSES)); do \
-	  LOAD_DB=$(PORTS)/layout/3_repair.odb RESULTS_DIR=$(SPARES)/layout SPARE_ECO_AVOID=$(SPARES)/layout/shut_in.txt \
+	  LOAD_DB=$(FLOW)/eco/eco.odb RESULTS_DIR=$(SPARES)/layout SPARE_ECO_AVOID=$(SPARES)/layout/shut_in.txt \
 	    $(LAYOUT) flow/spare_eco/place.tcl > $(SPARES)/layout/place_log.txt 2>&1 || { tail -20 $(SPARES)/layout/place_log.txt; exit 1; }; \
 	  HOLD_ROUTE_DEF=$(SPARES)/layout/1_place.def RESULTS_DIR=$(SPARES)/layout/probe \
 	    $(LAYOUT) flow/spare_eco/hold_route.tcl > $(SPARES)/layout/probe_log.txt 2>&1; \
 	  status=$$?; \
-	  shut=$$(grep -E 'DRT-0073|DRT-0074|DRT-9911' $(SPARES)/layout/probe_log.txt | grep -oE 'spare_c[0-9]+_[a-z0-9_]+/' | tr -d / | sort -u); \
+	  shut=$$( { grep -E 'DRT-0073|DRT-0074|DRT-9911' $(SPARES)/layout/probe_log.txt | grep -oE 'spare_c[0-9]+_[a-z0-9_]+/' | tr -d /; \
+	    grep -soE 'inst:spare_c[0-9]+_[a-z0-9_]+' $(SPARES)/layout/probe/drc.rpt | sed 's/^inst://'; \
+	    for cluster in $$(grep -soE 'net:spare_c[0-9]+_tie_lo' $(SPARES)/layout/probe/drc.rpt | sed 's/^net:spare_\(c[0-9]*\)_tie_lo/\1/' | sort -u); do \
+	      sed -n 's/^spare_eco: [0-9]* cells under held wires.*: //p' $(SPARES)/layout/place_log.txt | tr ' ' '\n' | grep "^spare_$${cluster}_"; \
+	    done; } | sort -u); \
 	  echo "spares place: pass $$pass, $$(echo $$shut | wc -w) spares with pins shut in $$shut"; \
 	  if [ -z "$$shut" ]; then \
 	    if [ $$status -ne 0 ]; then tail -20 $(SPARES)/layout/probe_log.txt; exit 1; fi; \
@@ -71,10 +77,10 @@ $(SPARES)/layout/2_route.def: $(SPARES)/layout/route.sha
 
 spares-route: $(SPARES)/layout/2_route.def
 
-# every wire of the start, special nets included, byte for byte against release 2.2, and the
+# every wire of the start, special nets included, byte for byte against the routed layout, and the
 # tie nets' wiring against the held route's
 spares-held-wires: $(SPARES)/layout/2_route.def
-	python3 scripts/compare_held_wires.py --start $(PORTS)/layout/3_repair.def --routed $(SPARES)/layout/2_route.def \
+	python3 scripts/compare_held_wires.py --start $(FLOW)/eco/eco.def --routed $(SPARES)/layout/2_route.def \
 	  --held-route $(SPARES)/layout/hold/routed.def
 
 # the comparison on excerpts of the two DEFs in which one start net's wire has moved one track
@@ -89,7 +95,7 @@ spares-held-wires-bad:
 	  echo "spares-held-wires-bad: no line '$(HELD_WIRES_BAD_LINE)'"; exit 1; }
 	@echo "spares-held-wires-bad: the comparison failed the moved wire, as it must"
 
-# fill, final views, extraction and the merged GDS, as release 2.2 makes them
+# fill, final views, extraction and the merged GDS, as the flow's final stage makes them
 SPARES_FINAL_INPUTS := $(SPARES)/layout/2_route.def flow/load.tcl flow/flow_constraints.tcl flow/layers.tcl flow/final.tcl flow/checks.tcl \
 	flow/report_timing.tcl flow/report_shift.tcl flow/markers.tcl flow/gds.py $(FUNC_SDC) $(SHIFT_SDC)
 $(SPARES)/final/inputs.sha: FORCE $(SPARES)/layout/2_route.def

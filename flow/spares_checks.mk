@@ -1,4 +1,4 @@
-# Own checks of release 2.3
+# Own checks of the layout with its spare cells
 
 SPARES ?= build/spares
 SPARES_CHECKS_DIR ?= $(SPARES)/checks
@@ -77,7 +77,7 @@ check-bad-views-spares:
 
 checks-bad-spares: check-bad-spares check-bad-scan-spares check-bad-scan-gate-spares check-bad-views-spares
 
-# Every own check of release 2.2 on the release 2.3 layout
+# Every own check of the final layout, with the power table of the gated macros
 checks-spares: $(SPARES)/final/mythen_gdc.gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECK_TARGETS='$(PORTS_CHECK_TARGETS)' \
 	  CHECKS_DIR=$(SPARES_CHECKS_DIR) PORTS_CHECKS_DIR=$(SPARES_CHECKS_DIR) \

@@ -1,23 +1,19 @@
-# Sign-off and release checks of release 2.3, the spare cell ECO on release 2.2
+# Sign-off and release checks of the layout with its spare cells
 
 SPARES_SIGNOFF_CONFIG := signoff/mythen_gdc_spares.toml
 SPARES_CHECKS_DIR ?= $(SPARES)/checks
 
-.PHONY: signoff-run-spares spares-bench equivalence-spares power-bound spares-bench-compare check-macro-clock-spares
+.PHONY: signoff-run-spares equivalence-spares power-bound check-macro-clock-spares
 
-# whole sign-off of the release 2.3 layout
-signoff-run-spares: $(SPARES)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
-	@{ signoff run $(SPARES_SIGNOFF_CONFIG) -D ports=$(PORTS) -D spares=$(SPARES) --out $(SPARES)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+# whole sign-off of the layout with its spare cells
+signoff-run-spares: $(SPARES)/final/mythen_gdc.gds $(FLOW)/synth/mythen_gdc.v
+	@{ signoff run $(SPARES_SIGNOFF_CONFIG) -D flow=$(FLOW) -D spares=$(SPARES) --out $(SPARES)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(SPARES)/signoff.status; } 2>&1 | tee $(SPARES)/signoff.log
 	@exit $$(cat $(SPARES)/signoff.status)
 
-# the locked testbench's runs on the twice-patched RTL, which release 2.3 keeps
-spares-bench: $(PORTS)/design.json
-	signoff run $(SPARES_SIGNOFF_CONFIG) -D ports=$(PORTS) --only lock,design,bench -j $(NUM_CORES) --out $(SPARES)/signoff_bench
-
-# equivalence of the release 2.3 final netlist with the twice-patched RTL
-equivalence-spares: $(SPARES)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
-	$(EQUIVALENCE) $(SPARES)/equivalence $(PORTS)/synth/hints $(SPARES)/final/mythen_gdc.v $(PORTS_RTL_FILES)
+# equivalence of the final netlist with the RTL
+equivalence-spares: $(SPARES)/final/mythen_gdc.gds $(FLOW)/synth/mythen_gdc.v
+	$(EQUIVALENCE) $(SPARES)/equivalence $(FLOW)/synth/hints $(SPARES)/final/mythen_gdc.v $(RTL_FILES)
 
 # Power and drop with every 256x64 macro counted at no less than 3.5 mW: copies of the limits
 # and of the configuration, in which the limits add 3.37 mW (3.5 mW less the view's leakage)
@@ -25,7 +21,7 @@ equivalence-spares: $(SPARES)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
 # and figures stay as they are; this run is a bound, reported beside them.
 POWER_BOUND := $(SPARES)/power_bound
 POWER_BOUND_ADDED_MW := 3.37
-power-bound: $(SPARES)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
+power-bound: $(SPARES)/final/mythen_gdc.gds $(FLOW)/synth/mythen_gdc.v
 	@rm -rf $(POWER_BOUND)
 	@mkdir -p $(POWER_BOUND)
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
@@ -41,15 +37,15 @@ power-bound: $(SPARES)/final/mythen_gdc.gds $(PORTS)/synth/mythen_gdc.v
 	  if [ "$$changed" != 2 ]; then echo "FAIL power-bound: the limits' copy differs in $$changed lines, not one"; exit 1; fi; \
 	  changed=$$(diff $(SPARES_SIGNOFF_CONFIG) $(POWER_BOUND)/mythen_gdc_spares.toml | grep -c '^[<>]'); \
 	  if [ "$$changed" != 2 ]; then echo "FAIL power-bound: the configuration's copy differs in $$changed lines, not one"; exit 1; fi
-	@{ signoff run $(POWER_BOUND)/mythen_gdc_spares.toml -D ports=$(PORTS) -D spares=$(SPARES) --only power,ir \
+	@{ signoff run $(POWER_BOUND)/mythen_gdc_spares.toml -D flow=$(FLOW) -D spares=$(SPARES) --only power,ir \
 	    --out $(POWER_BOUND)/signoff -j $(NUM_CORES); echo $$? > $(POWER_BOUND)/signoff.status; } 2>&1 | tee $(POWER_BOUND)/signoff.log
 	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); figures = report['figures']; \
 	  [print('power-bound: %s %s' % (name, figures[name])) for name in ('power_mw', 'macro_power_mw', 'ir_drop_pct', 'ir_drop_mv')]" \
 	  $(POWER_BOUND)/signoff/report.json
 	@exit $$(cat $(POWER_BOUND)/signoff.status)
 
-# The workload, fit-only and idle runs on the release 2.3 netlist, each clock pin of the gated
-# macros probed with its own enable, as for release 2.2
+# The workload, fit-only and idle runs on the final netlist, each clock pin of the gated
+# macros probed with its own enable
 SPARES_NETLIST ?= $(SPARES)/final/mythen_gdc.v
 SPARES_GATE_WORK := $(SPARES_CHECKS_DIR)/gate_spares
 
@@ -62,15 +58,6 @@ $(SPARES_GATE_WORK)/runs.done: $(SPARES_GATE_WORK)/inputs.sha
 # clock edges of the eight gated macro pins, each against its own enable
 check-macro-clock-spares: $(SPARES_GATE_WORK)/runs.done
 	python3 scripts/macro_clock_check.py --pins --work $(SPARES_GATE_WORK)
-
-# every beat, figure and end cycle of the release 2.3 netlist against the release 2.2 netlist
-spares-bench-compare: $(PORTS_GATE_WORK)/runs.done $(SPARES_GATE_WORK)/runs.done
-	@mkdir -p $(SPARES_CHECKS_DIR)
-	python3 scripts/bench_compare.py compare --before $(PORTS_GATE_WORK) --after $(SPARES_GATE_WORK) \
-	  --labels release_2.2 release_2.3 > $(SPARES_CHECKS_DIR)/bench_compare_gate.txt; status=$$?; \
-	  cat $(SPARES_CHECKS_DIR)/bench_compare_gate.txt; \
-	  if [ $$status -ne 0 ]; then echo "FAIL spares-bench-compare"; exit 1; fi
-	@echo "PASS spares-bench-compare"
 
 # picture of the spare clusters on the final layout, drawn again whenever it is asked for
 doc/spares.png: $(SPARES)/final/mythen_gdc.gds flow/spare_picture.py FORCE

@@ -264,6 +264,10 @@ proc pack_cluster {cells square masters_by_name site_width} {
               if {$left == $site_width || $right == $site_width} continue
               if {[shut_in $avoid $name $x1 $y $width]} continue
               set cost [expr {hypot($x1 + $width / 2.0 - $centre_x, $y - $centre_y)}]
+              # under held wires, take the place that they cover least
+              if {!$clear_only} {
+                set cost [expr {$cost + 1000.0 * [covered_length $wired $y $x1 [expr {$x1 + $width}]]}]
+              }
               if {$best_cost eq "" || $cost < $best_cost} {
                 set best_cost $cost
                 set best [list $k $x1]
@@ -317,6 +321,22 @@ proc clear_stretches {wired y a b} {
     lappend clear [list $start $b]
   }
   return $clear
+}
+
+# length of [a, b) in the row at y that held wires come near
+proc covered_length {wired y a b} {
+  set length 0
+  set start $a
+  if {[dict exists $wired $y]} {
+    foreach stretch [dict get $wired $y] {
+      lassign $stretch w0 w1
+      if {$w1 <= $start} continue
+      if {$w0 >= $b} break
+      incr length [expr {min($w1, $b) - max($w0, $start)}]
+      set start [expr {min($w1, $b)}]
+    }
+  }
+  return $length
 }
 
 # whether a cell at x, y would overlap a place where its pins were shut in
