@@ -175,7 +175,7 @@ report-hold: $(FLOW)/final/mythen_gdc.gds
 
 # hand-off views: GDS, abstract, netlist, parasitics, and a timing view and the constraints
 # of each mode at each corner, then each read back in fresh sessions
-# Release 2.3 hands off the spare cell ECO's layout.
+# The release hands off the layout with its spare cells.
 VIEW_LAYOUT = $(SPARES)/final
 VIEWS = $(SPARES)/views
 VIEWS_WORK = $(SPARES)/views_work
@@ -524,6 +524,7 @@ reset-x-bad:
 -include flow/eco_checks.mk
 -include flow/spares.mk
 -include flow/ports_checks.mk
+-include flow/mutant_survivor.mk
 -include flow/spares_signoff.mk
 
 # the project's own checks on the final layout
@@ -563,7 +564,7 @@ SIGNOFF_LANE_A := signoff-run-spares
 SIGNOFF_LANE_B := checks-spares checks-bad-inputs check-bad-power-ingress-pair check-spares checks-bad-spares \
 	spares-held-wires spares-held-wires-bad directed-bad
 SIGNOFF_LANE_C := equivalence-spares reset-x check-macro-clock-spares check-bad-macro-clock-case \
-	check-bad-macro-clock-ports-case fabric-latency fabric-latency-bad \
+	check-bad-macro-clock-ports-case mutant-survivor-18 mutant-survivor-18-bad fabric-latency fabric-latency-bad \
 	doc/layout.png doc/lanes.png doc/spares.png views views-check-bad power-bound
 SIGNOFF_LANES := build/signoff_lanes
 SIGNOFF_CHECK_CORES ?= 3

@@ -68,7 +68,7 @@ point them at any run:
    * - ``POWER_SDC``
      - ``flow/constraints/func.sdc``
    * - ``CHECKS_DIR``
-     - ``build/checks`` (work folders and logs)
+     - ``build/flow/checks`` (work folders and logs)
 
 For example::
 
@@ -198,10 +198,10 @@ with no wrong bit in 6 s, while the Verilator build of the same bench had not fi
 after several minutes and was stopped. ``make check-scan`` keeps the Verilator route
 for smaller netlists.
 
-The spare flops and clock gates of release 2.3 stand in no chain and have their pins
-tied, so the script leaves out every flop named ``spare_`` whose clock is on a tie net
-(the output of a tie cell, or a constant), and every clock gate named ``spare_`` whose
-clock and test input are both tied. It prints their count and writes them to
+The spare flops and clock gates stand in no chain and have their pins tied, so the
+script leaves out every flop named ``spare_`` whose clock is on a tie net (the output of a
+tie cell, or a constant), and every clock gate named ``spare_`` whose clock and test input
+are both tied. It prints their count and writes them to
 ``spare_flops.txt`` and ``spare_gates.txt`` in its work folder. A cell named ``spare_``
 whose pins are not tied counts as a functional cell, so a flop off every chain, a gate
 with its test input off ``scan_en`` and a spare flop on a functional clock still fail
@@ -214,17 +214,18 @@ route leaves out 82 spare flops and 41 spare gates, finds all 2,100 other gates 
 Spare cells
 -----------
 
-``make check-spares`` reads the final DEF of release 2.3 and the spare plan that the
-placement stage writes (``build/spares/layout/reports/plan.rpt``). It fails on a spare
+``make check-spares`` reads the final DEF of the layout with spares and the spare plan that
+the placement stage writes (``build/spares/layout/reports/plan.rpt``). It fails on a spare
 input that is open or on another net than its cluster's tie net, on a spare output that
 is on any net, on a tie net that anything but its own tie cell drives or that reaches
 outside its cluster, on a spare outside its square, and on a kept square without a
 cluster or a listed move. ``make check-bad-spares`` writes a small layout of two clusters
 (``tests/cases/spares_check``), which must pass, and one copy for each of these faults,
 each of which must fail with its line. ``make spares-held-wires`` compares every NETS and
-SPECIALNETS entry of the routed DEF with that of release 2.2 and fails on any difference
-but the tie nets, and ``make spares-held-wires-bad`` shows it failing on one start wire
-moved by one M1 track.
+SPECIALNETS entry of the routed DEF with that of the flow's routed layout before fill
+(``build/flow/eco/eco.def``). It fails on any difference but the tie nets, and on tie net
+wiring that differs from the held route's. ``make spares-held-wires-bad`` shows it failing
+on one start wire moved by one track.
 
 Core utilization
 ----------------
@@ -241,15 +242,11 @@ written after the scan flop swap, which adds about 770 um2 of cell area. The scr
 prints the DEF's own cell area beside the figure. The sign-off placement figure
 ``utilisation_pct`` differs because it counts taps and is taken after placement.
 
-Checks of the release 2.1 ECO
------------------------------
+Gated macro clocks
+------------------
 
-The ECO layout (``build/eco/final``) runs every check above, with ``make checks-eco``, in
-which ``check-power-eco`` takes the place of ``check-power``. It adds the vertex table
-pair's own rows to the power table and fails when the pair's Liberty power in the idle
-run exceeds 0.45 mW (``--unit-macros u_vertex_table --unit-macros-idle-mw 0.45``), the
-leakage of the two macros and the clear of one table after reset. Four more checks
-concern the ECO alone:
+Eight macro clock pins have a gate of their own: the clock pin of each vertex table and
+both pins of each two-port macro (*Mythen-GDC clock tree*). These checks concern them:
 
 .. list-table::
    :header-rows: 1
@@ -258,111 +255,52 @@ concern the ECO alone:
      - Script
      - Measures
      - Bar
-   * - ``eco-arrivals``
-     - ``eco_arrivals.py`` on ``flow/gate_eco/arrivals.tcl``
-     - Clock arrival at each vertex table macro and at the other sinks of its tap, at SS
-       and FF, each corner in a session of its own, on release 2.0 and on the ECO
-     - no macro clocked later at FF, and at SS no later than its read path's slack
-   * - ``check-macro-clock``
-     - ``macro_clock_check.py``
-     - Cycles in which each of the 13 macros takes a clock edge with its chip enable low,
-       in the workload, fit-only and idle runs on the routed netlist, over each whole
-       run and inside each power window
-     - none for a vertex table macro
-   * - ``eco-bench-compare``
-     - ``bench_compare.py``
-     - Every output beat, figure and end cycle of the twelve testbench runs on the RTL and
-       on its patched copy, and of the three gate-level runs on both netlists, from a
-       probe bound beside the testbench
-     - equal
-   * - ``equivalence-eco``
-     - the equivalence checker
-     - The ECO's final netlist against the patched RTL
-     - proved
-
-The gate-level runs of ``check-macro-clock`` and ``eco-bench-compare`` are shared: one
-simulation of each run and netlist carries both probes. Their bad inputs are the
-release 2.0 netlist, whose vertex table macros take every edge
-(``check-bad-macro-clock``), hand-written runs with one stray edge
-(``check-bad-macro-clock-case``), beat files with one beat or the end cycle changed
-(``eco-bench-compare-bad``), and the arrival tables of an ECO build with an ``ICGx4``
-gate, which clocks both macros late at FF (``eco-arrivals-bad``).
-
-Checks of the release 2.2 ECO
------------------------------
-
-The port gate layout (``build/ports/final``) runs every check of release 2.1 with ``make
-checks-ports``, in which ``check-power-ports`` takes the place of ``check-power-eco``. Its
-power table gives the ingress pair, the equation macro, the vertex table pair and the
-eight tile cache banks rows of their own, each as Liberty power and as sign-off counts
-it, and fails when the ingress pair's Liberty power exceeds 0.6 mW at full load or
-fit-only (the pair's 0.26 mW of leakage and the clock power of its enabled cycles) or the
-vertex table pair's exceeds 0.45 mW at idle. ``make check-power-ports-before`` writes the
-same table for release 2.1's layout, which must fail the ingress limit. The checks that
-concern the port gates alone:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Script
-     - Measures
-     - Bar
-   * - ``ports-arrivals``
-     - ``port_arrivals.py`` on ``flow/port_eco/arrivals.tcl``
-     - Clock arrival at each of the six two-port clock pins and at the other sinks of
-       each tap, the macros' read path and input pin slack, each gate's enable slack,
-       and the tile cache banks' read path and enable slack, at SS and FF, each corner
-       in a session of its own, on release 2.1 and on release 2.2
-     - no pin clocked later at FF; gate enables, read paths and input pins at least
-       +31.1 ps at SS
-   * - ``check-macro-clock-ports``
+   * - ``check-macro-clock-spares``
      - ``macro_clock_check.py --pins``
-     - Cycles in which each gated clock pin (the two vertex table pins and the six
-       two-port pins) takes an edge with its own port's enable low (``ren_in`` for
-       ``rclk``, ``wen_in`` for ``wclk``), in the workload, fit-only and idle runs on the
-       routed netlist
+     - Cycles in which each gated pin takes a clock edge with its own enable low
+       (``ce_in`` for a vertex table's ``clk``, ``ren_in`` for ``rclk``, ``wen_in`` for
+       ``wclk``), in the workload, fit-only and idle runs on the final netlist of the
+       layout with spares
      - none
-   * - ``ports-bench-compare``
-     - ``bench_compare.py``
-     - Every output beat, figure and end cycle of the twelve testbench runs on the
-       release 2.1 and 2.2 copies of the RTL, and of the three gate-level runs on both
-       netlists
-     - equal
-   * - ``equivalence-ports``
-     - the equivalence checker
-     - The release 2.2 final netlist against the twice-patched RTL
-     - proved
-   * - ``release-layouts``
-     - ``sha256sum``
-     - The final DEFs of releases 2.0 and 2.1, rebuilt on the main line, against those of
-       a clean build of the tag ``v2.1`` (``signoff/reports/release_layouts.sha256``)
-     - equal
+   * - ``check-power-ports``, run by ``make checks-spares`` in place of ``check-power``
+     - ``power_ratios.py``
+     - The power table of the power check, with the ingress pair, the equation macro,
+       the vertex table pair and the eight tile cache banks each on rows of their own,
+       as Liberty power and as sign-off counts it
+     - the ratios above, and at most 0.6 mW of Liberty power for the ingress pair at
+       full load and fit-only and 0.45 mW for the vertex table pair at idle
    * - ``mutant-survivor-18``
      - ``bench_compare.py``
-     - The twelve testbench runs of the twice-patched RTL with sign-off's mutant 18 in
-       place, against those without it
+     - The twelve testbench runs of the RTL with sign-off's mutant 18 in place, against
+       those without it
      - equal
 
-Their bad inputs are the release 2.1 netlist, whose six two-port pins take every edge
-(``check-bad-macro-clock-ports``), hand-written runs with one stray edge on the equation
-macro's write pin (``check-bad-macro-clock-ports-case``), the bad beat files of release
-2.1 (``ports-bench-compare-bad``), the arrival tables of a build with ``ICGx6p67DC``
-gates, which clocks three ingress pins late at FF (``ports-arrivals-bad``), a small
-netlist with two ungated two-port macros under ``u_ingress``
-(``check-bad-power-ingress-pair``), a hash list with one hash changed
-(``release-layouts-bad``), and the equation macro's read gate closed for good
-(``mutant-survivor-18-bad``).
+Their bad inputs are hand-written runs in which a vertex table macro takes one edge with
+its enable low in the idle run (``check-bad-macro-clock-case``) and in which the equation
+macro's write pin takes one edge with its write enable low in the fit-only run
+(``check-bad-macro-clock-ports-case``), a small netlist with two ungated two-port macros
+under ``u_ingress`` (``check-bad-power-ingress-pair``), two ungated vertex table macros
+(``check-bad-power-macro-pair``, below) and the equation macro's read gate closed for good
+(``mutant-survivor-18-bad``). The limit of 0.6 mW allows for the pair's 0.26 mW of leakage
+and the clock power of its enabled cycles, and that of 0.45 mW for the tables' leakage and
+the clear of one table after reset.
 
-Mutant 18 of sign-off's draw on release 2.2 inverts the test enable of the equation
-macro's read gate. In the functional mode the gate then passes every edge, and the macro
-takes edges on its read clock pin in cycles in which its read enable is low, where it
-keeps its read data. No output changes. Sign-off's proof cuts the macro out and counts
-its clock pin as an output, so the mutant is neither proved nor set aside, and the draw
-catches 25 of 30, one below the bar. The item stands in ``tb/pending`` as a tool row, and
-``make mutant-survivor-18`` stands in for the proof: every beat, figure and end cycle of
-the twelve runs is equal with and without the mutant. That is a simulation of the
-testbench's runs, not a proof over all inputs.
+Mutant 18 of sign-off's draw inverts the test enable of the equation macro's read gate.
+In the functional mode the gate then passes every edge, and the macro takes edges on its
+read clock pin in cycles in which its read enable is low, where it keeps its read data.
+No output changes. Sign-off's proof cuts the macro out and counts its clock pin as an
+output, so the mutant is neither proved nor set aside, and the draw catches 25 of 30, one
+below the bar. The item stands in ``tb/pending`` as a tool row, and ``make
+mutant-survivor-18`` stands in for the proof: every beat, figure and end cycle of the
+twelve runs is equal with and without the mutant. That is a simulation of the testbench's
+runs, not a proof over all inputs.
+
+The stages of the release 2.1 and 2.2 ECOs and the checks that compared each with the
+release before it (arrival tables, output comparisons, the earlier netlists as bad inputs
+and the layouts against their tags) stay in ``flow/eco.mk`` and ``flow/ports.mk``, which
+the Makefile does not include, and in ``flow/eco_checks.mk`` and ``flow/ports_checks.mk``.
+The build runs no target of the last two that needs an earlier release's layout or
+netlist. They ran at the tag ``v2.3`` (commit 4447d23).
 
 Bad inputs
 ----------
@@ -419,104 +357,127 @@ outside the checkout. Every stage keeps a hash of its inputs and runs again only
 their content changes. The flow pins its thread count at 8 (``NUM_CORES`` in
 ``flow/config.mk``), and the same commit gives the same layout at that count.
 
+``make test`` is the test command, which CI runs. It runs each of these steps in turn,
+goes on past a failure of another, and ends with the count of passed and failed steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+   * - ``bench``
+     - The testbench, coverage and mutants through sign-off, on the RTL
+   * - ``model-tests``
+     - The reference model's own tests
+   * - ``directed``, ``directed-bad``
+     - The six runs of the directed top-level testbench in Verilator and in the
+       four-state simulator, and their failure in Verilator on copies of the RTL, each
+       with one of the six port faults put back (``tests/cases/directed_bad``)
+   * - ``fabric-latency-bad``
+     - The fabric latency script's failure on a broader edit and a lost figure
+   * - ``unit-fit``
+     - The fit engine's unit testbench against the reference model's vectors
+   * - ``unit-warp``, ``unit-warp-bad``
+     - The warp path unit testbench at one, two and three lanes in both simulators, and
+       its failure on a tile cache whose abort keeps the lane pointers
+   * - ``unit-reset-gates``, ``unit-reset-gates-bad``
+     - The root gate probe of the warp path unit testbench, and its failure on a beat
+       flag delay line whose root gate enable has lost its reset term
+   * - ``unit-walk-proof``, ``unit-walk-proof-bad``
+     - The proof that lane 0 of the pixel walk takes only even pixels at two lanes, and
+       its failure at one lane
+   * - ``unit-planner-proof``, ``unit-planner-proof-bad``
+     - The proof that the planner reads ``round_row_last`` only while ``round_valid`` is
+       1, and its failure on a planner that keeps ``round_valid`` through a reset
+   * - ``reset-x-bad``
+     - The reset check's failure on a root gate that never closes
+   * - ``place``, ``equivalence``, ``check-equivalence-bad``
+     - The flow through placement, the strict equivalence proof of the placed netlist
+       with the RTL, and its refusal of a read past an array
+   * - ``early``
+     - Sign-off's early checks of constraints and taps on the placed layout
+   * - ``check-floorplan``, ``check-floorplan-bad``, ``check-floorplan-bad-die``
+     - The floorplan and scan check and its two bad inputs
+
+``make signoff`` is run from a clean checkout. It first runs ``make spares-final`` and
+``make spare-map``, which build the layout from synthesis through the flow's stages and the
+spare stage to its GDS and spare map, and stops if either fails. It then runs three lanes
+side by side, each of which goes on past a failure of its own steps, with their logs in
+``build/signoff_lanes``. It ends with the verdict line of the whole sign-off, and fails
+unless that line is ``SIGNOFF PASS`` and every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Threads
+     - Steps
+   * - a
+     - 8 (``NUM_CORES``)
+     - ``signoff-run-spares``
+   * - b
+     - 3 (``SIGNOFF_CHECK_CORES``)
+     - ``checks-spares``, ``checks-bad-inputs``, ``check-bad-power-ingress-pair``,
+       ``check-spares``, ``checks-bad-spares``, ``spares-held-wires``,
+       ``spares-held-wires-bad``, ``directed-bad``
+   * - c
+     - 3 (``SIGNOFF_CHECK_CORES``)
+     - ``equivalence-spares``, ``reset-x``, ``check-macro-clock-spares``,
+       ``check-bad-macro-clock-case``, ``check-bad-macro-clock-ports-case``,
+       ``mutant-survivor-18``, ``mutant-survivor-18-bad``, ``fabric-latency``,
+       ``fabric-latency-bad``, ``doc/layout.png``, ``doc/lanes.png``, ``doc/spares.png``,
+       ``views``, ``views-check-bad``, ``power-bound``
+
+The other targets:
+
 .. list-table::
    :header-rows: 1
 
    * - Command
      - What it does
-   * - ``make test``
-     - The test command, which CI runs: the testbench, coverage and mutants through
-       sign-off, the unit testbenches of the fit engine and the warp path with their
-       bad inputs, the proofs of the pixel walk's lane parity and of the planner's
-       round flag with their bad inputs, the reset check's bad input, the flow through
-       placement, the strict equivalence proof of the placed netlist with the RTL and
-       its refusal of a read past an array, sign-off's early checks, the floorplan check
-       with its two bad inputs, and the testbench through sign-off on the RTL with the
-       patch list of release 2.1 and on the twice-patched RTL under the release 2.3
-       configuration. Each step goes on past a failure of another
-   * - ``make signoff``
-     - From a clean checkout to the GDS of releases 2.0, 2.1, 2.2 and 2.3, then in three
-       lanes side by side the whole sign-off of release 2.3 (8 threads), the own checks
-       of its layout with their bad inputs, and the equivalence proof, the reset checks,
-       the gate-level and RTL checks, the fabric latency sweep, the comparison of the
-       earlier layouts with their tags, the pictures, the hand-off views and the bounding
-       power run (3 threads each), ending with the verdict line
-   * - ``make unit-warp``, ``make unit-warp-bad``
-     - The warp path unit testbench at one, two and three lanes in both simulators,
-       and its failure on a tile cache whose abort keeps the lane pointers
-   * - ``make unit-reset-gates``, ``make unit-walk-proof``, ``make unit-planner-proof``,
-       ``make reset-x-bad``
-     - The root gate probe of the warp path unit testbench, the proof that lane 0 of
-       the pixel walk takes only even pixels at two lanes, the proof that the planner
-       reads ``round_row_last`` only while ``round_valid`` is 1, and the reset check's
-       failure on a gate held open, each with its bad input (``-bad`` targets)
-   * - ``make loss-count``
-     - The cycles of the reference warp and its mirror in which no beat issues, by
-       cause, from a probe bound into the design beside the testbench
    * - ``make route``, ``make final``
-     - Clock tree, routing, the flow's repair on the routed wires, fill, the final DEF,
-       netlist and GDS of release 2.0
-   * - ``make eco-rtl``, ``make eco-synth``, ``make eco-final``
-     - Release 2.1: the patches of its list on a copy of ``rtl/`` and its synthesis,
-       then the ECO's stages on the routed database of release 2.0 before fill, to the
-       ECO's final DEF, netlist, SPEF and GDS in ``build/eco/final``
-   * - ``make eco-arrivals``, ``make checks-eco``, ``make check-macro-clock``,
-       ``make eco-bench-compare``, ``make equivalence-eco``, ``make reset-x-eco``
-     - The ECO's clock arrival table, the own checks on its layout, its macro clock
-       edges, its outputs against release 2.0, its equivalence with the patched RTL and
-       the reset check on the patched RTL (bad inputs: ``eco-arrivals-bad``,
-       ``check-bad-macro-clock``, ``check-bad-macro-clock-case``,
-       ``eco-bench-compare-bad``, ``check-bad-power-macro-pair``)
-   * - ``make ports-rtl``, ``make ports-synth``, ``make ports-final``
-     - Release 2.2: the patches of ``eco/release_2.2.patches``, in its order, on a copy
-       of ``rtl/`` and its synthesis, then the port gate ECO's stages on release 2.1's
-       routed database before fill, to the final DEF, netlist, SPEF and GDS in
-       ``build/ports/final``
-   * - ``make ports-arrivals``, ``make checks-ports``, ``make check-macro-clock-ports``,
-       ``make ports-bench-compare``, ``make equivalence-ports``, ``make reset-x-ports``,
-       ``make release-layouts``, ``make mutant-survivor-18``
-     - The port gates' arrival, enable and bank slack tables, the own checks on the
-       release 2.2 layout, every gated macro clock pin's edges, the outputs against
-       release 2.1, the equivalence with the twice-patched RTL, the reset check on that
-       copy, the release 2.0, 2.1 and 2.2 layouts against their tags, and the stand-in for
-       sign-off's mutant 18 (bad inputs: ``ports-arrivals-bad``,
-       ``check-bad-macro-clock-ports``, ``check-bad-macro-clock-ports-case``,
-       ``ports-bench-compare-bad``, ``check-bad-power-ingress-pair``,
-       ``release-layouts-bad``, ``mutant-survivor-18-bad``)
-   * - ``make signoff-run-ports``
-     - The whole sign-off of release 2.2 on its layout as built, with its log in
-       ``build/ports/signoff.log``
+     - Clock tree, routing, the flow's repair on the routed wires, fill, and the final
+       DEF, netlist and GDS of the layout without spares in ``build/flow/final``
+   * - ``make equivalence-final``, ``make signoff-run``
+     - The equivalence of that final netlist with the RTL, and the whole sign-off of
+       that layout
    * - ``make spares-place``, ``make spares-route``, ``make spares-final``,
        ``make spare-map``
-     - Release 2.3: the spare clusters on release 2.2's routed database before fill,
-       their tie nets routed with every other wire held, then fill, extraction and GDS
-       in ``build/spares/final``, and the spare map from the final DEF
-   * - ``make spares-held-wires``, ``make check-spares``, ``make checks-spares``,
-       ``make check-macro-clock-spares``, ``make spares-bench-compare``,
-       ``make equivalence-spares``
-     - Every start net's wiring against release 2.2's, the spare check on the final
-       DEF, the own checks on the release 2.3 layout, every gated macro clock pin's
-       edges, the outputs against release 2.2 at gate level, and the equivalence with
-       the twice-patched RTL (bad inputs: ``spares-held-wires-bad``,
-       ``check-bad-spares``, ``check-bad-scan-spares``, ``check-bad-scan-gate-spares``,
-       ``check-bad-views-spares``)
-   * - ``make power-bound``
-     - Sign-off's power and drop checks on the release 2.3 layout from copies of the
-       configuration and of the limits that add 3.37 mW to every 256x64 macro
-   * - ``make fabric-latency``, ``make fabric-latency-bad``
-     - The reference warp's lane rate at longer AXI read latencies, from copies of the
-       locked testbench, and the script's failure on a broader edit and a lost figure
-   * - ``make signoff-run-spares``, ``make spares-bench``
-     - The whole sign-off of release 2.3 on its layout as built, with its log in
+     - The spare clusters on the flow's routed layout before fill, their tie nets routed
+       with every other wire held, then fill, extraction and GDS in
+       ``build/spares/final``, and the spare map from the final DEF
+   * - ``make signoff-run-spares``
+     - The whole sign-off of the layout with spares, with its log in
        ``build/spares/signoff.log`` (``SIGNOFF_FLAGS=--record`` renews
-       ``runs/signoff.csv``), and its lock, design and testbench checks alone
+       ``runs/signoff.csv``)
+   * - ``make spares-held-wires``, ``make check-spares``, ``make checks-spares``,
+       ``make check-macro-clock-spares``, ``make equivalence-spares``
+     - Every start net's wiring against the flow's routed layout, the spare check on the
+       final DEF, the own checks on the layout with spares, every gated macro clock
+       pin's edges, and the equivalence of its final netlist with the RTL (bad inputs:
+       ``spares-held-wires-bad``, and ``checks-bad-spares``, which runs
+       ``check-bad-spares``, ``check-bad-scan-spares``, ``check-bad-scan-gate-spares``
+       and ``check-bad-views-spares``)
+   * - ``make mutant-survivor-18``, ``make mutant-survivor-18-bad``
+     - The stand-in for sign-off's mutant 18, and its failure on a closed read gate
+   * - ``make power-bound``
+     - Sign-off's power and drop checks on the layout with spares, from copies of the
+       configuration and of the limits that add 3.37 mW to every 256x64 macro
+   * - ``make fabric-latency``
+     - The reference warp's lane rate at longer AXI read latencies, from copies of the
+       locked testbench
+   * - ``make reset-x``
+     - The four-state check that no control output is unknown after reset, on the RTL
    * - ``make views``, ``make views-check-bad``
-     - The hand-off views of the release 2.3 layout and their read-back, and the
+     - The hand-off views of the layout with spares and their read-back, and the
        read-back's failure on broken views (*Mythen-GDC integration notes*, section
        "Hand-off views")
    * - ``make checks``, ``make checks-bad-inputs``
-     - The own checks on the final layout, and each check's failure on its bad input
-       (``flow/checks.mk``)
+     - The own checks on the flow's final layout, and each check's failure on its bad
+       input (``flow/checks.mk``)
+   * - ``make loss-count``
+     - The cycles of the reference warp and its mirror in which no beat issues, by
+       cause, from a probe bound into the design beside the testbench
    * - ``make report-hold``
      - Hold buffers by path class, and the hold paths before repair
    * - ``make bench-lanes BENCH_LANES=N``

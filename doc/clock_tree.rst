@@ -70,22 +70,23 @@ Below the root gates, synthesis puts about 1,700 leaf gates from the pipeline en
 They stay among their registers. With no traffic, only the packet parser, the status
 register, the root gates' enable flops and the synchronizers see a clock.
 
-Root gates at the root
-----------------------
+Root gates
+----------
 
 Before the tree is built, the script finds each wrapped clock gate (``*.u_gate``) whose
 clock comes straight from a port, and moves it beside that port, 4 um inside the core,
-together with the flop that drives its enable and the inverter between them. Two
-reasons govern this:
+together with the flop that drives its enable and the inverter between them. The aim is
+a gate at the pin that stops its whole subtree, buffers included, when its unit idles,
+with the enable flop beside it so that the long wire from the unit's logic lies on the
+flop's input, which has the full period, and not on the gate's enable, which loses the
+tree's insertion delay.
 
-* A root gate at the pin stops its whole subtree, buffers included, when its unit idles.
-  A gate left among its unit's registers would leave the long wire from the pin
-  buffered and running.
-* The gate's enable is timed against the gate's own clock pin, which sits about 250 ps
-  (SS) ahead of the registers. The enable flop is clocked at full latency, so the path
-  from it to the gate has only the period less that difference. With the flop beside
-  the gate that path is a short wire, and the long wire from the unit's logic lies on
-  the flop's input instead, which has the full period.
+The tree builder does not keep them there. It places each gate again among the sinks
+that it drives, so in run r75 every root gate stands beside its unit, from
+``u_pixel_out`` at (156.2, 10.5) um to ``u_fit`` at (57.6, 146.1) um, and the wire
+from the clock pin to each gate stays buffered and running while its unit idles. The
+gates are left as placed with ``PLACED`` status, and the enables meet timing where they
+stand (run r75).
 
 The gates that synthesis infers on the ungated clock (the packet parser's) are leaf
 gates of the ungated part and are not moved.
@@ -110,126 +111,41 @@ That scheme is therefore not used.
 Vertex table macro gates
 ------------------------
 
-In release 2.0 the tree gave each vertex table macro a chain of its own below a leaf
-buffer of the ungated trunk: a ``BUFx6f`` and a ``BUFx12f`` beside the macro's clock pin
-(``clkbuf_7_1__f_core_clk`` and ``clkbuf_leaf_15_core_clk`` for ``g_table[0]``,
-``clkbuf_7_7__f_core_clk`` and ``clkbuf_leaf_24_core_clk`` for ``g_table[1]``). Release
-2.1 puts a clock gate in place of each chain as an ECO on the routed database, in three
-stages that each save a database under ``build/eco/layout``:
+Each vertex table macro has a clock gate of its own
+(``u_vertex_table.g_table[t].u_table_gate``), which passes an edge only in the cycles in
+which that macro is accessed. The three two-port macros have one for each port (next
+section). A macro keeps its read data and writes nothing while its enable is low, so the
+edges that a gate removes change no read and no word. All eight gates are the ``gdc_clock_gate`` wrapper, an ``ICGx1`` with ``scan_en`` on its test
+enable, and synthesis builds them from ``rtl/`` like any other gate. Releases 2.1 to 2.3
+made them as ECOs on the routed database instead (*Mythen-GDC releases*).
 
-.. list-table::
-   :header-rows: 1
+A vertex table gate takes ``core_clk`` straight from the port and its enable from the
+table's access logic. The query described under "Root gates" therefore finds it
+as a root gate, and the clock tree stage moves it, with the cell that drives its enable,
+beside the ``core_clk`` pin before the tree is built. That cell is a logic gate and not an
+enable flop, so the stage moves two cells, where a unit's root gate usually takes three.
+Run r75 logs both moves::
 
-   * - Stage
-     - Script
-     - Work
-   * - Gate
-     - ``flow/gate_eco/gate.tcl``
-     - From the flow's ECO stage (routed, before fill), fixes every cell in place,
-       finds each macro's chain and tap by walking up from its clock pin, removes the
-       chain, adds the gate at the chain's place and legalizes only the gates, then
-       routes the touched nets again (``1_gate.odb``, ``2_route.odb``)
-   * - Repair
-     - ``flow/gate_eco/repair.tcl``
-     - Extracts and times both corners, and repairs slew, setup and hold misses by
-       added buffers and cells of the same footprint only, with every start cell fixed
-       (``3_repair.odb``)
-   * - Final
-     - ``flow/final.tcl``
-     - Fill, extraction, the final reports and the merged GDS, as in the flow
+   clock tree: root gate u_vertex_table.g_table\[0\].u_table_gate.u_gate of core_clk with 2 cells at 89.8 4.0
+   clock tree: root gate u_vertex_table.g_table\[1\].u_table_gate.u_gate of core_clk with 2 cells at 91.3 4.0
 
-The gate takes its clock from the net above the chain (the tap, ``GATE_ECO_TAP_LEVEL``
-buffers up from the macro), which also clocks seven or eleven ingress clock gates and
-one or two other tree buffers. A gate must clock its macro no later at FF than the chain
-did, since release 2.0 holds only 6 ps of hold at FF, and at SS no later than the
-macro's read path allows. The wrapper's ``ICGx1`` cannot drive the 25 fF macro pin
-within the slew limit, and the resizer leaves cells that drive clock nets alone, so the
-gate's cell is set by ``GATE_ECO_CELL``. Run r56 tried the kit's four strong gates:
-``ICGx4`` and ``ICGx5`` came 0.8 to 1.8 ps late at FF, and ``ICGx6p67DC``, which the ECO
-uses, comes 6 ps early at FF and 10 ps early at SS. Its 6 fF clock pin makes the other
-sinks of the two taps up to 2.7 ps later at SS and 2.3 ps at FF. ``make eco-arrivals``
-times each corner in a session of its own on both layouts, lists every macro and tap
-sink before and after, and fails on a macro clocked later at FF or later at SS than
-its read path's slack.
+The tree builder then builds through every gate. It drives the gate's clock pin from the
+tree above it and builds a subtree of its own from the gate's output to the macro pin, which
+is balanced with the registers like any other sink.
 
 Two-port macro port gates
 -------------------------
 
 The two ingress buffers and the fit engine's equation macro are two-port macros, with a
-clock pin for each port (``rclk`` and ``wclk``, 0.1 um apart on the macro's east edge).
-In release 2.1 the tree gave each pin a ``BUFx12f`` leaf of its own, and the equation
-macro's two leaves share a ``BUFx6f``. Release 2.2 gives each pin a clock gate of its own
-(``u_read_gate`` and ``u_write_gate`` in the wrapper), as a second ECO on the routed
-database of release 2.1, in three stages that each save a database under
-``build/ports/layout``:
+clock pin for each port (``rclk`` and ``wclk``, 0.1 um apart on the macro's east edge). The
+wrapper ``gdc_sram_2p64x64`` gates each pin on its own (``u_read_gate`` and
+``u_write_gate``), enabled by that port's enable. In shift both gates pass every edge, and
+the wrapper holds both ports idle.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - Work
-   * - Gate
-     - ``flow/port_eco/gate.tcl``
-     - From release 2.1's repair stage (routed, before fill), fixes every cell in place,
-       finds the three macros by their master and, from each clock pin, the buffers
-       whose every leaf is that macro's pin and the net above them; removes those
-       buffers, adds the gate at the place of the buffer nearest the pin, legalizes only
-       the gates and routes the touched nets again (``1_gate.odb``, ``2_route.odb``)
-   * - Repair
-     - ``flow/port_eco/repair.tcl``
-     - As release 2.1's repair, but timed in the functional mode with ``scan_en`` held
-       low (``3_repair.odb``)
-   * - Final
-     - ``flow/final.tcl``
-     - Fill, extraction, the final reports and the merged GDS, as in the flow
-
-Each gate takes its enable from the net of the chip enable pin that it copies (the
-wrapper's strobe, the port's enable with ``scan_en`` low), and ``scan_en`` on its test
-enable, which gives the clock of the patched RTL. The flow's own constraints leave
-``scan_en`` free and would time its rise through the strobe into the gate enables, a
-change that neither sign-off mode times, so the repair stage holds it low. The gate cell
-(``PORT_ECO_CELL``) and the tap (``PORT_ECO_TAP_UP``, buffers above the first net that
-clocks other cells) come from the arrival table of run r61. An ``ICGx8DC`` is the only
-strong gate that clocks no pin later at FF than release 2.1. The ingress gates take their
-clock one buffer higher, since a gate in place of a single ``BUFx12f`` is slower than the
-buffer, and the ``BUFx12f`` that they pass and that then clocks nothing is removed too.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Macro
-     - Tap of the read gate
-     - Tap of the write gate
-     - Removed buffers
-   * - ``u_fit.u_equations``
-     - ``clknet_leaf_37_u_fit__01276_``
-     - the same
-     - 2 ``BUFx12f``, 1 ``BUFx6f``
-   * - ``u_ingress.g_buffer[0]``
-     - ``clknet_leaf_12_u_ingress__0373_``
-     - the same
-     - 2 ``BUFx12f``, and the shared ``BUFx12f`` above them
-   * - ``u_ingress.g_buffer[1]``
-     - ``clknet_3_0_0_u_ingress__0373_``
-     - ``clknet_leaf_12_u_ingress__0373_``
-     - 2 ``BUFx12f``
-
-``make ports-arrivals`` times each corner in a session of its own on both layouts and
-lists, for each pin, the arrival at SS and FF, the macro's read path and input pin slack,
-each gate's enable slack against the chip enable pin that it copies, and the arrival at
-every other sink of each tap. It fails on a pin clocked later at FF than in release 2.1,
-and on a gate enable, read path or input pin setup below the ECO's floor of +31.1 ps at
-SS (``PORT_ECO_SETUP_FLOOR``). It also lists the tile cache banks' read path and enable
-slack, which a bank gate would have needed (*Mythen-GDC plan*, section "Release 2.2",
-says why that job is closed).
-
-Each ECO release is rebuilt from its own patch list (``eco/release_2.1.patches``,
-``eco/release_2.2.patches``), applied in the list's order to a copy of ``rtl/`` in its own
-build folder (``build/eco``, ``build/ports``). The stages of release 2.1 and of the flow
-are left as they were, so make rebuilds their layouts unchanged, and ``make
-release-layouts`` compares both final DEFs with those that a build of the tag ``v2.1``
-writes.
+These gates take the gated clock of their unit (``u_ingress`` or ``u_fit``), not a clock
+port, so the query of root gates leaves them out. They stay where placement puts them,
+beside their macro, and the tree builder builds through them as above. A port is therefore
+clocked only in the cycles in which both its unit's root gate and its own gate are open.
 
 Wires, buffers and skew bound
 -----------------------------

@@ -402,32 +402,64 @@ a tree by the placement repair.
 Spare cells
 -----------
 
-Release 2.3 adds spare cells to the routed layout of release 2.2, so that a functional
-fix found at chip level can be made in metal alone. They stand in clusters on a regular
-grid of squares, one cluster a square, laid over the rows of the L from the lower-left
-corner of the rows at (2.16, 2.16) um.
+Spare cells let a functional fix found at chip level be made in metal alone. A stage of
+their own (``flow/spares.mk``) places them on the flow's routed layout before fill
+(``build/flow/eco/eco.odb``), routes their tie nets with every other wire held, and then
+finishes the layout as the flow's final stage does, in ``build/spares/final``. You build
+it with ``make spares-final``, and ``make spare-map`` lists the clusters. Release 2.3 added
+them as an ECO on the routed database of release 2.2 (*Mythen-GDC releases*).
 
-The pitch is 19.98 um, which is 74 rows of 0.27 um and 370 sites of 0.054 um, so every
-square starts on a row and a site. A cell in the corner of a square lies 14.1 um from
-its centre, which keeps a standard cell within about 15 um of a cluster. Pitches of 60
-to 84 rows were compared by the largest distance from a cell to the cluster of its
-square, and those above about 20.5 um left cells more than 15 um away. The grid has 14
-columns and 9 rows, of which 90 squares hold rows. A square whose rows cover less than
-15% of it (``SPARE_ECO_MIN_ROW_SHARE``) holds only the edges of a macro channel or the
-notch corner, and is left to its neighbours. That drops 8 squares and leaves 82
-clusters. Each cluster is packed from the centre of its square's free sites, at least
-0.05 um from the wires of release 2.2 on M1 and M2 (``SPARE_ECO_WIRE_CLEARANCE``),
-because the spare flop and clock gate carry M2 shapes of their own. In run r69 every
-square had room for its cluster, and the largest distance from a standard cell to the
-centre of a cluster is 16.8 um, from a tile cache cell at (222.7, 40.4) um in the
-corner of square (11, 1), whose cluster stands 4.5 um off the square's centre, where its
-free sites are.
+The clusters stand on a regular grid of squares, one cluster a square, laid over the rows
+of the L from the lower-left corner of the rows at (2.16, 2.16) um. The pitch is 19.98 um,
+which is 74 rows of 0.27 um and 370 sites of 0.054 um, so every square starts on a row and a
+site. A cell in the corner of a square lies 14.1 um from its centre, which keeps a standard
+cell within about 15 um of a cluster. Pitches of 60 to 84 rows were compared by the largest
+distance from a cell to the cluster of its square, and those above about 20.5 um left cells
+more than 15 um away. The grid has 14 columns and 9 rows, of which 90 squares hold rows. A
+square whose rows cover less than 15% of it (``SPARE_ECO_MIN_ROW_SHARE``) holds only the
+edges of a macro channel or the notch corner, and is left to its neighbours. That drops 8
+squares and leaves 82 clusters.
 
-The mix follows the functions that the synthesized netlist uses most. Inverters
-(11,891) lead after the flops, then AND-OR and OR-AND cells, two-input AND and OR, and
-XOR and XNOR (2,521 together). A fix is made of inverting gates, so the AND-OR and
-OR-AND cells are served by AOI21 and OAI21 with an inverter, and AND2 and OR2 by NAND2
-and NOR2. Every spare is of the R flavour at the drive that an ECO usually takes.
+Each cluster is packed from the centre of its square's free sites, the widest cell first.
+A cell goes where no held wire on M1 or M2 comes within 0.05 um of it
+(``SPARE_ECO_WIRE_CLEARANCE``), because the spare flop and clock gate carry M2 shapes of
+their own. Where its square has no such place, the cell takes the place that held wires
+cover least, and the spare plan (``build/spares/layout/reports/plan.rpt``) lists it. Only
+the new cells are legalized. A trial route of the tie nets, with every other net held,
+then checks the placement. A cell whose pin that route finds shut in, or whose own shapes
+or tie net it finds against a held wire, is kept off that place, and the placement runs
+again, for up to 8 passes (``SPARE_ECO_PLACE_PASSES``). A tie net against a held wire
+counts against the cells of its cluster that stand under held wires. The tie nets of the
+last pass are then routed in a session of their own, in which every other net is special
+and its wiring fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare stage figure
+     - Run r75
+   * - Share of the placed cells
+     - 1.08% of 79,552
+   * - Placed cells with the spares
+     - 80,413
+   * - Placement passes
+     - 1, no spare pin shut in
+   * - Cells under held wires
+     - 1 (``spare_c25_flop_1``), for want of a clear place in its square
+   * - Nets held, tie nets routed
+     - 83,323 held, 82 routed, no router marker
+   * - Largest distance from a standard cell to the centre of a cluster
+     - 17.0 um, from ``u_tile_cache._13882_`` at (218.48, 40.36) um to ``spare_c26``
+
+The largest distance exceeds the 15 um aimed for because a cluster stands where its
+square has free sites. The cell above lies in square (10, 1), whose own cluster
+``spare_c25`` stands about 7 um west of the square's centre.
+
+The mix follows the functions that the synthesized netlist uses most. Inverters lead after
+the flops, then AND-OR and OR-AND cells, two-input AND and OR, and XOR and XNOR. A fix is
+made of inverting gates, so the AND-OR and OR-AND cells are served by AOI21 and OAI21 with
+an inverter, and AND2 and OR2 by NAND2 and NOR2. Every spare is of the R flavour at the
+drive that an ECO usually takes.
 
 .. list-table::
    :header-rows: 1
@@ -458,14 +490,14 @@ and NOR2. Every spare is of the R flavour at the drive that an ECO usually takes
      - 82
    * - Total
      - 10 or 11
-     - 861, 1.07% of the 80,198 placed cells
+     - 861
 
 Every spare and tie cell is named ``spare_cNN_FUNCTION_K`` (for example
 ``spare_c07_nand2_1``), the tie cell ``spare_cNN_tie`` and its net ``spare_cNN_tie_lo``,
 so that scripts, DEF readers and the sign-off configuration find them by the prefix
 ``spare_``. Every input of a cluster is on its tie net and every output is open. The
 spare flops have their clock, data, scan input and scan enable tied low and stand in no
-chain. With them the block has 81,059 placed cells, well inside the limit of 100,000.
+chain. With them the block stays well inside the limit of 100,000 placed cells.
 *Mythen-GDC integration notes*, section "Spare cells", gives the spare map and the
 rules of a metal-only change.
 

@@ -759,7 +759,7 @@ The RTL of release 2.0 stays frozen in ``rtl/``, and the change stands as a patc
 eco-synth`` synthesizes that copy as the equivalence reference of the ECO layout. The
 layout stages (``flow/gate_eco``) start from the flow's routed database before fill,
 which make rebuilds unchanged, and are described in *Mythen-GDC clock tree*, section
-"Vertex table macro gates".
+"Vertex table macro gates", at the tag ``v2.3``.
 
 Release 2.2
 ~~~~~~~~~~~
@@ -776,7 +776,7 @@ ports-synth`` synthesizes that copy as the reference of the release 2.2 layout. 
 2.1 applies its own list, which names the vertex table patch alone, so its reference and
 layout are unchanged. The layout stages (``flow/port_eco``) start from release 2.1's
 repair stage and are described in *Mythen-GDC clock tree*, section "Two-port macro port
-gates".
+gates", at the tag ``v2.3``.
 
 The limits now add 1.87 mW to each two-port macro in sign-off's power and drop, so that
 none counts less than the specification's 2.0 mW once its clocks are gated. Release 2.2's
@@ -809,6 +809,30 @@ change. Release 2.3 has its own sign-off configuration, ``signoff/mythen_gdc_spa
 with the same limits and a ``[frozen]`` table against release 2.2 that keeps ports, pins,
 pin order, outline, placement and netlist, with the spare prefix ``spare_`` as the only
 exception.
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 mends six faults of the RTL that were seen at the ports of release 2.3: wrong
+pixels when a ring slot was taken again while the fill of its previous row was still
+outstanding, a hang after a warp of 32 strips, wrong pixels at the right edge of a source
+whose width is not 192 plus a multiple of 12, a packet port held for good after a dropped
+warp, a fabric reset that discarded the last beats of a warp without setting the error bit,
+and a one-cycle dip of ``status_busy`` inside a packet. *Mythen-GDC warp path*, *control
+and refill* and *lanes and pixel output* describe the mended logic, and *Mythen-GDC
+verification* the tests that fail without each mend.
+
+The mends add 64 pending flops and change the planner, the pixel walk, the coordinate
+generator, the tile cache, the pixel output and the ingress, which is more than an ECO on
+the routed database can carry. The RTL is therefore frozen again with the clock gates of
+releases 2.1 and 2.2 taken into ``rtl/`` from their patches, and the layout is a new run of
+the flow from synthesis with the same outline, scripts and settings. The spare cells of
+release 2.3 are now a stage of the flow on its routed layout before fill (*Mythen-GDC
+floorplan*, section "Spare cells"). The sign-off configuration,
+``signoff/mythen_gdc_spares.toml``, keeps the frozen table of release 2.3, now against the
+flow's routed layout before the spares. The stages and patches of the release 2.1 and 2.2
+ECOs stay in ``flow/eco.mk``, ``flow/ports.mk``, ``flow/gate_eco``, ``flow/port_eco`` and
+``eco/``, outside the build, and run as they are at the tag ``v2.3`` (commit 4447d23).
 
 Release 1.0.1
 ~~~~~~~~~~~~~

@@ -161,7 +161,7 @@ gate of its own, which passes an edge only in the cycles in which that port is e
 The RTL of release 2.0 stays frozen in ``rtl/``. Each ECO release applies its own list of
 patches from ``eco/`` to a copy of ``rtl/`` in its own build folder, and release 2.2
 applies ``eco/release_2.2.patches`` in its order into ``build/ports``. Its layout stages
-start from release 2.1's routed database before fill (*Mythen-GDC clock tree*, section
+start from release 2.1's routed database before fill (*Mythen-GDC clock tree* at the tag ``v2.3``, section
 "Two-port macro port gates"). Its sign-off configuration is
 ``signoff/mythen_gdc_ports.toml``, whose frozen table keeps ports, pins, pin order,
 outline and placement against that database. The limits now add 1.87 mW to each
@@ -439,7 +439,7 @@ Release 2.1 is the routed layout of release 2.0 with one functional ECO. Each of
 vertex table's two SRAMs gets a clock gate of its own, which passes an edge only in the
 cycles in which that SRAM is accessed. The change is the vertex table patch in ``eco/``,
 which make applies to a copy of ``rtl/`` in ``build/eco``, and the ECO's layout stages
-start from the flow's routed database before fill (*Mythen-GDC clock tree*, section
+start from the flow's routed database before fill (*Mythen-GDC clock tree* at the tag ``v2.3``, section
 "Vertex table macro gates"). Its sign-off configuration is
 ``signoff/mythen_gdc_eco.toml``, whose frozen table keeps ports, pins, pin order,
 outline and placement against that database.

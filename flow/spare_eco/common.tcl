@@ -1,4 +1,4 @@
-# Mythen-GDC release 2.3: what the stages of the spare cell ECO share
+# Mythen-GDC spare cell stages: shared settings and procedures
 
 # cells of every cluster, by name within the cluster, in the R flavour
 set ::spare_cells {

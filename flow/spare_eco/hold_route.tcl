@@ -1,4 +1,4 @@
-# Mythen-GDC release 2.3 tie net routing around held wires
+# Mythen-GDC tie net routing around held wires
 
 # technology, cells, macros and the placed DEF
 # This session reads the placed DEF and writes only a DEF. The special flags that it sets

@@ -1,4 +1,4 @@
-# Mythen-GDC release 2.3 spare cell placement
+# Mythen-GDC spare cell placement
 
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -1,4 +1,4 @@
-# Mythen-GDC release 2.3 tie net wiring
+# Mythen-GDC tie net wiring
 
 set ::clock_tree_built 1
 source flow/load.tcl
