@@ -82,16 +82,16 @@ mythen_gdc-spares,bench_mirror_samples_per_cycle,1.7765
 mythen_gdc-spares,bench_samples_per_cycle,1.7536
 mythen_gdc-spares,bench_warp_end_ns,91167.7
 mythen_gdc-spares,bench_warp_start_ns,74183
-mythen_gdc-spares,cell_area_um2,12580.4
+mythen_gdc-spares,cell_area_um2,12538.9
 mythen_gdc-spares,core_area_um2,45378.8
 mythen_gdc-spares,die_area_um2,47291.7
 mythen_gdc-spares,excepted_endpoints,719
 mythen_gdc-spares,exceptions,10
-mythen_gdc-spares,hold_slack_ns,0.006045
+mythen_gdc-spares,hold_slack_ns,0.007375
 mythen_gdc-spares,max_delays_ns,0.909
 mythen_gdc-spares,period_ns,0.909
-mythen_gdc-spares,power_mw,66.6559
-mythen_gdc-spares,setup_slack_ns,0.036079
-mythen_gdc-spares,synth_cells,71221
-mythen_gdc-spares,timed_endpoints,56112
-mythen_gdc-spares,wire_length_um,530418
+mythen_gdc-spares,power_mw,66.6307
+mythen_gdc-spares,setup_slack_ns,0.035475
+mythen_gdc-spares,synth_cells,71935
+mythen_gdc-spares,timed_endpoints,56814
+mythen_gdc-spares,wire_length_um,546022
