@@ -207,9 +207,9 @@ whose pins are not tied counts as a functional cell, so a flop off every chain, 
 with its test input off ``scan_en`` and a spare flop on a functional clock still fail
 (``make check-bad-scan-spares``, ``make check-bad-scan-gate-spares``). The preparation
 that the four-state route runs first judges the clock gates' test inputs as well, so
-that route fails on a gate off ``scan_en`` too. On the release 2.3 layout the four-state
-route leaves out 82 spare flops and 41 spare gates, finds all 2,100 other gates on
-``scan_en`` and shifts 14,316 bits with none wrong.
+that route fails on a gate off ``scan_en`` too. On the release 2.4 layout (run r76) the
+four-state route leaves out 82 spare flops and 41 spare gates, finds all 2,100 other gates
+on ``scan_en`` and shifts 14,393 bits with none wrong.
 
 Spare cells
 -----------

@@ -8,11 +8,11 @@ reference model wrote for the case. It sees only the ports of ``mythen_gdc``, wh
 stands once as ``dut`` and whose parameters it never overrides.
 
 The lane count has one setting, ``GDC_LANES`` in the ``defines`` of ``design.json``,
-which is 1 in this build. Sign-off passes the design's defines to every read of the RTL
+which is 2 in this build. Sign-off passes the design's defines to every read of the RTL
 and to the bench build, and synthesis and the equivalence step take them as well. The
 design's ``LANES`` and the bench's own ``LANES`` both come from that define, so the
-bench always checks the lane count that was built. Every check below holds at 1, 2 and
-3 lanes, and run r35 ran all twelve runs at each.
+bench always checks the lane count that was built. The checks below hold at 1, 2 and 3
+lanes, and run r35 ran all twelve runs at each, though the interface offers 1 or 2.
 
 Structure
 ---------
@@ -440,7 +440,10 @@ testbench is locked and no output shows it. Release 2.3 keeps the twice-patched 
 its configuration draws the same mutants with the same survivors (run r69), and the row
 stands under its name as well. Its reason adds that a longer ``patience`` does not
 lengthen the mutant proofs, whose CPU limits stay fixed (run r65), so mutants 9 and 25,
-which the project's own proofs show equivalent, are counted as survivors too.
+which the project's own proofs show equivalent, are counted as survivors too. Release 2.4
+holds the same gates in ``rtl/`` with the six mends, and its draw takes the same mutants
+with the same six survivors (run r75), so the row stands under the names of both its
+configurations.
 
 .. list-table::
    :header-rows: 1
