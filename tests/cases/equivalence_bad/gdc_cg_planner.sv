@@ -39,6 +39,9 @@ module gdc_cg_planner (
   // output rows whose reads have all issued
   input  logic                row_done,
 
+  // slots whose fill is still outstanding
+  input  logic [63:0]         row_pending,
+
   output logic [63:0][9:0]    slot_base,
   output logic                done
 );
@@ -104,7 +107,7 @@ module gdc_cg_planner (
     end
   end
 
-  // extremes over the row
+  // track the extremes over the row
   logic               accumulate_open;
   logic signed [32:0] least_row;
   logic signed [32:0] greatest_row;
@@ -174,7 +177,7 @@ module gdc_cg_planner (
     end
   end
 
-  // footprint queue
+  // queue footprints
   logic [12:0] footprint_top    [2];
   logic [12:0] footprint_bottom [2];
   logic [12:0] footprint_left   [2];
@@ -208,7 +211,7 @@ module gdc_cg_planner (
 
   assign footprint_pushed = extreme_valid;
 
-  // base column of the rows taken for this output row
+  // find the base column of the rows taken
   logic [12:0] left_margin;
   logic [9:0]  left_base;
   logic [12:0] width_margin;
@@ -218,10 +221,10 @@ module gdc_cg_planner (
   assign left_margin = (footprint_left[footprint_read] > 13'd24) ? footprint_left[footprint_read] - 13'd24 : 13'd0;
   assign left_base = 10'(({13'd0, left_margin} * 26'd5462) >> 16);
   assign width_margin = (source_width > 13'd192) ? source_width - 13'd192 : 13'd0;
-  assign top_base = 10'(({13'd0, width_margin} * 26'd5462) >> 16);
+  assign top_base = 10'((({13'd0, width_margin} + 26'd11) * 26'd5462) >> 16);
   assign row_base = (left_base < top_base) ? left_base : top_base;
 
-  // allocation sequence
+  // allocate rows
   typedef enum logic [2:0] {
     PLAN_IDLE,
     PLAN_LINE,
@@ -254,11 +257,15 @@ module gdc_cg_planner (
   logic        release_full;
   logic        record_full;
   logic [63:0] occupied;
+  logic [63:0] slot_blocked;
   logic [9:0]  base_table [64];
 
   assign strip_count_m1 = 5'(region_width_m1 >> 7);
 
-  // next release line and ranges
+  // A released slot is taken again only after the fill of its previous row has landed.
+  assign slot_blocked = occupied | row_pending;
+
+  // compute the release line and ranges
   logic        strip_first;
   logic [12:0] line_next;
   logic [13:0] release_end;
@@ -325,7 +332,7 @@ module gdc_cg_planner (
         PLAN_ALLOCATE: begin
           if (take_row > take_end) begin
             plan_state <= PLAN_RECORD;
-          end else if (!occupied[take_row[5:0]]) begin
+          end else if (!slot_blocked[take_row[5:0]]) begin
             if (offset_row == take_row) begin
               alloc_valid <= 1'b1;
               alloc_slot <= take_row[5:0];
@@ -386,7 +393,7 @@ module gdc_cg_planner (
 
   assign done = plan_state == PLAN_DONE;
 
-  // release line records for the walk
+  // queue release lines for the walk
   logic [12:0] record_line_queue [RECORD_DEPTH];
   logic [1:0]  record_write;
   logic [1:0]  record_read;
@@ -420,7 +427,7 @@ module gdc_cg_planner (
     end
   end
 
-  // release ranges, one per output row after the first
+  // queue one release range per output row after the first
   logic [13:0] release_from_queue [RELEASE_DEPTH];
   logic [13:0] release_to_queue   [RELEASE_DEPTH];
   logic [1:0]  release_write;
@@ -469,7 +476,7 @@ module gdc_cg_planner (
     end
   end
 
-  // slot occupancy and base table
+  // track slot occupancy and bases
   logic allocate_now;
 
   assign allocate_now = plan_state == PLAN_SEND && alloc_ready;
