@@ -1,4 +1,4 @@
-r75 to r77: the release 2.4 layout from synthesis, its first sign-off and its own checks
+r75 to r78: the release 2.4 layout from synthesis, its first sign-off and its own checks
 =======================================================================================
 
 Release 2.4 mends six faults of the RTL seen at the ports (commit bc38a53) and folds the
@@ -97,3 +97,14 @@ Run r77 is ``make fabric-latency`` on the mended RTL. The reference warp keeps 0
 to 239 fabric cycles from the address handshake to the first beat (0.8023) and gives
 0.7991 at 240, as on release 2.3, and the copy at 80 cycles reproduces the locked 0.8768
 and 1.7536.
+
+Run r78 is ``make power-bound`` on the r75 layout, with every ``fakeram_256x64`` counted at
+0.41 + 3.37 = 3.78 mW above its view in copies of the limits and the configuration:
+
+.. code-block:: text
+
+   power-bound: power_mw 100.33071941159365
+   drop/VDD 1.3567 % (at most 2.4), 9.5 mV at u_tile_cache.g_bank[5].u_bank.u_macro (215.24, 62.832)
+   drop/VSS 1.3489 % (at most 2.4), 9.44 mV at u_tile_cache.g_bank[7].u_bank.u_macro (264.88, 62.448)
+
+Release 2.3 read 100.36 mW and 1.36% and 1.35% in run r71.

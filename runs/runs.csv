@@ -74,5 +74,6 @@ r72,c43fb43,own checks,,,,,,,,"every own check of release 2.2 and the spare chec
 r73,4447d23,sign-off,36.1,0.0,6.0,0,0,12580,81059,"closing run of the release 2.3 hand-off: make signoff from a clean clone in 67 min; SIGNOFF OPEN (29 passed; goals 10 of 10; record 26 of 26; open only the mutant 18 tool row); every own check passes and every bad input fails as it must; release 2.0, 2.1 and 2.2 DEFs equal to their tags, release 2.3 DEF equal to the working build"
 r74,4447d23,sign-off,36.1,0.0,6.0,0,0,12580,81059,"release run of 2.3: signoff run --release on the layout of r73; SIGNOFF FAIL (29 passed; failed only the mutants with mutant 18 open as a tool row); tag v2.3 set on 4447d23 as a hand-off that is not signed off"
 r75,dd13318,sign-off,35.5,0.0,7.4,0,0,12539,80413,"release 2.4 layout from synthesis (six port faults mended; macro clock gates of releases 2.1 and 2.2 in rtl/) with the 82 spare clusters on its routed layout, and its first whole sign-off with --record: SIGNOFF OPEN (28 passed; goals 8 of 8; open only the mutant 18 tool row, same draw and survivors as release 2.3); setup SS +35.5 ps; hold FF +7.4 ps; power 66.63 mW; drop 0.84% and 0.80%"
-r76,93987d2,own checks,,,,,,,,"every own check on the r75 layout and every bad input: all pass and every bad input fails; clock gated flops 98.82%; scan shift 14393 bits; views 7 sessions; mutant 18 stand-in equal on all twelve runs"
+r76,93987d2,own checks,,,,,,,,"every own check on the r75 layout and every bad input, with make directed and directed-bad: all pass and every bad input fails; clock gated flops 98.82%; scan shift 14393 bits; views 7 sessions; mutant 18 stand-in equal on all twelve runs"
 r77,bc38a53,bench,,,,,,,,"fabric read latency sweep (make fabric-latency) on the mended RTL: 0.8 per lane up to 239 fabric cycles (0.8023), 0.7991 at 240; the copy at 80 cycles gives the locked 0.8768 and 1.7536"
+r78,80f70cd,power,,,,,,,,"bound with every 256x64 macro at 3.5 mW or more (make power-bound on the r75 layout, limits' copy with 3.37 mW added to fakeram_256x64): 100.33 mW, drop VDD 1.36% and VSS 1.35% against 2.4%"
