@@ -392,10 +392,10 @@ Scan chains
 Every flop is swapped for its scan twin (SDFH for rising-edge flops) right after the
 floorplan, under its own name, with SE on ``scan_en``. After a first global placement
 the flops of each clock domain are ordered along 5.4 um horizontal bands, alternating in
-direction, and cut into chains of even length: chains 0 to N-2 hold the core_clk flops
+direction, and cut into chains of equal length: chains 0 to N-2 hold the core_clk flops
 and chain N-1 the fabric_clk flops, so no lockup latch is needed. N is 8, which gives
-core chains of about 1,360 flops (13.6 us of shift at 100 MHz) and a fabric chain of
-1,052. The SDFH cells have only QN, so each chain inverts at every stage. A
+core chains of 1,657 to 1,659 flops (16.59 us of shift at 100 MHz) and a fabric chain of
+1,052 in run r75. The SDFH cells have only QN, so each chain inverts at every stage. A
 synchronizer's first stage is never the last flop of a chain. ``scan_en`` is buffered as
 a tree by the placement repair.
 

@@ -10,25 +10,25 @@ bumps, and carries full scan in eight chains. It is built with two bicubic lanes
 What is seen at the ports is specified in *Mythen-GDC interface*, and the outline,
 grid and clock tree are derived in *Mythen-GDC floorplan* and *Mythen-GDC clock tree*.
 
-These notes describe release 2.3, the routed layout of release 2.2 (tag ``v2.2``) with
-82 clusters of spare cells added as a third ECO, for a functional fix in metal alone
-(section "Spare cells"). Release 2.2 had given each clock pin of the two ingress packet
-buffers and of the fit engine's equation macro a clock gate of its own, and release 2.1
-each of the vertex table's two SRAMs. Ports, pins, outline, placement and every net of
-release 2.2 are kept, each net with its wiring, so the pins, bumps, budgets and scan
-chains below hold for releases 2.0 to 2.3.
+These notes describe release 2.4, a new layout built by the flow from synthesis with
+the outline, scripts and settings of the earlier releases (*Mythen-GDC plan*, section
+"Release 2.4"). Its RTL mends six faults seen at the ports of release 2.3 and holds the
+macro clock gates that releases 2.1 and 2.2 added as ECOs. The flow places 82 clusters
+of spare cells on the routed layout before fill, for a functional fix in metal alone
+(section "Spare cells"). The outline, pins, bumps and port budgets below are those of
+releases 2.0 to 2.3, but the placement, the wiring and the scan chains are new. The
+notes of release 2.3 stand at the tag ``v2.3``.
 
 Release 2.1 is the last release that is signed off, at tag ``v2.1`` (runs r58 and r59),
-and its notes stand at that tag. Release 2.2 is handed off at tag ``v2.2`` and not signed
-off, because sign-off cannot show that its mutant 18 changes no output (*Mythen-GDC
-verification*, section "Mutants"). Release 2.3 keeps release 2.2's RTL, so its mutant
-draw and that open item are the same (*Mythen-GDC releases*).
+and its notes stand at that tag. Releases 2.2, 2.3 and 2.4 are handed off and not signed
+off, because sign-off cannot show that their mutant 18 changes no output (section "Known
+limits"). The closing run and the release run of release 2.4 have not been run yet.
 
-The figures of these notes that the spare cells change (timing, drop, power and cell
-counts) come from run r69, the first sign-off of the release 2.3 layout, and the rest
-from run r62 on release 2.2, unless a figure names another run. On the reference warp
-each lane sustains 0.8768 samples a cycle, 1.7536 for the block, which is 1.93
-Gsample/s at 1.1 GHz (mirrored warp 1.7765).
+The figures of these notes come from run r75, the build of the release 2.4 layout and its
+whole sign-off, unless a figure names another run. Run r76 holds the project's own checks
+on that layout, run r77 the fabric read latency of its RTL, and run r78 the power bound.
+On the reference warp each lane sustains 0.8768 samples a cycle, 1.7536 for the block,
+which is 1.93 Gsample/s at 1.1 GHz (mirrored warp 1.7765).
 
 Release 1.0.1 (tag ``v1.0.1``) is the same block with one lane, in a smaller outline
 (257.04 x 160.92 um) on another bump offset, and its integration notes stand at that
@@ -58,8 +58,8 @@ Outline and notch
 The die is a true polygon. The notch lies outside it, so the block has no cells, pins,
 wires or obstructions there, and you can place the SRAMs of the block-matching engine
 in it up to the notch edges. The outline is fixed with the RTL of release 2.0
-(*Mythen-GDC plan*, section "RTL freeze"). The frozen netlist fills the L-shaped core
-of 33,555.9 um2 to 54.2% at the floorplan (run r62).
+(*Mythen-GDC plan*, section "RTL freeze"). The synthesized netlist of release 2.4 fills
+the L-shaped core of 33,555.9 um2 to 54.2% at the floorplan (run r76).
 
 The block must be placed unrotated (R0), with its origin 18 um west and 11.5 um south
 of a VDD bump of the chip's 50 um bump grid. Only then does every bump land on straps
@@ -74,7 +74,7 @@ and in alphabetical order of the names, starting at the south end of a vertical 
 and at the west end of the south edge. Each pin is a 0.384 x 0.024 um shape on a
 routing track. Their budgets are given under Port budgets, drivers and loads.
 
-Positions are pin centres from the final DEF of run r62, in block coordinates.
+Positions are pin centres from the final DEF of run r75, in block coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -212,24 +212,23 @@ In shift mode the tester drives both clock ports at 100 MHz with no fixed phase
 between them. Every chain holds flops of one clock, so no shift path crosses from one
 clock to the other.
 
-Each clock has its own tree inside the block, built from its pin. The unit root clock
-gates sit next to the pins, so with no traffic most of the tree is stopped. From release
-2.1 the vertex table's two SRAMs also have a clock gate each beside their clock pins,
-and from release 2.2 each port of the three two-port SRAMs, which opens only in the
-cycles in which that SRAM or port is accessed and in shift. The Liberty
-views carry the insertion delay of each tree, and you balance the top level's clock
-tree against those arrivals. The mean arrivals and the skew are given under Figures of
-the sign-off run.
+Each clock has its own tree inside the block, built from its pin. Every unit takes its
+clock through a root clock gate of its own, so with no traffic the subtrees below the
+root gates are stopped. The vertex table's two SRAMs have a clock gate each, and so has
+each port of the three two-port SRAMs. Such a gate opens only in the cycles in which its
+SRAM or port is accessed, and in shift. The Liberty views carry the insertion delay of
+each tree, and you balance the top level's clock tree against those arrivals. The mean
+arrivals and the skew are given under Figures of the sign-off run.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and synchronous to their own clocks,
 and each must stay low for at least 4 cycles of its clock while that clock runs.
-``fabric_rst_n`` must also stay low for at least 5 ``core_clk`` cycles. The first rising edge that samples a reset
-low opens the root clock gates, and the effects of the reset may begin there and hold
-from the second. Each reset pin is timed as data on its own clock
-(360 ps of input delay), so drive it from a reset synchronizer of that clock.
+``fabric_rst_n`` must also stay low for at least 5 ``core_clk`` cycles. The first rising
+edge that samples a reset low opens the root clock gates, and the effects of the reset
+may begin there and hold from the second. Each reset pin is timed as data on its own
+clock (360 ps of input delay), so drive it from a reset synchronizer of that clock.
 
 At power-up, hold both resets low together for at least 4 cycles of the slower clock
 (5 ns of ``fabric_clk``), with both clocks running, so that both sides of the refill
@@ -266,13 +265,12 @@ reset the interconnect's side of the AXI port with ``fabric_rst_n``.
 Scan chains
 -----------
 
-Every functional flop is a scan flop in a chain. The 82 spare flops of release 2.3 stand
-in no chain, with their clock, data, scan input and scan enable tied low, and their
-faults are untestable until a metal change uses them. The chains are stitched again
-after the clock tree is built,
-in the order of a walk down each domain's tree, so that neighbours in a chain share most
-of their clock path. The chain lengths below are from that stitch in the final layout of
-run r62, which the ECOs leave unchanged.
+Every functional flop is a scan flop in a chain. The 82 spare flops stand in no chain,
+with their clock, data, scan input and scan enable tied low, and their faults are
+untestable until a metal change uses them. The chains are stitched again after the clock
+tree is built, in the order of a walk down each domain's tree, so that neighbours in a
+chain share most of their clock path. The chain lengths below are from that stitch in
+run r75, before the spare cells are placed.
 
 .. list-table::
    :header-rows: 1
@@ -283,33 +281,34 @@ run r62, which the ECOs leave unchanged.
      - Output polarity
    * - 0 to 5
      - ``core_clk``
-     - 1,650 each
-     - As shifted in
+     - 1,659 each
+     - Inverted
    * - 6
      - ``core_clk``
-     - 1,644
-     - As shifted in
+     - 1,657
+     - Inverted
    * - 7
      - ``fabric_clk``
      - 1,052
      - As shifted in
    * - Total
      -
-     - 12,596
+     - 12,663
      -
 
-The kit's scan flops have only an inverted output, so every stage inverts. Every chain
-has an even length, so each bit leaves its chain as it was shifted in. The longest chain
-takes 16.50 us to load at 100 MHz. The scan check of run r62 shifted every chain of the
-routed netlist from unknown flops and compared 14,316 bits, none wrong (*Mythen-GDC own
-checks*, section "Scan shift").
+The kit's scan flops have only an inverted output, so every stage inverts. Chains 0 to 6
+have an odd length and deliver each bit inverted, unlike those of release 2.3, and chain
+7 has an even length and delivers it as shifted in. The longest chain takes 16.59 us to
+load at 100 MHz. The scan check of run r76 shifted every chain of the routed netlist
+from unknown flops and compared 14,393 bits, none wrong (*Mythen-GDC own checks*,
+section "Scan shift").
 
-``scan_en`` drives the scan enable of every flop and the test input of every clock
-gate, through a buffer tree inside the block. While it is 1, every clock gate is open,
-every flop shifts, and every SRAM enable is held low. In functional mode it must be 0.
-Its switching is timed in neither mode, so change it only while both clocks are
-stopped. That holds for its path through each SRAM wrapper into the enables of the
-macro clock gates too. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. If the chip does not
+``scan_en`` drives the scan enable of every flop and the test input of every clock gate,
+through a buffer tree inside the block. While it is 1, every clock gate is open, every
+flop shifts, and every SRAM enable is held low. In functional mode it must be 0. Its
+switching is timed in neither mode, so change it only while both clocks are stopped.
+That holds for its path through each SRAM wrapper into the enables of the macro clock
+gates too. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. If the chip does not
 use the chains, tie ``scan_en`` and every ``scan_in`` low and leave ``scan_out`` open.
 No capture test patterns have been generated for the block.
 
@@ -387,28 +386,29 @@ the period of the mean arrival, which is 45.45 ps on ``core_clk`` and 62.5 ps on
 Spare cells
 -----------
 
-Release 2.3 carries 82 clusters of spare cells for a functional fix in metal alone,
-on a grid of 19.98 um over the rows of the L (*Mythen-GDC floorplan*, section "Spare
-cells"). Each cluster holds one each of ``INVx2``, ``BUFx2``, ``BUFx4``, ``NAND2x1``,
-``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2`` and ``SDFHx1``, an ``ICGx1`` in every
-odd-numbered cluster, and a ``TIELOx1`` tie cell, all of the R flavour: 779 spares and
-82 tie cells in all. Every spare input is on its cluster's tie net, every output is
-open, and the spare flops have their clock tied low and stand in no scan chain.
-``doc/spare_map.txt``, written by ``scripts/spare_map.py`` from the final DEF of run r69
-(``make spare-map``), gives each cluster's square, the centre and bounding box of its
-cells, its tie net and its cells. The first lines read:
+The block carries 82 clusters of spare cells for a functional fix in metal alone, placed
+by the flow on its routed layout before fill, on a grid of 19.98 um over the rows of the
+L (*Mythen-GDC floorplan*, section "Spare cells"). Each cluster holds one each of
+``INVx2``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x2`` and ``SDFHx1``, an ``ICGx1`` in every odd-numbered cluster, and a ``TIELOx1``
+tie cell, all of the R flavour: 779 spares and 82 tie cells in all. Every spare input is
+on its cluster's tie net, every output is open, and the spare flops have their clock
+tied low and stand in no scan chain. ``doc/spare_map.txt``, written by
+``scripts/spare_map.py`` from the final DEF of run r75 (``make spare-map``), gives each
+cluster's square, the centre and bounding box of its cells, its tie net and its cells.
+Its first clusters read:
 
 .. code-block:: text
 
    # cluster, square (column row), centre of its cells (um), bounding box (um), tie net, cells
-   spare_c01   0  0  (  12.12,   12.29)  (11.45, 11.61) (12.80, 12.96)  spare_c01_tie_lo (23 pins)  ...
-   spare_c02   1  0  (  31.99,   11.75)  (30.83, 11.07) (33.16, 12.42)  spare_c02_tie_lo (20 pins)  ...
+   spare_c01   0  0  (  12.15,   11.88)  (11.23, 11.34) (13.07, 12.42)  spare_c01_tie_lo (23 pins)  ...
+   spare_c02   1  0  (  32.10,   12.29)  (31.43, 11.61) (32.78, 12.96)  spare_c02_tie_lo (20 pins)  ...
 
 A metal-only change on this layout follows these rules:
 
 * It may change the routing layers and vias, and move spare pins from their tie net to
   functional nets. It may not add, move or resize a cell, fill and tap cells included.
-* Its sign-off configuration starts its ``[frozen]`` table from the release 2.3 final
+* Its sign-off configuration starts its ``[frozen]`` table from the release 2.4 final
   DEF and keeps ``base_layers`` as well as ``ports``, ``pins``, ``pin_order`` and
   ``outline``.
 * Find the spares by the prefix ``spare_``. Neither DEF nor a database written from
@@ -423,7 +423,9 @@ A metal-only change on this layout follows these rules:
   nets (``flow/spare_eco/hold_route.tcl``), so that no other wire moves, and compare
   every other net's wiring with the start's (``scripts/compare_held_wires.py``).
 
-No metal-only ECO script has been written, because no change has called for one.
+No metal-only ECO script has been written. The mends of release 2.4 were more than a
+metal change could carry, so they went through the whole flow instead (*Mythen-GDC
+plan*, section "Release 2.4").
 
 Fabric read latency
 -------------------
@@ -433,62 +435,118 @@ read latency of 239 ``fabric_clk`` cycles (298.75 ns). Latency here is counted f
 edge that samples ``axi_arvalid`` and ``axi_arready`` high to the edge that first samples
 ``axi_rvalid`` high for that burst, on an idle read data channel. The testbench's memory
 model holds it at 80 cycles (100 ns), at which every figure of these notes is measured.
-Bursts that queue behind earlier ones wait longer, so at 80 cycles the slowest first beat
-comes 184 cycles after its handshake.
+Bursts that queue behind earlier ones wait longer, and the slowest first beat of each run
+is given in the table.
 
-The table comes from ``make fabric-latency`` in run r68. It runs the reference warp on
-the RTL of releases 2.2 and 2.3 from copies of the locked testbench whose only change is
-the memory model's latency, and requires the copy at 80 cycles to give the locked
-figures exactly. Only the reference warp at a fixed latency is run, with no spread,
+The table comes from ``make fabric-latency`` in run r77. It runs the reference warp on
+the RTL of release 2.4 from copies of the locked testbench whose only change is the
+memory model's latency, and requires the copy at 80 cycles to give the locked figures
+exactly. Only the reference warp at a fixed latency is run, with no spread,
 ``axi_arready`` stall or gap between beats.
 
-.. list-table::
+.. Generated by scripts/fabric_latency.py (make fabric-latency) in run r77 from the workload runs of the release 2.4 RTL, table build/latency/table.txt
+
+.. list-table:: Reference warp by AXI read latency, run r77
    :header-rows: 1
 
    * - Latency (cycles)
      - Latency (ns)
      - Lane rate
      - Samples a cycle
+     - Slowest first beat (cycles)
    * - 80
      - 100.0
      - 0.8768
      - 1.7536
+     - 184
+   * - 100
+     - 125.0
+     - 0.8776
+     - 1.7551
+     - 204
    * - 120
      - 150.0
      - 0.8702
      - 1.7405
+     - 224
+   * - 140
+     - 175.0
+     - 0.8658
+     - 1.7316
+     - 244
    * - 160
      - 200.0
      - 0.8602
      - 1.7205
+     - 264
    * - 200
      - 250.0
      - 0.8521
      - 1.7043
+     - 304
+   * - 208
+     - 260.0
+     - 0.8486
+     - 1.6971
+     - 312
+   * - 216
+     - 270.0
+     - 0.8464
+     - 1.6927
+     - 320
    * - 224
      - 280.0
      - 0.8423
      - 1.6846
+     - 328
+   * - 232
+     - 290.0
+     - 0.8222
+     - 1.6445
+     - 336
+   * - 234
+     - 292.5
+     - 0.8161
+     - 1.6323
+     - 338
+   * - 235
+     - 293.8
+     - 0.8135
+     - 1.6269
+     - 339
+   * - 237
+     - 296.2
+     - 0.8075
+     - 1.6150
+     - 341
+   * - 238
+     - 297.5
+     - 0.8050
+     - 1.6101
+     - 342
    * - 239
-     - 298.75
+     - 298.8
      - 0.8023
      - 1.6045
+     - 343
    * - 240
      - 300.0
      - 0.7991
      - 1.5983
+     - 344
    * - 320
      - 400.0
      - 0.6206
      - 1.2412
+     - 424
 
-The rate falls slowly up to about 224 cycles and then by about 0.003 a cycle. Allow
-margin below 239 cycles for the fabric's own spread.
+The rate changes little up to about 224 cycles and then falls by about 0.003 a cycle.
+Allow margin below 239 cycles for the fabric's own spread.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the release 2.3 layout into ``build/spares/views``
+``make views`` builds the views from the release 2.4 layout into ``build/spares/views``
 (or the folder that ``SPARES`` names), then reads each of them back. It runs ``make
 spares-final`` first if the layout is not up to date.
 
@@ -543,8 +601,9 @@ pins with the netlist's, and reads the mode's SDC. It fails on any object query 
 matches nothing and on any finding of ``check_setup``, but for the clock pins of the
 spare flops named ``spare_`` whose clock is on a tie net, which it lists. Last, the mean
 arc delay of each mode's three timing views must fall from slow to typical to fast. In
-run r72 all seven sessions passed, each leaving out the 82 spare flops' clock pins. ``make views-check-bad`` shows the read-back failing on a broken
-abstract and a broken SDC (``tests/cases/views_bad``).
+run r76 all seven sessions passed, each leaving out the 82 spare flops' clock pins.
+``make views-check-bad`` shows the read-back failing on a broken abstract and a broken SDC
+(``tests/cases/views_bad``).
 
 The macros have only a typical timing view. Every corner's Liberty view of the block
 therefore carries the macros' typical delays, with a 10% derate in place of the 5% of
@@ -559,11 +618,11 @@ of sign-off's power check, for three activities of the testbench on the routed n
 with its extracted parasitics, each over its own window (*Mythen-GDC own checks*,
 section "Power ratios"). Full load is the reference warp on both lanes, with the next
 mesh fitted during it. Fit-only runs the fit of a mesh with no warp, and idle keeps
-both clocks running with no traffic. The table comes from run r62.
+both clocks running with no traffic. The table comes from run r76.
 
-.. Generated by scripts/power_ratios.py (make check-power-ports) in run r62 from the release 2.2 final netlist, its SPEF, constraints flow/constraints/func.sdc, corner TT
+.. Generated by scripts/power_ratios.py (make check-power-ports) in run r76 from the release 2.4 final netlist, its SPEF, constraints flow/constraints/func.sdc, corner TT
 
-.. list-table:: Power by activity at TT, run r62
+.. list-table:: Power by activity at TT, run r76
    :header-rows: 1
    :stub-columns: 1
 
@@ -580,29 +639,29 @@ both clocks running with no traffic. The table comes from run r62.
      - 100.0
      - 100.0
    * - Clock network, dynamic (mW)
-     - 13.179
-     - 2.257
-     - 0.446
+     - 13.249
+     - 2.389
+     - 0.620
    * - Sequential, dynamic (mW)
      - 7.915
-     - 0.904
+     - 0.903
      - 0.090
    * - Combinational, dynamic (mW)
-     - 8.060
-     - 0.950
+     - 8.018
+     - 0.990
      - 0.001
    * - Standard-cell leakage (mW)
-     - 0.067
-     - 0.082
-     - 0.086
+     - 0.064
+     - 0.077
+     - 0.081
    * - Standard cells (mW)
-     - 29.221
-     - 4.193
-     - 0.623
+     - 29.244
+     - 4.359
+     - 0.792
    * - Standard cells over full load
      - 1.000
-     - 0.144 (at most 0.35)
-     - 0.021 (at most 0.15)
+     - 0.149 (at most 0.35)
+     - 0.027 (at most 0.15)
    * - Macros under u_ingress (2 fakeregfile_64x64), Liberty view (mW)
      - 0.315 (at most 0.6)
      - 0.342 (at most 0.6)
@@ -613,11 +672,11 @@ both clocks running with no traffic. The table comes from run r62.
      - 3.998
    * - Macros under u_fit (1 fakeregfile_64x64), Liberty view (mW)
      - 1.912
-     - 2.352
+     - 2.353
      - 0.129
    * - Macros under u_fit (1 fakeregfile_64x64), as sign-off counts them (mW)
      - 3.782
-     - 4.222
+     - 4.223
      - 1.999
    * - Macros under u_vertex_table (2 fakeram_256x64), Liberty view (mW)
      - 1.082
@@ -628,33 +687,29 @@ both clocks running with no traffic. The table comes from run r62.
      - 1.096
      - 1.227
    * - Macros under u_tile_cache (8 fakeram_256x64), Liberty view (mW)
-     - 24.944
+     - 24.946
      - 1.031
      - 1.031
    * - Macros under u_tile_cache (8 fakeram_256x64), as sign-off counts them (mW)
-     - 28.224
+     - 28.226
      - 4.311
      - 4.311
    * - Macros as sign-off counts them (mW)
-     - 37.963
-     - 13.711
+     - 37.965
+     - 13.712
      - 11.535
    * - Block as sign-off counts it (mW)
-     - 67.185
-     - 17.904
-     - 12.158
+     - 67.210
+     - 18.071
+     - 12.327
 
 Every macro is counted as sign-off counts it: its Liberty view's power at the run's
 activity, plus the limits' added part whatever the activity, 0.41 mW for each 256x64
 bank and 1.87 mW for each two-port macro. The view charges 2.69 pJ on a clock pin in each
-cycle in which it runs, with the enable high or low, so a macro draws its clock power
-only where a gate stops its clock. From release 2.2 the three two-port macros have a gate
-on each clock pin: the ingress pair draws 0.315 mW of Liberty power at full load and
-0.342 mW fit-only, against 12.095 mW in release 2.1, and the equation macro 1.912 and
-2.352 mW against 6.088 and 6.090 mW. In release 2.1 (run r62, the same check on its
-layout) the block as sign-off counts it, with the two-port addition, read 83.244 mW at
-full load, 33.496 mW fit-only and 12.158 mW at idle. The eight tile cache banks stay on
-their unit's root gate and draw 24.944 mW at full load.
+cycle in which it runs, with the enable high or low, so a macro saves its clock power
+only where a gate stops its clock. The vertex table's two macros and each port of the
+three two-port macros have a gate of their own. The eight tile cache banks stay on their
+unit's root gate.
 
 Static IR drop is linear in the load currents, so the specification's 3% at 1.25 times
 full-load power is a bar of 2.4% at full load. The drop is measured from ideal sources
@@ -662,7 +717,7 @@ at the bumps, and the block takes that whole bar at its own level. Drops add fro
 to level, so any drop in the chip's bumps, package and supply network comes on top of
 the block's and must be budgeted by the chip.
 
-.. list-table:: Static drop at full load, run r62
+.. list-table:: Static drop at full load, run r75
    :header-rows: 1
 
    * - Rail
@@ -670,26 +725,24 @@ the block's and must be budgeted by the chip.
      - Where
      - Bar
    * - VDD
-     - 0.78% (5.45 mV)
-     - Tile cache bank 5 (``u_tile_cache.g_bank[5].u_bank.u_macro``) at (215.2, 62.8) um
+     - 0.84% (5.85 mV)
+     - Clock buffer of the tile cache (``clkbuf_5_27__f_u_tile_cache__02063_``) at
+       (192.2, 82.9) um, 32.3 um from the nearest VDD bump, at (168, 61.5)
      - 2.4%
    * - VSS
-     - 0.79% (5.52 mV)
-     - Equation macro of the fit engine (``u_fit.u_equations.u_macro``) at (66.0, 155.5) um,
-       44.0 um from the nearest VSS bump, at (68, 111.5)
+     - 0.80% (5.62 mV)
+     - Clock buffer of the tile cache (``clkbuf_leaf_143_u_tile_cache__02063_``) at
+       (155.5, 82.6) um, 43.1 um from the nearest VSS bump, at (118, 61.5)
      - 2.4%
 
 The drop figures are sign-off's (``ir`` check, ``ir_drop_pct`` and ``ir_drop_mv``) in
-run r62, static with ideal sources at 135 points on the VDD straps and 130 on the VSS
+run r75, static with ideal sources at 135 points on the VDD straps and 130 on the VSS
 straps under the bumps' pads, with the activity of the full-load run and the limits'
-additions. In release 2.1 (run r58, without the two-port addition) the worst points were
-1.59% at the east ingress buffer and 1.29% at the equation macro. Each port gate stands
-beside its macro's clock pins, and sign-off's drop map gives it 0.18 to 0.48% on VDD and
-0.05 to 0.55% on VSS. In the same run sign-off's power check reads 66.65 mW for the
-whole block at TT over the workload window, of which the macros take 37.95 mW (57%) with
-9.71 mW of the limits' additions in it. As Liberty power alone the block draws 56.94 mW,
-28.70 mW in standard cells and 28.24 mW in macros. The own check above reads 67.19 mW for
-the same activity, 0.8% more.
+additions. Both worst points lie just south of the notch. In the same run sign-off's
+power check reads 66.63 mW for the whole block at TT over the workload window, of which
+the macros take 37.95 mW (57%) with 9.71 mW of the limits' additions in it. As Liberty
+power alone the block draws 56.92 mW, 28.68 mW in standard cells and 28.24 mW in macros.
+The own check above reads 67.21 mW for the same activity, 0.9% more.
 
 These power and drop figures are estimates. They rest on the specification's stated
 macro power and on typical-only macro views. Sign-off counts each macro as its Liberty
@@ -705,12 +758,13 @@ pin takes an edge.
 
    * - Macros
      - Clocked
-     - Counted at full load (run r62)
+     - Counted at full load (run r75)
    * - Tile cache banks (8 x ``fakeram_256x64``)
-     - through the warp's root gate, in nearly every cycle of the full-load window
-     - 3.52 to 3.54 mW each
+     - through their unit's root gate, in every cycle of the full-load window (run r76)
+     - 3.51 to 3.54 mW each
    * - Vertex table pair (2 x ``fakeram_256x64``)
-     - by a gate of its own, in under 5% of full-load cycles
+     - each by a gate of its own, in 0.5% and 27% of the full-load window's cycles
+       (run r76)
      - 0.55 and 1.35 mW, 1.90 mW together
    * - Equation macro (``fakeregfile_64x64``)
      - each port by a gate of its own
@@ -722,38 +776,37 @@ pin takes an edge.
 A gated 256x64 macro therefore counts its leakage and the added 0.41 mW, plus 2.69 pJ
 for each cycle in which it is enabled. That is more than 3.5 mW scaled by its share of
 enabled cycles, but less than 3.5 mW, so the vertex table pair counts 1.90 mW and not
-7.0 mW. To show
-the drop bar under the strictest reading, in which every 256x64 macro draws at least
-3.5 mW whatever its enable, ``make power-bound`` runs sign-off's power and drop checks
-once more on the release 2.3 layout, from copies of the configuration and of the limits
-whose only change adds 3.37 mW (3.5 mW less the view's leakage) to the figure of
-``fakeram_256x64``. In run r71 it reads the figures below, beside the locked ones of run
-r69 on the same layout. The drop stays within the 2.4% bar on both rails.
+7.0 mW. To show the drop bar under the strictest reading, in which every 256x64 macro
+draws at least 3.5 mW whatever its enable, ``make power-bound`` runs sign-off's power
+and drop checks once more on the release 2.4 layout, from copies of the configuration
+and of the limits whose only change adds 3.37 mW (3.5 mW less the view's leakage) to the
+figure of ``fakeram_256x64``. In run r78 it reads the figures below, beside the locked
+ones of run r75 on the same layout. The drop stays within the 2.4% bar on both rails.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure at full load, TT
-     - Locked limits (r69)
-     - Every 256x64 macro at 3.5 mW or more (r71)
+     - Locked limits (r75)
+     - Every 256x64 macro at 3.5 mW or more (r78)
    * - Power as sign-off counts it
-     - 66.66 mW
-     - 100.36 mW
+     - 66.63 mW
+     - 100.33 mW
    * - Of which the macros
      - 37.95 mW
      - 71.65 mW
    * - Static drop, VDD
-     - 0.78% (5.45 mV) at tile cache bank 5
-     - 1.36% (9.52 mV) at tile cache bank 5
+     - 0.84% (5.85 mV) at a tile cache clock buffer
+     - 1.36% (9.50 mV) at tile cache bank 5
    * - Static drop, VSS
-     - 0.79% (5.52 mV) at the equation macro
+     - 0.80% (5.62 mV) at a tile cache clock buffer
      - 1.35% (9.44 mV) at tile cache bank 7
 
 Figures of the sign-off run
 ---------------------------
 
 Timing is measured by the sign-off command on the extracted wires with 5% OCV, one
-corner at a time, in run r69.
+corner at a time, in run r75.
 
 .. list-table::
    :header-rows: 1
@@ -763,21 +816,21 @@ corner at a time, in run r69.
      - TT
      - FF
    * - Setup, functional mode
-     - +36.1
-     - +172.8
-     - +233.8
+     - +35.5
+     - +179.8
+     - +241.5
    * - Hold, functional mode
-     - +13.5
-     - +11.0
-     - +6.0
+     - +23.9
+     - +14.4
+     - +7.4
    * - Setup, shift mode
-     - +589.1
-     - +700.8
-     - +758.6
+     - +574.4
+     - +690.1
+     - +752.6
    * - Hold, shift mode
-     - +13.5
-     - +11.0
-     - +6.0
+     - +23.9
+     - +14.4
+     - +7.4
 
 .. list-table::
    :header-rows: 1
@@ -785,15 +838,15 @@ corner at a time, in run r69.
    * - Clock figure
      - Value
    * - Mean clock arrival at the registers, ``core_clk``, SS / TT / FF
-     - 330.7 / 243.7 / 194.8 ps
+     - 297.8 / 219.8 / 176.3 ps
    * - Mean clock arrival at the registers, ``fabric_clk``, SS / TT / FF
-     - 239.8 / 177.2 / 142.2 ps
+     - 243.9 / 179.7 / 143.7 ps
    * - Clock skew (sign-off's figure)
-     - 23.9 ps
+     - 21.3 ps
    * - Port skew, worst register against the mean arrival, worst of both clocks
-     - 10.7 ps (at most 45.45 ps for ``core_clk``, 62.5 ps for ``fabric_clk``)
+     - 10.6 ps (at most 45.45 ps for ``core_clk``, 62.5 ps for ``fabric_clk``)
    * - Clock slew, worst clock pin at TT
-     - 31.4 ps (at most 60 ps)
+     - 33.7 ps (at most 60 ps)
 
 .. list-table::
    :header-rows: 1
@@ -801,50 +854,53 @@ corner at a time, in run r69.
    * - Block figure
      - Value
    * - Placed cells, spares included
-     - 81,059
+     - 80,413
    * - Spare and tie cells
      - 861 (779 spares, 82 tie cells)
    * - Flops in a scan chain, and spare flops on no chain
-     - 12,596 and 82
+     - 12,663 and 82
    * - Lane rate on the reference warp (mirrored warp)
      - 0.8768 (0.8883), at least 0.8
    * - Samples a cycle on the reference warp (mirrored warp)
      - 1.7536 (1.7765), 1.93 Gsample/s at 1.1 GHz
 
-The block's own hold margin at FF is +6.0 ps. Flat timing of the chip with the block's
-netlist and SPEF has not been run, so check hold across the boundary there.
-
 Known limits
 ------------
 
-* The block's hold margin at FF is 6.0 ps in run r69, against 7.0 ps in release 1.0.1
-  (its closing run r38). Setup at SS has 36.1 ps to spare, more than in release 1.0.1
-  (14.1 ps).
-* The block has 81,059 placed cells in run r69, 861 of them spare and tie cells,
+* The block's hold margin at FF is 7.4 ps in run r75, against 6.0 ps in release 2.3.
+  Flat timing of the chip with the block's netlist and SPEF has not been run, so check
+  hold across the boundary there.
+* The block has 80,413 placed cells in run r75, 861 of them spare and tie cells,
   against the specification's estimate of about 50,000. The second lane and the exact
   arithmetic of the coordinate generator account for most of the difference
   (*Mythen-GDC plan*, section "Two-lane build").
-* A standard cell can stand up to 16.8 um from the nearest spare cluster (run r69), a
-  little more than the plan's 15 um, where a cluster had to go off its square's centre.
+* A standard cell can stand up to 17.0 um from the nearest spare cluster (run r75), a
+  little more than the 15 um aimed for, where a cluster had to go off its square's
+  centre (*Mythen-GDC floorplan*, section "Spare cells").
+* The clock tree builder places the root clock gates again beside their units, so the
+  wire from each clock pin to its root gates stays buffered and running while a unit
+  idles (*Mythen-GDC clock tree*, section "Root gates").
 * Built with three lanes, the block misses the specification's lane rate on the
-  reference warp (0.7586 against 0.8, run r41), so three lanes are not offered.
-* Forced fill cycles take 5.4% of the reference warp (run r41) and are the largest
-  remaining loss of throughput.
-* The eight tile cache banks are clocked in nearly every cycle at full load, about 22%
-  of them with the enable low, and the kit's view charges its clock power then. A
-  compiled SRAM gates its own clock with its chip enable, so no gate was added (see
-  Power).
+  reference warp, so three lanes are not offered (*Mythen-GDC plan*, section
+  "Throughput").
+* Forced fill cycles are the largest remaining loss of throughput on the reference warp
+  (*Mythen-GDC plan*, section "Throughput").
+* The eight tile cache banks are clocked in every cycle of the full-load window, 18.2
+  to 18.6% of them with the enable low (run r76), and the kit's view charges its clock
+  power then. A compiled SRAM gates its own clock with its chip enable, so no gate was
+  added (see Power).
 * Power, macro power and IR drop are estimates, for the reasons under Power.
 * Every corner's timing uses the macros' typical view with a doubled derate.
 * The GDS holds the macros as empty cells.
 * No capture test patterns exist, and ``scan_en`` switching is not timed.
-* Sign-off's mutant draw catches 25 of 30 in runs r62 and r69, one below its bar, so
-  releases 2.2 and 2.3 are not signed off. Mutant 18 adds clock edges to the equation macro's read pin while
-  its read enable is low and changes no output, which sign-off's proof cannot show. Of
-  the other survivors, mutant 9 is proved equivalent at two lanes and mutant 22 is
-  caught by the project's reset check. Mutant 25 is proved equivalent by the project's
-  unit proof of the planner, while sign-off's own proof of it runs out of time. Mutant 1
-  changes only when the planner starts a row (*Mythen-GDC verification*, section
-  "Mutants").
+* Sign-off's mutant draw catches 25 of 30 in run r75, one below its bar of 26, so
+  release 2.4 is not signed off. The survivors are mutants 1, 9, 18, 22 and 25, and
+  mutant 102 of the control draw, which catches 19 of 20 and passes. Mutant 18 adds
+  clock edges to the equation macro's read pin while its read enable is low and changes
+  no output, which sign-off's proof cannot show. Of the other survivors, mutant 9 is
+  proved equivalent at two lanes and mutant 22 is caught by the project's reset check.
+  Mutant 25 is proved equivalent by the project's unit proof of the planner, while
+  sign-off's own proof of it runs out of time. Mutant 1 changes only when the planner
+  starts a row (*Mythen-GDC verification*, section "Mutants").
 * A fabric reset aborts a running warp, which is not resumed. If you need that output,
   send it again with ``reuse`` set, since its swap stays.

@@ -155,3 +155,116 @@ release-layouts-bad: $(FLOW)/final/mythen_gdc.gds $(ECO)/final/mythen_gdc.gds
 	  cat $(PORTS)/release_layouts_bad.log; echo "release-layouts-bad: a changed hash passed"; exit 1; fi
 	@grep 'build/eco/final/mythen_gdc.def: FAILED' $(PORTS)/release_layouts_bad.log || { cat $(PORTS)/release_layouts_bad.log; exit 1; }
 	@echo "release-layouts-bad: the comparison failed the changed hash, as it must"
+
+# Own checks of release 2.2 against release 2.1
+
+PORTS_BEFORE_DIR ?= $(PORTS)/checks_before
+PORTS_BEFORE_NETLIST ?= $(ECO)/final/mythen_gdc.v
+PORTS_BEFORE_SPEF ?= $(ECO)/final/mythen_gdc.spef
+PORTS_BEFORE_DESIGN ?= $(ECO)/design.json
+
+.PHONY: check-macro-clock-ports check-bad-macro-clock-ports check-bad-macro-clock-ports-case ports-bench-compare \
+	ports-bench-compare-bad check-power-ports check-power-ports-before check-bad-power-ingress-pair checks-ports
+
+# design_files DESIGN: the RTL files that a design description names, read when the recipe runs
+design_files = $$(python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+
+PORTS_GATE_WORK := $(PORTS_CHECKS_DIR)/gate_ports
+PORTS_GATE_BEFORE_WORK := $(PORTS_BEFORE_DIR)/gate_eco
+
+
+$(PORTS_GATE_WORK)/inputs.sha: FORCE
+	$(call refresh_hash,$@,$(PORTS_NETLIST) $(GATE_INPUTS) flow/ports_checks.mk,)
+
+$(PORTS_GATE_WORK)/runs.done: $(PORTS_GATE_WORK)/inputs.sha
+	$(call ports_gate_runs,$(PORTS_GATE_WORK),$(PORTS_NETLIST))
+
+$(PORTS_GATE_BEFORE_WORK)/inputs.sha: FORCE
+	$(call refresh_hash,$@,$(PORTS_BEFORE_NETLIST) $(GATE_INPUTS) flow/ports_checks.mk,)
+
+$(PORTS_GATE_BEFORE_WORK)/runs.done: $(PORTS_GATE_BEFORE_WORK)/inputs.sha
+	$(call ports_gate_runs,$(PORTS_GATE_BEFORE_WORK),$(PORTS_BEFORE_NETLIST))
+
+# Clock edges of the two vertex table pins and the six two-port pins, each against its own enable
+check-macro-clock-ports: $(PORTS_GATE_WORK)/runs.done
+	python3 scripts/macro_clock_check.py --pins --work $(PORTS_GATE_WORK)
+
+# The release 2.1 netlist clocks both ports of each two-port macro whenever its unit runs,
+# so the six two-port pins must fail there and the two vertex table pins must pass
+check-bad-macro-clock-ports: $(PORTS_GATE_BEFORE_WORK)/runs.done
+	@if python3 scripts/macro_clock_check.py --pins --work $(PORTS_GATE_BEFORE_WORK) > $(PORTS_GATE_BEFORE_WORK)/check.log 2>&1; then \
+	  cat $(PORTS_GATE_BEFORE_WORK)/check.log; echo "FAIL check-bad-macro-clock-ports: the release 2.1 netlist passed"; exit 1; fi
+	@grep -E '^  (PASS|FAIL) |^FAIL macro_clock' $(PORTS_GATE_BEFORE_WORK)/check.log || { tail -5 $(PORTS_GATE_BEFORE_WORK)/check.log; \
+	  echo "FAIL check-bad-macro-clock-ports: no verdict of any pin"; exit 1; }
+	@failed=$$(grep -cE '^  FAIL u_(fit\.u_equations|ingress\.g_buffer\[[01]\]\.u_buffer)\.u_macro/[rw]clk ' $(PORTS_GATE_BEFORE_WORK)/check.log); \
+	passed=$$(grep -cE '^  PASS u_vertex_table\.g_table\[[01]\]\.u_table\.u_macro/clk ' $(PORTS_GATE_BEFORE_WORK)/check.log); \
+	if [ "$$failed" != 6 ] || [ "$$passed" != 2 ]; then \
+	  echo "FAIL check-bad-macro-clock-ports: $$failed of 6 two-port pins failed, $$passed of 2 vertex table pins passed"; exit 1; fi
+	@echo "PASS check-bad-macro-clock-ports: the check failed the six two-port pins of the release 2.1 netlist and passed its vertex table pins, as it must"
+
+# The twelve RTL runs of release 2.1 and of release 2.2
+PORTS_RTL_WORK := $(PORTS_CHECKS_DIR)/rtl_ports
+PORTS_RTL_BEFORE_WORK := $(PORTS_BEFORE_DIR)/rtl_eco
+
+$(PORTS_RTL_BEFORE_WORK)/inputs.sha: FORCE $(PORTS_BEFORE_DESIGN)
+	$(call refresh_hash,$@,$(PORTS_BEFORE_DESIGN) $(call design_files,$(PORTS_BEFORE_DESIGN)) $(BENCH_INPUTS),)
+
+$(PORTS_RTL_BEFORE_WORK)/runs.done: $(PORTS_RTL_BEFORE_WORK)/inputs.sha
+	$(call rtl_runs,$(PORTS_RTL_BEFORE_WORK),$(PORTS_BEFORE_DESIGN))
+
+$(PORTS_RTL_WORK)/inputs.sha: FORCE $(PORTS)/design.json
+	$(call refresh_hash,$@,$(PORTS)/design.json $(call design_files,$(PORTS)/design.json) $(BENCH_INPUTS),)
+
+$(PORTS_RTL_WORK)/runs.done: $(PORTS_RTL_WORK)/inputs.sha
+	$(call rtl_runs,$(PORTS_RTL_WORK),$(PORTS)/design.json)
+
+# Every beat, figure and end cycle of release 2.2 against release 2.1, on RTL and at gate level
+ports-bench-compare: $(PORTS_RTL_BEFORE_WORK)/runs.done $(PORTS_RTL_WORK)/runs.done $(PORTS_GATE_BEFORE_WORK)/runs.done \
+	  $(PORTS_GATE_WORK)/runs.done
+	@echo "ports-bench-compare: RTL, the release 2.1 copy against the release 2.2 copy"
+	@python3 scripts/bench_compare.py compare --before $(PORTS_RTL_BEFORE_WORK) --after $(PORTS_RTL_WORK) \
+	  --labels release_2.1 release_2.2 > $(PORTS_CHECKS_DIR)/bench_compare_rtl.txt; echo $$? > $(PORTS_CHECKS_DIR)/bench_compare_rtl.status
+	@cat $(PORTS_CHECKS_DIR)/bench_compare_rtl.txt
+	@echo "ports-bench-compare: gate level, the release 2.1 netlist against the release 2.2 netlist"
+	@python3 scripts/bench_compare.py compare --before $(PORTS_GATE_BEFORE_WORK) --after $(PORTS_GATE_WORK) \
+	  --labels release_2.1 release_2.2 > $(PORTS_CHECKS_DIR)/bench_compare_gate.txt; echo $$? > $(PORTS_CHECKS_DIR)/bench_compare_gate.status
+	@cat $(PORTS_CHECKS_DIR)/bench_compare_gate.txt
+	@if [ "$$(cat $(PORTS_CHECKS_DIR)/bench_compare_rtl.status $(PORTS_CHECKS_DIR)/bench_compare_gate.status | tr -d '\n')" != 00 ]; then \
+	  echo "FAIL ports-bench-compare"; exit 1; fi
+	@echo "PASS ports-bench-compare"
+
+# The bad beat files of release 2.1's comparison, against the release 2.1 RTL's own beats
+ports-bench-compare-bad: $(PORTS_RTL_BEFORE_WORK)/runs.done
+	@for case in outside:beat idle:end; do \
+	  run=$${case%%:*}; kind=$${case##*:}; log=$(PORTS_CHECKS_DIR)/bench_compare_bad_$$kind.log; \
+	  if python3 scripts/bench_compare.py compare --before $(PORTS_RTL_BEFORE_WORK) --after $(PORTS_RTL_BEFORE_WORK) --runs $$run \
+	      --labels release_2.1 release_2.2 --replace $$run=$(BENCH_COMPARE_BAD)/$${run}_$$kind.beats > $$log 2>&1; then \
+	    cat $$log; echo "FAIL ports-bench-compare-bad: the $$kind case passed"; exit 1; fi; \
+	  line=$$(grep -E "^  FAIL $$run: .*($$kind)" $$log) || { cat $$log; \
+	    echo "FAIL ports-bench-compare-bad: no FAIL line on the $$kind in $$log"; exit 1; }; \
+	  echo "$$line"; \
+	done
+	@echo "PASS ports-bench-compare-bad: a changed beat and a changed end cycle both fail"
+
+# The same table of the release 2.1 layout, whose ingress pair is clocked in every cycle of
+# its unit, so it must fail the ingress pair limit
+PORTS_BEFORE_POWER := $(PORTS_BEFORE_DIR)/power_eco
+comma := ,
+INGRESS_BEFORE_LINE = ^FAIL power_ratios .* u_ingress macros at workload [0-9.]* mW (at most $(INGRESS_PAIR_MW))$(comma) \
+	u_ingress macros at fit_only [0-9.]* mW (at most $(INGRESS_PAIR_MW))
+check-power-ports-before:
+	@mkdir -p $(PORTS_BEFORE_POWER)
+	@if tools/checks/power_activity.sh $(PORTS_BEFORE_POWER) --netlist $(PORTS_BEFORE_NETLIST) --spef $(PORTS_BEFORE_SPEF) \
+	    --sdc $(POWER_SDC) --signoff-config $(ECO_SIGNOFF_CONFIG) $(PORTS_POWER_GROUPS) $(if $(NUM_CORES),--threads $(NUM_CORES)) \
+	    > $(PORTS_BEFORE_POWER)/check.log 2>&1; then \
+	  cat $(PORTS_BEFORE_POWER)/check.log; echo "FAIL check-power-ports-before: the release 2.1 layout met the ingress pair limit"; exit 1; fi
+	@sed -n '/^Power by activity/,/^Pins by source/p' $(PORTS_BEFORE_POWER)/check.log
+	@grep '$(INGRESS_BEFORE_LINE)' $(PORTS_BEFORE_POWER)/check.log || { tail -20 $(PORTS_BEFORE_POWER)/check.log; \
+	  echo "FAIL check-power-ports-before: no FAIL line on the ingress pair"; exit 1; }
+	@echo "PASS check-power-ports-before: the release 2.1 layout failed the ingress pair limit, as it must"
+
+# Every own check of release 2.1's layout on the release 2.2 layout, with the power check above
+checks-ports: $(PORTS)/final/mythen_gdc.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECK_TARGETS='$(PORTS_CHECK_TARGETS)' \
+	  CHECKS_DIR=$(PORTS_CHECKS_DIR) PORTS_CHECKS_DIR=$(PORTS_CHECKS_DIR) \
+	  FINAL_DEF=$(PORTS)/final/mythen_gdc.def FINAL_NETLIST=$(PORTS_NETLIST) SPEF=$(PORTS_SPEF)
