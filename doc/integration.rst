@@ -22,7 +22,7 @@ notes of release 2.3 stand at the tag ``v2.3``.
 Release 2.1 is the last release that is signed off, at tag ``v2.1`` (runs r58 and r59),
 and its notes stand at that tag. Releases 2.2, 2.3 and 2.4 are handed off and not signed
 off, because sign-off cannot show that their mutant 18 changes no output (section "Known
-limits"). The closing run and the release run of release 2.4 have not been run yet.
+limits"). Release 2.4 stands at tag ``v2.4``, closed by runs r79 and r80.
 
 The figures of these notes come from run r75, the build of the release 2.4 layout and its
 whole sign-off, unless a figure names another run. Run r76 holds the project's own checks

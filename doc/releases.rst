@@ -4,7 +4,9 @@ Mythen-GDC releases
 Every release of Mythen-GDC is one commit under a tag of its own. Releases 1.0 and 1.0.1
 are the block with one bicubic lane. Release 2.0 has two lanes in a larger outline, and
 releases 2.1, 2.2 and 2.3 are ECOs made on the routed database of the release before
-them, so that its placement, clock tree and routing are kept.
+them, so that its placement, clock tree and routing are kept. Release 2.4 mends six faults
+of the RTL and is a new layout from synthesis, with the gates of releases 2.1 and 2.2 in
+its RTL and the spare cells of release 2.3 as a stage of the flow.
 
 A release is closed by two runs on its tagged commit. The closing run is ``make
 signoff`` from a clean checkout with ``build/`` empty, which builds every layout from
@@ -21,6 +23,10 @@ and such a release is not signed off.
      - Tag, commit
      - Closing, release run
      - Verdict
+   * - 2.4
+     - ``v2.4``, c15e9a8
+     - r79, r80
+     - Not signed off, handed off with the mutant 18 tool row open
    * - 2.3
      - ``v2.3``, 4447d23
      - r73, r74
@@ -46,12 +52,71 @@ and such a release is not signed off.
      - r33, r34
      - Not signed off, power and drop open on a wrong limit
 
-The sign-off report excerpts of release 2.3 stand in ``signoff/reports``, written by
+The sign-off report excerpts of release 2.4 stand in ``signoff/reports``, written by
+``scripts/report_excerpts.py`` from its closing and release runs, and those of release 2.3,
+from its runs r73 and r74, in ``signoff/reports/release_2.3``. The excerpts of release 2.3
+stood in ``signoff/reports``, written by
 ``scripts/report_excerpts.py`` from its runs, and those of the release 2.2 hand-off, from
 its closing run r66 and its release run r67, in ``signoff/reports/release_2.2``. Those of
 releases 2.0 and 2.1 stand at their tags, and those of release 1.0.1's runs
 r38 and r39 in ``signoff/reports/release_1.0.1``. The integration notes of every release
 before 2.3 stand at its tag.
+
+Release 2.4
+-----------
+
+Release 2.4 mends six faults that were seen at the ports of release 2.3, three of which
+gave wrong pixels or a hang on legal input (*Mythen-GDC plan*, section "Release 2.4"). The
+mends add 64 pending flops and change six units, so the layout is a new run of the flow
+from synthesis and not a fourth ECO. The RTL is frozen again with the vertex table gates
+of release 2.1 and the port gates of release 2.2 in ``rtl/``, and the spare clusters of
+release 2.3 are placed by the same stages, now on the flow's routed layout before fill.
+Its sign-off configuration is still ``signoff/mythen_gdc_spares.toml``, whose frozen table
+now starts from that layout. Each fault has a run of the directed testbench that fails
+with the fault put back and passes on the mended RTL, and the reference model follows the
+one changed rule: a warp without ``reuse`` whose region lies outside its mesh swaps the
+mesh in before it is dropped. No expected output of an existing case changes, and the
+twelve testbench runs give the figures of release 2.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it did
+     - Verdict
+   * - r75
+     - dd13318
+     - The release 2.4 layout from synthesis and its first whole sign-off, with
+       ``--record``
+     - ``SIGNOFF OPEN``, mutant 18 a tool row
+   * - r76
+     - 93987d2
+     - Every own check on the r75 layout
+     - Every check passes, every bad input fails
+   * - r77
+     - bc38a53
+     - Fabric read latency sweep of the reference warp
+     - 0.8 per lane up to 239 cycles
+   * - r78
+     - 80f70cd
+     - Power and drop with every 256x64 macro at 3.5 mW or more
+     - 100.33 mW, drop 1.36% and 1.35%
+   * - r79
+     - c15e9a8
+     - Closing run, 50 minutes
+     - ``SIGNOFF OPEN`` (29 passed, open only the mutant draw)
+   * - r80
+     - c15e9a8
+     - Release run on the layout of r79
+     - ``SIGNOFF FAIL`` on the mutant draw alone
+
+The mends leave sign-off's mutant draw as it was, with the same six survivors, so mutant
+18 stays a tool row and release 2.4 is handed off and not signed off, like releases 2.2 and
+2.3. On commit c15e9a8 the closing run r79 rebuilt the layout of r75 byte for byte and
+ended ``SIGNOFF OPEN`` with every other check, goal and own check passing, and the release
+run r80 ended ``SIGNOFF FAIL`` on the mutant draw alone. The tag ``v2.4`` stands on that
+commit. Its figures against release 2.3 are in the README and in the run record of r75.
 
 Release 2.3
 -----------

@@ -77,3 +77,5 @@ r75,dd13318,sign-off,35.5,0.0,7.4,0,0,12539,80413,"release 2.4 layout from synth
 r76,93987d2,own checks,,,,,,,,"every own check on the r75 layout and every bad input, with make directed and directed-bad: all pass and every bad input fails; clock gated flops 98.82%; scan shift 14393 bits; views 7 sessions; mutant 18 stand-in equal on all twelve runs"
 r77,bc38a53,bench,,,,,,,,"fabric read latency sweep (make fabric-latency) on the mended RTL: 0.8 per lane up to 239 fabric cycles (0.8023), 0.7991 at 240; the copy at 80 cycles gives the locked 0.8768 and 1.7536"
 r78,80f70cd,power,,,,,,,,"bound with every 256x64 macro at 3.5 mW or more (make power-bound on the r75 layout, limits' copy with 3.37 mW added to fakeram_256x64): 100.33 mW, drop VDD 1.36% and VSS 1.35% against 2.4%"
+r79,c15e9a8,sign-off,35.5,0.0,7.4,0,0,12539,80413,"closing run of release 2.4: make signoff from a clean clone in 50 min; SIGNOFF OPEN (29 passed; goals 8 of 8; record 26 of 26; open only the mutant 18 tool row); every own check passes and every bad input fails as it must; routed and final DEFs byte-equal to r75"
+r80,c15e9a8,sign-off,35.5,0.0,7.4,0,0,12539,80413,"release run of 2.4: signoff run --release on the layout of r79; SIGNOFF FAIL (29 passed; failed only the mutants with mutant 18 open as a tool row); tag v2.4 set on c15e9a8 as a hand-off that is not signed off"
